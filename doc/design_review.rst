@@ -1,0 +1,217 @@
+==========================================
+Coquet-CRE design review
+==========================================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case worked through the plan, and the fix was taken into the
+specification. Bench runs are named by bench and run (partition or top), and
+the Murphi models by name. The findings on the plan are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A core reset in mid-read leaves the sequencer's remaining words to the
+       next descriptor, so every later codeword on the channel is misframed.
+       Open programs are never aborted, old statuses clear new entries, and
+       the reset allocator reuses programmed pages.
+     - high
+     - The chip resets the sequencers and the decoder with ``rst_core_n``.
+       Page pointers and completion log are ``clk_cfg`` registers. A program
+       cut by the reset leaves its page erased and is logged as skipped.
+     - top core_reset, Murphi relocation
+   * - R2
+     - VDD_CH drops and returns while a read is issued, and the rest of the
+       page enters the freshly reset partition as a new codeword.
+     - high
+     - The top counts the words owed by every issued read, discards them after
+       a loss, and sends no descriptor until the channel owes nothing.
+     - top power_loss
+   * - R3
+     - A codeword returned with ``dec_rx_fail`` is re-encoded over wrong data,
+       programmed, passes, and its bit is cleared, so the loss is hidden.
+       Dropping the return instead would leave the window open forever.
+     - high
+     - A failed return is discarded and the page ends as DECODE_FAILED with an
+       interrupt. A second program failure ends the page the same way. The
+       window ends when the bitmap and every in-flight place are empty.
+     - top failures
+   * - R4
+     - In shift, scan data passes through the reset synchronizers and the
+       sequencer's isolation, reset and request registers. Resets fire, clamps
+       zero most of ``scan_out``, and the board may switch VDD_CH off.
+     - high
+     - Test mode opens isolation, runs the partition clocks, holds
+       ``vdd_ch_req`` at 1 and takes every internal reset from its pin. The
+       shift mode's case analysis holds these values.
+     - not yet covered
+   * - R5
+     - Every partition is idle just after power-up, so powering down on "all
+       idle" drops VDD_CH at the start of each window and on every run of
+       clear bitmap words.
+     - high
+     - Power-down waits for the scheduler's window-done with every partition
+       idle, or follows a fall of ``vdd_ch_pgood``.
+     - top long_clear
+   * - R6
+     - BIST started mid-window overwrites the bitmaps and streams march data
+       from clean slots. With VDD_CH off, the partitions' done flags are
+       clamped and software polls forever.
+     - high
+     - A start is accepted only with no window and an empty in-flight table.
+       BIST holds VDD_CH on, keeps an idle cycle around each ``A_BIST_EN``
+       change, and reports ABORTED on a loss. The bitmaps are reloaded after
+       BIST.
+     - top bist, partition bist
+   * - R7
+     - At four rotators, with writes first, every second read meets a write on
+       its SRAM, so the outbound stream also slows to 144 cycles and
+       ``codeword_cycles`` reaches about 149.
+     - high
+     - Reads win and the accepted word waits in a one-word write buffer.
+     - partition workload, rate2, rate4
+   * - R8
+     - A late status clears a bit of a bitmap that the host has reloaded. A
+       host write between a clear's read and write-back restores old bits, and
+       two clears to one row in successive cycles lose one.
+     - high
+     - Every entry records its bitmap, a bitmap returns to the host only when
+       clear and unreferenced, and host writes to a busy bitmap get SLVERR.
+       Clears to one row were merged or stalled (see R8a).
+     - Murphi bitmap_pipeline, top bitmap_race
+   * - R8a
+     - Change after review. Clears are now single masked writes of one bit, so
+       the read-modify-write of R8 is gone and its hazard cannot arise.
+     - closed
+     - The merge and stall logic is dropped. Two clears to one row in
+       successive cycles both take effect.
+     - Murphi bitmap_pipeline, top bitmap_race
+   * - R9
+     - The rescrambler sat only on the partition's outbound path, so a
+       re-encoded page was programmed unscrambled and read back as garbage.
+     - high
+     - The re-encoder rescrambles for its granted page.
+     - top workload
+   * - R10
+     - Turned R90, the east SRAM put its 346 signal pins on the partition's
+       boundary.
+     - high
+     - The east SRAM is the mirror image of the west one, pins facing west.
+     - flow check
+   * - R11
+     - The outline sized from the synthesized area ignores scan muxes, clock
+       tree and repair, which gives about 61% routed utilization and a south
+       region of 191 um.
+     - medium
+     - The outline is sized from (synthesized area + 14.5 um2 per flop) x 1.2
+       and confirmed at the first placement, with 52% as the routed figure.
+     - flow check
+   * - R12
+     - Over a partition the top owns only horizontal TopMetal2, so vertical
+       VDD_CH straps stop at the row, and the drop across the row fed from
+       one end is about 6.8%.
+     - medium
+     - All rails cross the row on TopMetal2 at about 30% coverage for VDD_CH
+       and VSS. Vertical current uses TopMetal1 in the channels and at the
+       ends, and the east taps of VDD_CH and VSS lie within the row.
+     - sign-off IR drop at both levels
+   * - R13
+     - The re-encoder's single port costs 128 cycles per returned codeword, so
+       the 144-cycle goal is missed above about 28% failing codewords at full
+       rate.
+     - medium
+     - No change. The decoder path carries one codeword in about 136 cycles,
+       which covers half of all codewords at channel rate. The workload fails
+       one in eight.
+     - top workload
+   * - R14
+     - ``clk_cfg`` had no skew bound against ``clk_core``, while the hold
+       margin between the clocks is about 50 ps after repair.
+     - medium
+     - The chip keeps the two edges within 100 ps, and the constraints add it
+       to the uncertainty between the clocks.
+     - sign-off timing, func mode
+   * - R15
+     - A ``clk_cfg`` strobe lasts two ``clk_core`` cycles and acts twice, and a
+       ``clk_core`` pulse can fall between ``clk_cfg`` edges and be lost.
+     - medium
+     - Events between the domains are levels or toggles.
+     - top registers
+
+Review of later changes
+=======================
+
+Changes to the architecture made after the plan were reviewed in the same
+way. Their findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - An asynchronous core reset that falls close to a clock edge can corrupt
+       the bitmap SRAM write or the ``clk_cfg`` register sampled at that edge,
+       although both must survive a core reset.
+     - high
+     - Resets are asserted synchronously through the reset synchronizer. Only
+       the power sequencer's isolation, partition reset and request outputs
+       keep asynchronous assertion.
+     - top core_reset for the survival of the state. The edge itself is not
+       yet covered.
+   * - S2
+     - ``rst_cfg_n`` alone cleared the page pointers and the log, so the
+       engine programmed pages that had already been relocated.
+     - high
+     - A retained reset clears them only while both resets are low. After
+       ``rst_cfg_n`` alone the window pauses until ``CTRL.RESUME``.
+     - top cfg_reset
+   * - S3
+     - A read issued before the partition had a slot for it held the shared
+       channel bus, and the bus could deadlock.
+     - high
+     - An accepted descriptor reserves a slot, and its READ is sent only after
+       the acceptance.
+     - Murphi relocation
+   * - S4
+     - The next-page pointer had no end and ran on past the pages given to the
+       window.
+     - high
+     - ``LAST_PAGE`` per channel. At the end the channel gives no grant and
+       sets ``IRQ.RANGE_END``, and grants resume when a new range is written.
+     - top range_end
+   * - S5
+     - A reset of one clock domain alone made the other domain see false
+       toggle events or miss real ones.
+     - high
+     - Each domain sees the other's reset, ignores its events and realigns its
+       toggle copies. A bitmap access waiting on the core gets SLVERR.
+     - top core_reset, cfg_reset
+   * - S6
+     - A top signal held high into an unpowered partition forward-biases the
+       antenna diodes on its input net into VDD_CH.
+     - medium
+     - Every top-to-partition signal is clamped to 0 as well, except the
+       clock and reset, which are held low by the clock gate and the
+       sequencer.
+     - not yet covered
+
+R4 is to be covered by the scan shift simulation through every chain, and S6
+by the four-state simulation with VDD_CH off, once these exist.

@@ -1,0 +1,731 @@
+==========================================
+Coquet-CRE copyback relocation engine
+==========================================
+
+.. sectnum::
+
+.. contents::
+   :depth: 2
+
+Overview
+========
+
+Coquet-CRE is the copyback relocation engine of a radiation-tolerant
+satellite-recorder flash controller. It reads the valid pages of four flash
+channels, checks the LDPC syndrome of every codeword as it streams in, and
+programs clean codewords to their new page on the same or another channel.
+A codeword whose syndrome is not zero is sent to the controller's LDPC
+decoder, and the corrected data that comes back is re-encoded and programmed
+in the same way.
+
+The design is implemented in IHP SG13G2 as two hardened levels. The channel
+partition ``cre_channel`` is placed four times (``u_channel0`` to
+``u_channel3``) on the switched supply VDD_CH. The top ``cre_top`` holds the
+scheduler, crossbar, decoder link, re-encoder, registers and power sequencer
+on the always-on supply VDD_AON.
+
+The main figures are given in the following table.
+
+=============================  =================================================
+Item                           Value
+=============================  =================================================
+Core clock ``clk_core``        133 MHz (7.518 ns)
+Configuration clock            ``clk_cfg``, 66.5 MHz (15.036 ns), synchronous
+Scan shift                     25 MHz (40 ns) on both clocks
+Codeword                       576 bytes, 72 words of 64 bits
+Partition input rate           one word per cycle, 72 cycles per codeword
+Verdict latency                5 cycles, 6 at most
+Slots per partition            7, in two 256x64 SRAMs
+SRAMs                          11 (8 in the partitions, 3 in the top)
+Planned size                   14,000 cells per partition, 16,000 in the top
+=============================  =================================================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+Both clocks come from one source. ``clk_cfg`` is ``clk_core`` divided by two
+outside the block, and its rising edge arrives within 100 ps of every second
+``clk_core`` rising edge at the pins. Paths between the two clocks are timed
+as synchronous paths, with the 100 ps added to the uncertainty between them.
+Every event that passes between the domains is a level or a toggle, never a
+one-cycle pulse, because a ``clk_cfg`` pulse lasts two ``clk_core`` cycles and
+a ``clk_core`` pulse can fall between two ``clk_cfg`` edges.
+
+The clocks are listed in the following table.
+
+=============  ==============  ===========  ===================================
+Clock          Function mode   Shift mode   Domain
+=============  ==============  ===========  ===================================
+``clk_core``   7.518 ns        40 ns        partitions, scheduler, crossbar,
+                                            decoder link, re-encoder, power
+                                            sequencer, BIST
+``clk_cfg``    15.036 ns       40 ns        AXI4-Lite registers, page
+                                            pointers, completion log
+=============  ==============  ===========  ===================================
+
+Uncertainty is 0.25 ns for setup and 50 ps for hold in every mode.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low. Each is taken through a
+two-stage synchronizer in its own domain, so that it is asserted and released
+on a clock edge. Synchronous assertion is needed because the bitmap SRAMs and
+the ``clk_cfg`` registers must survive a core reset, and an asynchronous
+assertion close to a clock edge can corrupt the write that the SRAM or the
+register samples at that edge. The power sequencer's isolation, partition
+reset and ``vdd_ch_req`` outputs are the exception: they take
+``rst_core_n`` asynchronously, so that the clamps close at once.
+
+Each reset must be held low for at least four edges of its own clock, with
+that clock running, because assertion passes through the synchronizer.
+
+A third reset, the retained reset, clears the page pointers, the completion
+log and the window state. It is asserted only while both ``rst_core_n`` and
+``rst_cfg_n`` are low, so a reset of one domain alone never loses them.
+
+The effect of each reset alone is given in the following table.
+
+======================  ======================================================
+Reset                   Effect
+======================  ======================================================
+``rst_core_n`` alone    Clears the scheduler, in-flight table, crossbar,
+                        decoder link, re-encoder and power sequencer. VDD_CH
+                        is requested off, and the partitions are reset and
+                        isolated. Window state, page pointers, completion log
+                        and bitmaps are kept. Programs that the reset cut are
+                        logged as skipped. After the reset the engine powers
+                        the partitions up again and walks the active bitmap
+                        from row 0.
+``rst_cfg_n`` alone     Clears the AXI4-Lite interface, the interrupt enables
+                        and status, and any bitmap access in progress. Page
+                        pointers, completion log, window state and bitmaps
+                        are kept. The window is paused: no new read is issued
+                        and no new grant is given until the host writes
+                        ``CTRL.RESUME``. Transfers already granted finish.
+both                    Every register takes its reset value.
+======================  ======================================================
+
+No port accepts a transfer while the logic behind it is in reset. While its
+domain is in reset, every ``ready`` output of that domain is low, and every
+``valid`` output is low. The chip resets the channel sequencers and the LDPC
+decoder with ``rst_core_n`` (see the integration notes), so no read word,
+status or decoder return of before the reset is delivered after it.
+
+Each domain sees the other's reset. While the core is in reset, the
+``clk_cfg`` side ignores events from the core, realigns its toggle copies to
+their reset value, and answers a bitmap access that waits on the core with
+SLVERR. While the ``clk_cfg`` side is in reset, the core ignores its events
+and realigns its own copies in the same way.
+
+Modes
+-----
+
+The design has two timing modes. ``func`` is normal operation with
+``test_mode`` = 0. ``shift`` holds ``test_mode`` = 1 and ``scan_en`` = 1 by
+case analysis, with both clocks at 40 ns. Capture is launched on capture with
+``scan_en`` static, so ``scan_en`` is not timed at speed.
+
+In test mode the power sequencer is overridden: isolation passes, the
+partition clocks run, ``vdd_ch_req`` is held at 1, and every internal reset
+comes straight from its reset port. Scan data therefore never reaches a
+reset, a clamp enable or the board.
+
+Codeword and scrambling
+=======================
+
+Codeword format
+---------------
+
+A codeword is 72 words of 64 bits, sent in order: data words 0 to 63, then
+parity words 0 to 7 (words 64 to 71). Bit 0 of a word is its least
+significant bit.
+
+The code is a quasi-cyclic LDPC code whose parity-check matrix has 8 block
+rows and 72 block columns of 64 x 64 circulants. A circulant with shift
+``s`` applied to a word ``x`` gives ``rot(x, s)``, whose bit ``i`` is bit
+``(i + s) mod 64`` of ``x`` (a right rotation by ``s``).
+
+The data part (block columns 0 to 63) has the shift
+
+   s(r, c) = (37 r + 11 c + 5 r c) mod 64
+
+for block row ``r`` and block column ``c``. The table below is generated from
+this rule by ``tools/shift_table.py``.
+
+.. include:: shift_table.rst
+
+The parity part (block columns 64 to 71) is dual-diagonal. Parity column
+``64 + j`` has an identity circulant in block row ``j`` and, for ``j`` below
+7, in block row ``j + 1``.
+
+Syndrome and encoding
+---------------------
+
+For data words ``d[0]`` to ``d[63]`` and parity words ``p[0]`` to ``p[7]``,
+syndrome block ``r`` is
+
+   S[r] = XOR over c of rot(d[c], s(r, c)) XOR p[r] XOR p[r - 1]
+
+with ``p[-1]`` = 0. A codeword is clean when all eight syndrome blocks are
+zero. The encoder sets ``p[j]`` to the XOR of the data parts of syndrome
+blocks 0 to ``j``, which makes every ``S[r]`` zero.
+
+Scrambling
+----------
+
+After encoding, all 72 words are XORed with a key stream from the PRBS
+generator x^31 + x^28 + 1, seeded from the 24-bit page address. The bit
+sequence ``b`` starts with the 31 seed bits
+
+   b[i] = seed[i] for i = 0 to 30, where seed = {7'b1010101, page[23:0]}
+
+and continues with b[n] = b[n - 31] XOR b[n - 28]. Bit ``i`` of key word
+``w`` is b[31 + 64 w + i], for ``w`` = 0 to 71. Because the seed's upper
+seven bits are never all zero, no page gives a stuck generator.
+
+A partition descrambles a codeword with its source page address and
+rescrambles it with the target page address granted to it. The re-encoder
+scrambles with the target page address.
+
+Channel partition
+=================
+
+Data flow
+---------
+
+A partition serves one flash channel. The top sends it a descriptor for each
+page that it reads, and the channel's sequencer then delivers the page's 72
+words on ``rd``. The partition descrambles them, computes the syndrome on the
+fly and stores the descrambled words in a slot. When the last word is in, it
+reports the verdict on ``vd`` and, in arrival order, requests a destination
+for the slot on ``req``: the target channel if the codeword is clean, the
+decoder link if not. The top answers with a grant that carries the target page
+address, and the partition streams the slot on ``ob``, rescrambled for the
+target page when the destination is a channel, and descrambled as stored when
+it is the decoder link.
+
+Descriptors
+-----------
+
+A descriptor carries a 6-bit tag, the 24-bit source page address and the
+2-bit target channel. The partition accepts a descriptor only when one of its
+seven slots is free, and the slot stays reserved for that descriptor until its
+last word has left on ``ob``. The top sends the read command for a page only
+after its descriptor has been accepted, so a read never waits for a slot and
+the shared flash bus is never held by a read that cannot drain.
+
+Descriptors are taken in order. Word 0 of the ``rd`` stream after a
+codeword's last word belongs to the next accepted descriptor. ``rd_ready`` is
+low while no descriptor is waiting for its words.
+
+Syndrome pipeline
+-----------------
+
+The syndrome path is built of ``N`` rotate-and-accumulate units, where ``N``
+is the sizing parameter ``ROTATORS`` (8, or 4). With ``N`` = 8, unit ``r``
+serves block row ``r``, and the partition accepts one word per cycle. With
+``N`` = 4, unit ``u`` serves block rows ``u`` and ``u + 4`` in two successive
+cycles, and the partition accepts a word every second cycle. The
+accumulators hold 512 bits in both cases.
+
+The pipeline stages are given in the following table, with cycle 0 as the
+cycle in which a word is accepted.
+
+=======  ==============  =====================================================
+Cycle    Stage           Work
+=======  ==============  =====================================================
+0        E0 ingress      word accepted on ``rd_valid`` and ``rd_ready``,
+                         counted 0 to 71
+1        E1 descramble   key word XORed in, result registered and replicated
+                         to the rotators and to the slot write path
+2        E2 rotate       each unit rotates the word by s(r, c), or passes a
+                         parity word unrotated to rows ``j`` and ``j + 1``
+3        E3 accumulate   accumulators updated, cleared at word 0
+4        E4 detect       one zero flag registered for each 64-bit block
+5        E5 verdict      ``vd_valid`` with ``vd_clean`` and ``vd_tag``
+=======  ==============  =====================================================
+
+The verdict is therefore valid 5 cycles after the last word is accepted, and
+never more than 6. ``vd_valid`` is a one-cycle pulse and has no ready.
+
+Slot buffer
+-----------
+
+The descrambled words are written to two ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+SRAMs. Slot ``s`` (0 to 6), word ``w`` (0 to 71) sits at linear address
+``a = 72 s + w``. Bit 0 of ``a`` selects the SRAM and ``a >> 1`` gives the
+row, so the seven slots use rows 0 to 251 of each SRAM. A read and a write
+can run in the same cycle when they address different SRAMs. The read wins a
+conflict, and the word to be written waits in a one-word write buffer until
+its SRAM is free. The write wins only when the write buffer is full and a
+second word is waiting. This keeps the outbound stream at one word per cycle
+while words arrive at every cycle or every second cycle.
+
+Every SRAM output is registered by a flop placed at the SRAM's pins, because
+its clock-to-output is 5.2 ns at the slow corner. A read therefore takes two
+cycles from address to registered data. The outbound path holds enough words
+in flight to stream without gaps while ``ob_ready`` is high, and stalls
+without loss when it falls.
+
+Request, grant and outbound stream
+----------------------------------
+
+Slots leave in the order in which their descriptors were accepted. When the
+oldest occupied slot has its verdict, the partition raises ``req_valid`` with
+``req_dest`` (the target channel 0 to 3 for a clean codeword, 4 for the
+decoder link) and ``req_tag``. It holds them until ``gnt_valid``, a one-cycle
+pulse from the top that carries ``gnt_page``. For a channel destination the
+partition rescrambles the 72 words with ``gnt_page``; for the decoder link it
+ignores ``gnt_page`` and sends them descrambled. The stream on ``ob`` is 72
+words, with ``ob_last`` on word 71. The slot is freed when word 71 is
+accepted. A request can be raised while the previous slot is still streaming,
+and the grant for it is held by the top until that stream has ended.
+
+``idle`` is high when no slot is reserved and no descriptor is waiting.
+
+Partition ports
+---------------
+
+The partition's ports are listed in the interface specification, section Partition ports. Every output comes
+from a register. Every input goes to a register after at most two levels of
+logic. The port budgets are derived in the floorplan section.
+
+Top level
+=========
+
+Units
+-----
+
+The top holds the units listed in the following table.
+
+=================  ==========  ===============================================
+Unit               Clock       Function
+=================  ==========  ===============================================
+``cre_axi_regs``   clk_cfg     AXI4-Lite slave, registers, window state, page
+                               pointers, completion log, bitmap window,
+                               ``irq``
+``cre_scheduler``  clk_core    bitmap walk, descriptors and read commands,
+                               in-flight table, bitmap clears, outcomes
+``cre_xbar``       clk_core    one arbiter per target channel, page
+                               allocation, program commands and streams
+``cre_declink``    clk_core    round robin over the partitions onto
+                               ``dec_tx``
+``cre_reencoder``  clk_core    returned data buffer, parity, rescrambler,
+                               crossbar request
+``cre_pwrseq``     clk_core    VDD_CH request, isolation, partition resets and
+                               clock gates, test-mode overrides
+``cre_clamp``      none        AND-gate clamp on every signal between a
+                               partition and the top
+``cre_bist_ctrl``  clk_core    start, abort and status of the 11 march
+                               engines
+=================  ==========  ===============================================
+
+Bitmaps and source pages
+------------------------
+
+The host marks the valid pages of a window in a bitmap of 8,192 bits, held in
+a ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAM. Two bitmaps (0 and 1) are used
+alternately. Bit ``b`` of row ``r`` is page index ``k = 32 r + b``. Its source
+channel is ``k mod 4`` and its source page address is
+``SRC_BASE + (k >> 2)``, where ``SRC_BASE`` is the bitmap's own base register.
+A row therefore covers eight pages on each channel, and a walk keeps all four
+channels busy.
+
+Each bitmap is owned by the host or by the engine. The host can read and write
+only a bitmap that it owns, and gets SLVERR otherwise. ``CTRL.START`` hands a
+host-owned bitmap to the engine. The engine hands it back when all its bits
+are clear and no in-flight entry refers to it, or when the window is stopped
+and no in-flight entry refers to it.
+
+Window
+------
+
+A window is started by ``CTRL.START`` with the bitmap number in
+``CTRL.BITMAP``. If no window is active, the engine powers VDD_CH up and walks
+that bitmap. If a window is active on the other bitmap and none is queued,
+the bitmap is queued, and its walk starts when the active walk has finished,
+without a power cycle. A start that finds both bitmaps busy, or a bitmap that
+the host does not own, is refused with ``IRQ.START_REFUSED``.
+
+A walk reads rows 0 to 255 in order and issues every set bit, channel by
+channel, as the channel's slots allow. A walk pass that issues nothing, and
+ends with no in-flight entry on that bitmap, finds the bitmap clear, and the
+bitmap goes back to the host. Otherwise a new pass starts from row 0 once
+every entry of the previous pass on that bitmap has ended. Pages that a
+VDD_CH loss or a core reset dropped are found again in this way.
+
+``CTRL.STOP`` stops the issue of new reads. Entries in flight finish, and the
+bitmaps go back to the host with whatever bits are still set. The window is
+done when the engine owns no bitmap. VDD_CH is then switched off, and
+``IRQ.WINDOW_DONE`` is set.
+
+In-flight table
+---------------
+
+Every page from the issue of its descriptor to its final outcome holds an
+entry of the in-flight table. The table has 64 entries, 16 for each source
+channel, and the tag is ``{source channel, entry}``. An entry records its
+bitmap, page index, target channel, state, retry flag and, once granted, its
+target page.
+
+The states are listed in the following table.
+
+=========  ===================================================================
+State      Meaning
+=========  ===================================================================
+FREE       unused
+READ       descriptor accepted, codeword in the partition
+DECODE     codeword on the decoder link or in the decoder
+ENCODE     corrected data in the re-encoder
+PROGRAM    program command sent, status awaited
+=========  ===================================================================
+
+A page ends in one of the outcomes of the following table. Each ending clears
+the page's bit in its own bitmap and writes one completion log entry.
+
+==================  ==========================================================
+Outcome             Cause
+==================  ==========================================================
+RELOCATED           program status passed
+DECODE_FAILED       the decoder returned the page with ``dec_rx_fail``; the
+                    returned data is discarded and never re-encoded
+PROGRAM_FAILED      the second program of the page failed
+==================  ==========================================================
+
+A first program failure re-issues the page. Its entry goes back to READ with
+the retry flag set, the scheduler sends a new descriptor and read command for
+the same source page, and the codeword is programmed to the page that the
+next grant allocates. A page therefore costs at most two target pages.
+
+When VDD_CH is lost, every entry in READ is freed without an outcome, and its
+bit stays set. Entries in DECODE, ENCODE and PROGRAM continue. When the core
+is reset, the whole table is cleared. Programs cut by a core reset are logged
+by the ``clk_cfg`` side as SKIPPED (see page allocation).
+
+Bitmap clears
+-------------
+
+A clear is one write to the bitmap SRAM with a bit mask that holds only the
+bit to clear, so it never reads the row. Two clears to one row, in the same
+cycle from two channels or in successive cycles, therefore both take effect
+without a merge or a stall. Clears that arrive in the same cycle are written
+one per cycle, in channel order. The walk's row reads take the port only in
+cycles without a clear. Host accesses reach only a host-owned bitmap, so they
+never meet a clear.
+
+Crossbar and page allocation
+----------------------------
+
+The crossbar has one arbiter for each target channel, with five sources: the
+four partitions and the re-encoder. It grants in round-robin order, and keeps
+a grant for a whole codeword, so words of two codewords never mix on one
+program stream. A source has at most one request at a time.
+
+Each target channel has a next-page register ``NEXT_PAGE`` and a last-page
+register ``LAST_PAGE`` in the ``clk_cfg`` domain. At a grant the crossbar
+allocates ``NEXT_PAGE`` to the codeword and increments it. If ``NEXT_PAGE``
+is above ``LAST_PAGE``, the channel gives no grant and sets
+``IRQ.RANGE_END`` for that channel, and grants resume when the host writes a
+new range. Pages of a target channel are therefore programmed in grant order,
+and a codeword that went through the decoder takes the page that its own grant
+allocates, never one reserved earlier.
+
+For each grant the crossbar sends the program command on the target
+channel's ``cmd`` port before the first data word, then streams the 72 words
+on ``pg`` with ``pg_last`` on the last one. The command port is shared with
+read commands, and a command is never split. If the source partition loses
+VDD_CH before its last word, the crossbar ends the stream at once with
+``pg_abort`` and ``pg_last`` on one word, the sequencer cancels that program,
+and the page number is given back (``NEXT_PAGE`` is not incremented twice for
+one codeword).
+
+Because ``NEXT_PAGE`` is a ``clk_cfg`` register, an allocation crosses to
+``clk_cfg`` as a toggle, and the channel gives no further grant until the
+increment has been acknowledged. A grant takes at least 73 cycles, so this
+costs no throughput.
+
+The ``clk_cfg`` side also keeps, for each target channel, the page up to
+which statuses have been received. After a core reset it logs every page
+allocated and not yet reported as one SKIPPED entry (first page and count),
+and sets ``IRQ.SKIPPED``.
+
+Decoder link and re-encoder
+---------------------------
+
+``cre_declink`` grants the decoder-link requests of the partitions in
+round-robin order and forwards the 72 words of each to ``dec_tx``, with the
+entry's tag on ``dec_tx_tag`` and ``dec_tx_last`` on word 71. If the source
+loses VDD_CH before its last word, the link ends the stream with
+``dec_tx_abort`` and ``dec_tx_last`` on one word, and the decoder drops it.
+
+The decoder returns 64 corrected data words on ``dec_rx``, with the tag and
+``dec_rx_last`` on word 63. ``dec_rx_fail`` is valid with ``dec_rx_last``.
+The re-encoder writes the words into one of four 64-word buffers of its
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and accumulates the syndrome of the data
+part with eight rotate-and-accumulate units. When the return ends with
+``dec_rx_fail``, the buffer is released and the page ends as DECODE_FAILED.
+Otherwise the re-encoder requests the entry's target channel from the
+crossbar, and at the grant streams the 64 data words from its SRAM and the 8
+parity words, all scrambled with the granted page. ``dec_rx_ready`` is low
+while no buffer is free.
+
+The SRAM has one port, so each returned codeword takes 64 writes and 64 reads,
+and the decoder path carries one codeword in about 136 cycles. Four channels
+deliver one codeword every 72 cycles, so up to about half of all codewords
+can fail without slowing the channels.
+
+Command and status
+------------------
+
+Commands and statuses are 40-bit words, whose formats are given in
+the interface specification, section Command and status. The scheduler sends a READ for each accepted descriptor,
+and the crossbar a PROGRAM for each grant to a channel. The sequencer returns
+one program status for each PROGRAM, with its tag, in program order.
+
+Owed read words
+---------------
+
+The top owns ``ch*_rd_ready``. It counts, for each channel, the words still
+owed by every issued read (72 each). While VDD_CH is on, ``ch*_rd_ready``
+follows the partition's ``rd_ready``. After VDD_CH is lost, the top accepts
+and discards the owed words, and gives the partition no new descriptor until
+its channel owes nothing.
+
+Power
+=====
+
+Domains
+-------
+
+The partitions and their SRAMs are on VDD_CH. The top, including its SRAMs
+and every clamp, is on VDD_AON. VSS is shared and joined in metal. Both
+supplies are 1.2 V, so no level shifter is needed. The UPF is
+``upf/cre_top.upf``.
+
+Every partition output reaches always-on logic only through a clamp to 0 in
+the top's always-on area. Every top signal into a partition is also clamped to
+0 before VDD_CH is switched off, so that no input drives the unpowered
+partition through the antenna diodes on its input nets. The exceptions are
+the partition clock, which its clock gate holds low, and the partition reset,
+which the power sequencer holds low while VDD_CH is off.
+
+Power sequencer
+---------------
+
+``cre_pwrseq`` powers VDD_CH up in the following order: raise
+``vdd_ch_req``, wait for the synchronized ``vdd_ch_pgood``, wait 1,024
+cycles for the supply to settle, release the partition resets with their
+clocks gated, start the clocks 8 cycles later, and release isolation 8 cycles
+after that. Power-up starts when the scheduler requests it for a window or
+BIST. Power-down reverses the order. It starts when the scheduler reports the
+window done and every partition is idle, or at once when ``vdd_ch_pgood``
+falls. An idle partition alone never powers VDD_CH down, because every
+partition is idle just after power-up.
+
+A loss of ``vdd_ch_pgood`` closes isolation and asserts the partition resets
+in the same cycle, and is reported to the scheduler, crossbar, decoder link
+and BIST controller. The board must drop ``vdd_ch_pgood`` at least 1 us
+before VDD_CH leaves its operating range.
+
+Test
+====
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains and the top has
+four of its own, one of them for the ``clk_cfg`` domain, so no chain crosses
+a clock domain. The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` carry the
+partitions' chains (``4 i`` to ``4 i + 3`` for ``u_channel{i}``), and
+``scan_in[19:16]`` and ``scan_out[19:16]`` the top's. No chain ends on a
+synchronizer's first stage. Every clock gate is an ``sg13g2_slgcp_1`` behind
+the wrapper ``cre_clock_gate`` and opens on ``scan_en``.
+
+Shift power is estimated from the scan shift simulation's activity and must
+stay below the functional peak, so the IR-drop limit also covers shift.
+
+Memory BIST
+-----------
+
+Every SRAM has a march C- engine in its wrapper that drives the SRAM's BIST
+port at ``clk_core``. The march is
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+over all 256 rows with all-zero and all-one words. An engine reports done and
+pass. The engines start together from ``BIST_CTRL.START`` and run in
+parallel.
+
+A start is accepted only when no window is active and the in-flight table is
+empty. Otherwise it sets ``BIST_STATUS.REFUSED`` and ``IRQ.BIST``. BIST holds
+VDD_CH on while it runs. Each engine leaves one cycle without access on each
+side of every change of ``A_BIST_EN``. If VDD_CH falls during BIST, the run
+ends with ``BIST_STATUS.ABORTED``. A march leaves every word 0, so the
+bitmaps must be loaded again after BIST.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline is 1.3 times as tall as wide at 52% utilization of
+the routed design (standard cells without fill, and macros, over the core).
+The routed cell area is predicted from the first synthesis as (synthesized
+area + 14.5 um2 for each flop's scan mux) x 1.2 and confirmed at the first
+placement. The two SRAMs (784.48 x 118.78 um) stand as columns flush with the
+north edge and with the west and east core edges. The west SRAM is turned R90
+so that its pins face east, and the east SRAM is its mirror image with its
+pins facing west. The south 300 um holds the ingress, descrambler and
+outbound logic next to the ports, and the rotators and accumulators sit
+between the SRAM columns. Signals use Metal1 to Metal5. The grid uses Metal5
+and TopMetal1, and the TopMetal1 straps serve as the partition's supply pins.
+The sizes, pin sides and port budgets are derived in the document Coquet-CRE
+floorplan derivations.
+
+Top
+---
+
+The top is about twice as wide as tall. The four partitions stand in a row,
+channel 0 at the west, with plain routing channels of at most 40 um between
+them. The south band holds each channel's clamps, port registers, command
+merge and crossbar column under its partition, and the decoder link,
+re-encoder and its SRAM under partitions 1 and 2. The north band holds the
+AXI registers, the bitmap SRAMs, the scheduler and the power sequencer. Top
+signals use up to Metal5 and never cross a partition.
+
+IR drop
+-------
+
+The limit is 2% on each rail at 1.25 times the peak-workload power, which is
+1.6% at the workload power that sign-off uses. It is shared as 0.6% inside
+the partition and 1.0% in the top, because the drops add along VDD_CH and
+VSS.
+
+Unit interfaces
+===============
+
+This section fixes the ports between the units, so that each can be built
+and tested on its own.
+
+Wrappers
+--------
+
+The wrappers in ``rtl/common`` are listed in the following table.
+
+======================  ======================================================
+Wrapper                 Ports
+======================  ======================================================
+``cre_sram_256x64``     ``clk``, ``rst_n``, ``men``, ``wen``, ``addr[7:0]``,
+``cre_sram_256x32``     ``din``, ``mask`` (write bit mask, 1 writes the bit),
+                        ``dout`` (registered), ``bist_run``, ``bist_done``,
+                        ``bist_pass``, ``test_mode``. A read issued in cycle
+                        ``k`` gives ``dout`` in cycle ``k + 2``. The march
+                        engine ``cre_march`` sits inside and owns the BIST
+                        port. ``A_DLY`` is tied to 1.
+``cre_march``           ``clk``, ``rst_n``, ``run``, ``done``, ``pass`` and the
+                        SRAM's ``A_BIST_*`` pins, parameter ``WIDTH``
+``cre_clock_gate``      ``clk``, ``enable``, ``scan_en``, ``gated_clk``
+                        (``sg13g2_slgcp_1``)
+``cre_sync``            ``clk``, ``rst_n``, ``d``, ``q``: two flops, parameter
+                        ``RESET_VALUE``
+``cre_reset_sync``      ``clk``, ``rst_n`` (pin), ``test_mode``, ``sync_rst_n``:
+                        synchronous assertion and release, bypassed in test
+                        mode
+``cre_clamp``           ``data_in[WIDTH-1:0]``, ``enable``, ``data_out``:
+                        ``data_out = data_in & {WIDTH{enable}}``
+======================  ======================================================
+
+A bitmap clear is one write with a mask that holds only the bit to clear, so
+it never reads the row, and two clears to one row in successive cycles both
+take effect. The clear stage of the scheduler therefore needs no merge or
+stall, and the read-modify-write hazard of the first plan cannot arise.
+
+Package
+-------
+
+``cre_pkg`` holds the circulant shift ``circulant_shift(r, c)``, the rotation
+``rotate_right(x, s)``, the PRBS functions ``prbs_seed(page)``,
+``prbs_key(state)`` and ``prbs_next(state)``, and the opcodes and log kinds.
+Every unit that rotates or scrambles uses them.
+
+Configuration side and core side
+--------------------------------
+
+``cre_axi_regs`` holds the retained state on ``clk_cfg``. The signals between
+it and the core units are listed in the following table. Levels are read
+directly in the other domain, because the clocks are synchronous. A toggle
+event flips its ``req`` signal once per event, with the data held, and the
+receiver flips ``ack`` when it has taken it. A sender never changes the data
+while ``req`` differs from ``ack``.
+
+=====================================================  =====================  ===============================================
+Signal                                                 From                   Meaning
+=====================================================  =====================  ===============================================
+``walk_valid``                                         axi_regs               a window is active and not stopped
+``walk_bitmap``                                        axi_regs               bitmap to walk
+``window_stop``                                        axi_regs               STOP written: issue no new read
+``window_paused``                                      axi_regs               paused after ``rst_cfg_n`` alone
+``window_active``                                      axi_regs               the engine owns a bitmap
+``src_base[47:0]``                                     axi_regs               ``SRC_BASE0`` and ``SRC_BASE1``
+``target_map[7:0]``                                    axi_regs               ``TARGET_MAP``
+``next_page[95:0]``                                    axi_regs               ``NEXT_PAGE*``
+``last_page[95:0]``                                    axi_regs               ``LAST_PAGE*``
+``bitmap_done_req``, ``_ack``                          scheduler              toggle: ``walk_bitmap`` is clear and
+                                                                              unreferenced, give it back
+``log_req``, ``_ack``, ``log_entry[63:0]``             scheduler              toggle: push one completion log entry
+``alloc_req[3:0]``, ``_ack``, ``alloc_return[3:0]``    xbar                   toggle per target channel: +1 on
+                                                                              ``NEXT_PAGE``, or -1 with ``alloc_return``
+                                                                              (aborted stream)
+``done_req[3:0]``, ``_ack``                            scheduler              toggle per target channel: a program
+                                                                              status arrived
+``table_empty``                                        scheduler              no in-flight entry
+``status_ignored_req``, ``_ack``                       scheduler              toggle: one ignored status
+``bmp_req``, ``bmp_ack``                               axi_regs, scheduler    four-phase host bitmap access, with
+                                                                              ``bmp_write``, ``bmp_sel``, ``bmp_row[7:0]``,
+                                                                              ``bmp_wdata[31:0]`` and ``bmp_rdata[31:0]``
+``bist_start_req``, ``_ack``                           axi_regs               toggle: BIST start
+``bist_status[31:0]``                                  bist_ctrl              ``BIST_STATUS`` value
+``bist_event_req``, ``_ack``                           bist_ctrl              toggle on every end, refusal or abort
+``powered``                                            pwrseq                 ``STATUS.POWERED``
+``power_loss_req``, ``_ack``                           pwrseq                 toggle: ``vdd_ch_pgood`` fell
+``core_in_reset``                                      core                   core synchronized reset asserted
+``cfg_in_reset``                                       axi_regs               ``clk_cfg`` synchronized reset asserted
+=====================================================  =====================  ===============================================
+
+Core units
+----------
+
+The signals between the core units are listed in the following table. Pulses
+are one ``clk_core`` cycle long.
+
+===============================================================  ======================  ==========================================
+Signal                                                           From                    Meaning
+===============================================================  ======================  ==========================================
+``power_request``                                                scheduler               VDD_CH wanted for a window
+``window_done``                                                  scheduler               the window has ended, power down
+``bist_power_request``                                           bist_ctrl               VDD_CH wanted for BIST
+``powered``                                                      pwrseq                  partitions running, isolation released
+``power_loss``                                                   pwrseq                  pulse: VDD_CH lost
+``isolate_n``                                                    pwrseq                  clamp enable (0 clamps)
+``partition_rst_n[3:0]``                                         pwrseq                  partition resets
+``partition_clk_en[3:0]``                                        pwrseq                  partition clock gate enables
+``read_cmd_valid[3:0]``, ``_ready``, ``read_cmd_data[159:0]``    scheduler               READ command for the channel's command
+                                                                                         merge
+``program_issued``, ``program_tag``                              xbar                    pulse: PROGRAM sent for the tag, entry
+                                                                                         moves to PROGRAM
+``decode_issued``, ``decode_tag``                                declink                 pulse: codeword sent to the decoder,
+                                                                                         entry moves to DECODE
+``encode_started``, ``encode_tag``                               reencoder               pulse: good return, entry moves to
+                                                                                         ENCODE
+``decode_failed``, ``decode_failed_tag``                         reencoder               pulse: return with ``dec_rx_fail``
+``stream_aborted``, ``stream_aborted_tag``                       xbar, declink           pulse: a stream was cut by a loss, entry
+                                                                                         is freed without outcome
+``target_lookup_tag``, ``target_lookup_channel``                 reencoder, scheduler    target channel of an entry, one cycle
+                                                                                         after the tag
+``owed_clear[3:0]``                                              top                     channel owes no read word
+===============================================================  ======================  ==========================================
