@@ -249,8 +249,16 @@ Cycle    Stage           Work
 5        E5 verdict      ``vd_valid`` with ``vd_clean`` and ``vd_tag``
 =======  ==============  =====================================================
 
-The verdict is therefore valid 5 cycles after the last word is accepted, and
-never more than 6. ``vd_valid`` is a one-cycle pulse and has no ready.
+The key word is XORed onto ``rd_data`` in the cycle of acceptance and the
+result is registered as E1. The verdict is therefore valid 5 cycles after the
+last word is accepted at ``ROTATORS`` = 8, and 6 cycles at ``ROTATORS`` = 4.
+``vd_valid`` is a one-cycle pulse and has no ready.
+
+``rd_ready`` is registered. It rises two cycles after the first descriptor is
+accepted, one cycle to record the slot and one to load the key. Codewords
+follow one another without a gap when the next descriptor was accepted before
+the current codeword's last word. At ``ROTATORS`` = 4, ``rd_ready`` is low in
+the cycle after every accepted word.
 
 Slot buffer
 -----------
@@ -285,7 +293,13 @@ words, with ``ob_last`` on word 71. The slot is freed when word 71 is
 accepted. A request can be raised while the previous slot is still streaming,
 and the grant for it is held by the top until that stream has ended.
 
-``idle`` is high when no slot is reserved and no descriptor is waiting.
+``idle`` is high when no slot is reserved and no descriptor is waiting, and
+during reset. ``req_valid`` rises two cycles after ``vd_valid``, and the first
+``ob`` word follows ``gnt_valid`` by five cycles. At most one granted slot
+waits to stream. A grant that arrives while the previous slot is still being
+read waits until those reads are done. A grant without a request is ignored.
+While ``bist_run`` is high, and for three cycles after it falls,
+``desc_ready`` and ``rd_ready`` are low.
 
 Partition ports
 ---------------
@@ -627,8 +641,9 @@ Wrapper                 Ports
                         ``k`` gives ``dout`` in cycle ``k + 2``. The march
                         engine ``cre_march`` sits inside and owns the BIST
                         port. ``A_DLY`` is tied to 1.
-``cre_march``           ``clk``, ``rst_n``, ``run``, ``done``, ``pass`` and the
-                        SRAM's ``A_BIST_*`` pins, parameter ``WIDTH``
+``cre_march``           ``clk``, ``rst_n``, ``run``, ``done``, ``pass``,
+                        ``read_data`` (the wrapper's registered ``dout``) and
+                        the SRAM's ``A_BIST_*`` pins, parameter ``WIDTH``
 ``cre_clock_gate``      ``clk``, ``enable``, ``scan_en``, ``gated_clk``
                         (``sg13g2_slgcp_1``)
 ``cre_sync``            ``clk``, ``rst_n``, ``d``, ``q``: two flops, parameter

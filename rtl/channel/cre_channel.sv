@@ -76,8 +76,8 @@ module cre_channel
   logic                 slot_free;
 
   // BIST request
-  // The functional ports stay closed for two cycles after bist_run falls,
-  // which covers the march engine's exit from the BIST port.
+  // Descriptors and read words stay blocked for two cycles after the march
+  // engines see bist_run fall, which covers their exit from the BIST port.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       bist_history_q <= '0;
@@ -241,6 +241,8 @@ module cre_channel
       verdict_due_q <= {verdict_due_q[VERDICT_CYCLES-2:0], last_accept};
   end
 
+  // The check samples the reset at the clock edge, while the logic resets
+  // asynchronously.
   // verilator lint_off SYNCASYNCNET
   verdict_latency: assert property (@(posedge clk_core) disable iff (!rst_core_n)
     vd_valid == verdict_due_q[VERDICT_CYCLES-1]);
