@@ -28,6 +28,7 @@ module cre_channel_tb;
   string  test_name;
   int     seed;
   real    period_ns;
+  bit     clock_running;
   int     rotators;
   longint trace_from;
   longint trace_to;
@@ -102,11 +103,18 @@ module cre_channel_tb;
   // ===========================================================================
   // Clock and watchdog
   // ===========================================================================
+  // The clock stops low when clock_running falls, as behind the power
+  // sequencer's clock gate.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.518;
-    clk_core = 1'b0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    clk_core      = 1'b0;
+    clock_running = 1'b1;
+    forever begin
+      #(period_ns / 2.0);
+      if (clock_running || clk_core)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -780,6 +788,23 @@ module cre_channel_tb;
     wait_edges(1);
   endtask
 
+  // As the power sequencer does it: reset asserted, the clock stopped after
+  // the given number of edges, reset released, and the clock started 8 cycles
+  // later. Flops without a reset keep their old contents across it.
+  task automatic gated_reset(int edges);
+    next_rst_n = 1'b0;
+    wait_edges(edges);
+    clock_running = 1'b0;
+    #(period_ns * 10);
+    next_rst_n    = 1'b1;
+    next_bist_run = 1'b0;
+    rst_core_n    = 1'b1;
+    bist_run      = 1'b0;
+    #(period_ns * 8);
+    clock_running = 1'b1;
+    wait_edges(1);
+  endtask
+
   task automatic set_quiet_traffic();
     dirty_percent     = 25;
     desc_gap_min      = 0;
@@ -898,7 +923,7 @@ module cre_channel_tb;
       @(posedge clk_core);
       waited++;
     end
-    pulse_reset(4);
+    gated_reset(0);
     resets++;
 
     // verdict in flight
@@ -922,6 +947,13 @@ module cre_channel_tb;
     end
     if (waited >= 20000)
       fail("reset scenario with full slots not reached");
+    gated_reset(1);
+    resets++;
+
+    // running clock, reset held for several cycles
+    ob_ready_percent = 80;
+    grant_delay_max  = 4;
+    wait_edges(500);
     pulse_reset(7);
     resets++;
 
@@ -987,15 +1019,11 @@ module cre_channel_tb;
     wait_edges(20);
     traffic(4);
 
-    // core reset in mid-march, bist_run dropped with it
+    // core reset in mid-march, bist_run held through it and dropped at the release
     next_bist_run = 1'b1;
     wait_edges($urandom_range(300, 1500));
     create_limit += 1;
-    next_rst_n    = 1'b0;
-    wait_edges(2);
-    next_bist_run = 1'b0;
-    wait_edges(2);
-    next_rst_n    = 1'b1;
+    gated_reset(0);
     traffic(4);
 
     // the march after the reset runs in full

@@ -1,0 +1,179 @@
+// =============================================================================
+// cre_page_alloc.sv
+// Target page pointers and skipped-page accounting
+// =============================================================================
+
+module cre_page_alloc (
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  input  logic        rst_retained_n,
+  input  logic        core_in_reset,
+
+  // Host writes
+  input  logic [3:0]  host_write_next,
+  input  logic [3:0]  host_write_last,
+  input  logic [23:0] host_wdata,
+
+  // Pointers, channel t at [24t+23:24t]
+  output logic [95:0] next_page,
+  output logic [95:0] last_page,
+
+  // Allocation and status events from clk_core
+  input  logic [3:0]  alloc_req,
+  output logic [3:0]  alloc_ack,
+  input  logic [3:0]  alloc_return,
+  input  logic [3:0]  done_req,
+  output logic [3:0]  done_ack,
+
+  // Range end cause
+  output logic [3:0]  range_end_set,
+
+  // SKIPPED entry to the completion log
+  output logic        skip_valid,
+  output logic [1:0]  skip_channel,
+  output logic [23:0] skip_first_page,
+  output logic [7:0]  skip_count,
+  input  logic        skip_taken
+);
+
+  logic [23:0] next_q        [4];
+  logic [23:0] last_q        [4];
+  logic [7:0]  outstanding_q [4];
+  logic [3:0]  skip_pending_q;
+  logic [3:0]  alloc_ack_q;
+  logic [3:0]  done_ack_q;
+  logic        core_in_reset_q;
+  logic [3:0]  over_q;
+
+  logic        reset_entry;
+  logic [3:0]  alloc_event;
+  logic [3:0]  done_event;
+  logic [3:0]  over;
+  logic [3:0]  skip_take;
+
+  // Events are ignored while the core is in reset, and the copies realigned.
+  // A reset of clk_cfg alone leaves them, so events go on being taken. A
+  // channel whose SKIPPED entry waits for a log place takes no event, so that
+  // its pointer and count still describe the pages that the reset cut.
+  assign alloc_event = (alloc_req ^ alloc_ack_q) & ~skip_pending_q & {4{~core_in_reset}};
+  assign done_event  = (done_req ^ done_ack_q) & ~skip_pending_q & {4{~core_in_reset}};
+  assign reset_entry = core_in_reset & ~core_in_reset_q;
+
+  // Handshakes
+  always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
+    if (!rst_retained_n) begin
+      alloc_ack_q     <= '0;
+      done_ack_q      <= '0;
+      core_in_reset_q <= 1'b0;
+    end else begin
+      core_in_reset_q <= core_in_reset;
+      if (core_in_reset) begin
+        alloc_ack_q <= '0;
+        done_ack_q  <= '0;
+      end else begin
+        alloc_ack_q <= alloc_ack_q ^ alloc_event;
+        done_ack_q  <= done_ack_q ^ done_event;
+      end
+    end
+  end
+
+  assign alloc_ack = alloc_ack_q;
+  assign done_ack  = done_ack_q;
+
+  for (genvar t = 0; t < 4; t++) begin : g_channel
+    logic [8:0] count_after;
+
+    // Host write wins over an allocation in the same cycle, which has
+    // already used the value before it.
+    always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
+      if (!rst_retained_n) begin
+        next_q[t] <= '0;
+        last_q[t] <= 24'hFF_FFFF;
+      end else begin
+        if (host_write_next[t]) begin
+          next_q[t] <= host_wdata;
+        end else if (alloc_event[t]) begin
+          next_q[t] <= next_q[t] + {{23{alloc_return[t]}}, 1'b1};
+        end
+        if (host_write_last[t]) begin
+          last_q[t] <= host_wdata;
+        end
+      end
+    end
+
+    // Pages allocated and not yet reported by a status or given back. A
+    // status that no allocation accounts for leaves the count at 0.
+    always_comb begin
+      case ({alloc_event[t], alloc_return[t], done_event[t]})
+        3'b100:  count_after = {1'b0, outstanding_q[t]} + 9'd1;
+        3'b110,
+        3'b001,
+        3'b011:  count_after = {1'b0, outstanding_q[t]} - 9'd1;
+        3'b111:  count_after = {1'b0, outstanding_q[t]} - 9'd2;
+        default: count_after = {1'b0, outstanding_q[t]};
+      endcase
+    end
+
+    always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
+      if (!rst_retained_n) begin
+        outstanding_q[t]  <= '0;
+        skip_pending_q[t] <= 1'b0;
+      end else if (reset_entry) begin
+        skip_pending_q[t] <= (outstanding_q[t] != 8'd0);
+      end else if (skip_take[t]) begin
+        outstanding_q[t]  <= '0;
+        skip_pending_q[t] <= 1'b0;
+      end else begin
+        outstanding_q[t] <= count_after[8] ? 8'd0 : count_after[7:0];
+      end
+    end
+
+    assign over[t]               = (next_q[t] > last_q[t]);
+    assign next_page[24*t +: 24] = next_q[t];
+    assign last_page[24*t +: 24] = last_q[t];
+  end
+
+  // Range end, on the cycle NEXT_PAGE passes LAST_PAGE
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      over_q <= '0;
+    end else begin
+      over_q <= over;
+    end
+  end
+
+  assign range_end_set = over & ~over_q;
+
+  // Lowest pending channel first
+  always_comb begin
+    skip_channel = 2'd0;
+    if (!skip_pending_q[0]) begin
+      if (skip_pending_q[1]) begin
+        skip_channel = 2'd1;
+      end else if (skip_pending_q[2]) begin
+        skip_channel = 2'd2;
+      end else begin
+        skip_channel = 2'd3;
+      end
+    end
+  end
+
+  assign skip_valid      = |skip_pending_q;
+  assign skip_count      = outstanding_q[skip_channel];
+  assign skip_first_page = next_q[skip_channel] - {16'd0, skip_count};
+  assign skip_take       = {4{skip_taken}} & (4'b0001 << skip_channel);
+
+  // Invariants
+  logic in_reset;
+  assign in_reset = ~rst_retained_n;
+
+  skip_pending_has_count: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    (!skip_valid || (skip_count != 8'd0)));
+
+  take_only_pending: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    (!skip_taken || skip_valid));
+
+  one_skip_taken: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    ((skip_take & (skip_take - 4'd1)) == 4'd0));
+
+endmodule

@@ -1,0 +1,214 @@
+// =============================================================================
+// cre_pwrseq.sv
+// VDD_CH power sequencer with isolation and partition resets
+// =============================================================================
+
+module cre_pwrseq (
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  input  logic       rst_core_pin_n,
+  input  logic       test_mode,
+
+  // Board
+  output logic       vdd_ch_req,
+  input  logic       vdd_ch_pgood,
+
+  // Requests
+  input  logic       power_request,
+  input  logic       window_done,
+  input  logic       bist_power_request,
+  input  logic [3:0] partition_idle,
+
+  // Partition control
+  output logic       powered,
+  output logic       power_loss,
+  output logic       isolate_n,
+  output logic [3:0] partition_rst_n,
+  output logic [3:0] partition_clk_en,
+
+  // Loss event to clk_cfg
+  output logic       power_loss_req,
+  input  logic       power_loss_ack
+);
+
+  localparam int SETTLE_CYCLES = 1024;
+  localparam int STEP_CYCLES   = 8;
+
+  typedef enum logic [2:0] {
+    OFF,
+    REQUEST,
+    SETTLE,
+    RESET_RELEASED,
+    CLOCKS_RUNNING,
+    ON,
+    DOWN_ISOLATED,
+    DOWN_CLOCKS_STOPPED
+  } state_t;
+
+  state_t      state;
+  logic [10:0] count;
+  logic        pgood;
+  logic        need;
+  logic        may_power_down;
+  logic        count_end;
+  logic        step_end;
+  logic        supply_expected;
+  logic        loss;
+  logic        timing;
+
+  logic        request_q;
+  logic        isolate_n_q;
+  logic        reset_n_q;
+  logic        clock_en_q;
+  logic        powered_q;
+  logic        loss_q;
+  logic        loss_toggle_q;
+
+  // Power good
+  cre_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_pgood_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (vdd_ch_pgood),
+    .q     (pgood)
+  );
+
+  // window_done is a level that holds while the ended window still asserts
+  // power_request, so the two together never ask for power.
+  assign need           = (power_request & ~window_done) | bist_power_request;
+  assign may_power_down = ~need & (&partition_idle);
+  assign count_end      = (count == 11'(SETTLE_CYCLES - 1));
+  assign step_end       = (count == 11'(STEP_CYCLES - 1));
+
+  // A fall of power good counts as a loss from the first cycle in which the
+  // supply was seen up until the request is withdrawn.
+  assign supply_expected = (state != OFF) & (state != REQUEST);
+  assign loss            = supply_expected & ~pgood;
+  assign timing          = supply_expected & (state != ON);
+
+  // Sequence
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state       <= OFF;
+      count       <= '0;
+      request_q   <= 1'b0;
+      isolate_n_q <= 1'b0;
+      reset_n_q   <= 1'b0;
+      clock_en_q  <= 1'b0;
+      powered_q   <= 1'b0;
+      loss_q      <= 1'b0;
+    end else begin
+      loss_q <= 1'b0;
+      count  <= timing ? count + 11'd1 : '0;
+      if (loss) begin
+        state       <= OFF;
+        request_q   <= 1'b0;
+        isolate_n_q <= 1'b0;
+        reset_n_q   <= 1'b0;
+        clock_en_q  <= 1'b0;
+        powered_q   <= 1'b0;
+        loss_q      <= 1'b1;
+      end else begin
+        case (state)
+          OFF: begin
+            // The previous power-down is complete only once power good fell.
+            if (need && !pgood) begin
+              state     <= REQUEST;
+              request_q <= 1'b1;
+            end
+          end
+          REQUEST: begin
+            if (!need) begin
+              state     <= OFF;
+              request_q <= 1'b0;
+            end else if (pgood) begin
+              state <= SETTLE;
+            end
+          end
+          SETTLE: begin
+            if (count_end) begin
+              state     <= RESET_RELEASED;
+              reset_n_q <= 1'b1;
+              count     <= '0;
+            end
+          end
+          RESET_RELEASED: begin
+            if (step_end) begin
+              state      <= CLOCKS_RUNNING;
+              clock_en_q <= 1'b1;
+              count      <= '0;
+            end
+          end
+          CLOCKS_RUNNING: begin
+            if (step_end) begin
+              state       <= ON;
+              isolate_n_q <= 1'b1;
+              powered_q   <= 1'b1;
+            end
+          end
+          ON: begin
+            if (may_power_down) begin
+              state       <= DOWN_ISOLATED;
+              isolate_n_q <= 1'b0;
+              powered_q   <= 1'b0;
+            end
+          end
+          DOWN_ISOLATED: begin
+            if (step_end) begin
+              state      <= DOWN_CLOCKS_STOPPED;
+              clock_en_q <= 1'b0;
+              count      <= '0;
+            end
+          end
+          DOWN_CLOCKS_STOPPED: begin
+            if (step_end) begin
+              state     <= OFF;
+              reset_n_q <= 1'b0;
+              request_q <= 1'b0;
+            end
+          end
+          default: begin
+            state <= OFF;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Loss event
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      loss_toggle_q <= 1'b0;
+    end else if (loss && (loss_toggle_q == power_loss_ack)) begin
+      loss_toggle_q <= ~loss_toggle_q;
+    end
+  end
+
+  assign power_loss_req = loss_toggle_q;
+  assign power_loss     = loss_q;
+  assign powered        = powered_q;
+
+  // Outputs to the board and the clamps
+  // The raw reset pin closes the clamps, resets the partitions and withdraws
+  // the request at once, without waiting for the synchronized core reset.
+  // Test mode holds them open so that scan data never reaches them.
+  assign vdd_ch_req       = test_mode | (request_q & rst_core_pin_n);
+  assign isolate_n        = test_mode | (isolate_n_q & rst_core_pin_n);
+  assign partition_rst_n  = test_mode ? {4{rst_core_pin_n}} : {4{reset_n_q & rst_core_pin_n}};
+  assign partition_clk_en = {4{test_mode | clock_en_q}};
+
+  // Invariants
+  logic in_reset;
+  assign in_reset = ~rst_core_n;
+
+  isolation_needs_clock: assert property (@(posedge clk_core) disable iff (in_reset)
+    (!isolate_n_q || (clock_en_q && reset_n_q && request_q)));
+
+  clock_needs_supply: assert property (@(posedge clk_core) disable iff (in_reset)
+    (!clock_en_q || request_q));
+
+  powered_is_released: assert property (@(posedge clk_core) disable iff (in_reset)
+    (powered_q == isolate_n_q));
+
+endmodule

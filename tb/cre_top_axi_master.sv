@@ -1,0 +1,239 @@
+// =============================================================================
+// cre_top_axi_master.sv
+// AXI4-Lite host model with response checks
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module cre_top_axi_master (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [15:0] awaddr,
+  output logic [2:0]  awprot,
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  output logic        wvalid,
+  input  logic        wready,
+  input  logic [1:0]  bresp,
+  input  logic        bvalid,
+  output logic        bready,
+  output logic [15:0] araddr,
+  output logic [2:0]  arprot,
+  output logic        arvalid,
+  input  logic        arready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp,
+  input  logic        rvalid,
+  output logic        rready
+);
+
+  import cre_top_tb_pkg::*;
+
+  // Response code returned when a reset ends the access
+  localparam logic [1:0] RESPONSE_RESET = 2'b11;
+  localparam int         TIMEOUT_CYCLES = 2000;
+
+  // Inputs change this long after the sampling edge
+  localparam real        HOLD_NS = 0.2;
+
+  typedef struct {
+    bit          is_write;
+    bit          immediate;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } request_t;
+
+  // Accesses are queued and carried out one at a time by a single process,
+  // so that callers stay small when the bench is built
+  request_t    requests [$];
+  logic [31:0] result_data [int];
+  logic [1:0]  result_response [int];
+  int          result_cycles [int];
+  int          tickets_issued;
+  int          tickets_started;
+  int          tickets_done;
+  int          accesses;
+
+  // ===========================================================================
+  // Caller side
+  // ===========================================================================
+
+  task automatic access(input request_t request, output logic [31:0] data, output logic [1:0] response,
+                        output int address_cycles);
+    int ticket;
+    ticket = tickets_issued;
+    tickets_issued++;
+    requests.push_back(request);
+    wait (tickets_done > ticket);
+    data = result_data[ticket];
+    response = result_response[ticket];
+    address_cycles = result_cycles[ticket];
+    result_data.delete(ticket);
+    result_response.delete(ticket);
+    result_cycles.delete(ticket);
+  endtask
+
+  task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       output logic [1:0] response);
+    logic [31:0] unused;
+    int cycles;
+    access('{is_write: 1, immediate: 0, address: address, data: data, strobe: strobe}, unused, response, cycles);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    int cycles;
+    access('{is_write: 0, immediate: 0, address: address, data: '0, strobe: '0}, data, response, cycles);
+  endtask
+
+  // A read offered at once, from between two edges, for the first cycle
+  // after a reset. The queue must be empty.
+  task automatic read_now(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output int address_cycles);
+    if (tickets_issued != tickets_done) begin
+      bench_error("AXI read_now called with accesses outstanding");
+    end
+    access('{is_write: 0, immediate: 1, address: address, data: '0, strobe: '0}, data, response, address_cycles);
+  endtask
+
+  // ===========================================================================
+  // Bus side
+  // ===========================================================================
+
+  task automatic bus_write(input request_t request, output logic [1:0] response);
+    bit address_pending;
+    bit data_pending;
+    int waited;
+    #(HOLD_NS);
+    awaddr  = request.address;
+    awprot  = 3'b010;
+    awvalid = 1;
+    wdata   = request.data;
+    wstrb   = request.strobe;
+    wvalid  = 1;
+    bready  = 1;
+    address_pending = 1;
+    data_pending = 1;
+    waited = 0;
+    response = RESPONSE_RESET;
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        break;
+      end
+      if (bvalid) begin
+        if (address_pending || data_pending) begin
+          bench_error($sformatf("AXI bvalid for %04h before its address and data were taken", request.address));
+        end
+        response = bresp;
+        break;
+      end
+      if (address_pending && awready) begin
+        address_pending = 0;
+      end
+      if (data_pending && wready) begin
+        data_pending = 0;
+      end
+      if (++waited > TIMEOUT_CYCLES) begin
+        bench_error($sformatf("AXI write of %04h got no response", request.address));
+        break;
+      end
+      #(HOLD_NS);
+      awvalid = address_pending;
+      wvalid  = data_pending;
+    end
+    #(HOLD_NS);
+    awvalid = 0;
+    wvalid  = 0;
+    bready  = 0;
+  endtask
+
+  task automatic bus_read(input request_t request, output logic [31:0] data, output logic [1:0] response,
+                          output int address_cycles);
+    bit address_pending;
+    int waited;
+    if (!request.immediate) begin
+      #(HOLD_NS);
+    end
+    araddr  = request.address;
+    arprot  = 3'b010;
+    arvalid = 1;
+    rready  = 1;
+    address_pending = 1;
+    waited = 0;
+    address_cycles = 0;
+    data = '0;
+    response = RESPONSE_RESET;
+    forever begin
+      @(posedge clk);
+      if (!rst_n && !request.immediate) begin
+        break;
+      end
+      if (rvalid) begin
+        if (address_pending) begin
+          bench_error($sformatf("AXI rvalid for %04h before its address was taken", request.address));
+        end
+        data = rdata;
+        response = rresp;
+        break;
+      end
+      if (address_pending) begin
+        address_cycles++;
+        if (arready) begin
+          address_pending = 0;
+        end
+      end
+      if (++waited > TIMEOUT_CYCLES) begin
+        bench_error($sformatf("AXI read of %04h got no response", request.address));
+        break;
+      end
+      #(HOLD_NS);
+      arvalid = address_pending;
+    end
+    #(HOLD_NS);
+    arvalid = 0;
+    rready  = 0;
+  endtask
+
+  initial begin : bus
+    request_t    request;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          cycles;
+    awaddr  = '0;
+    awprot  = '0;
+    awvalid = 0;
+    wdata   = '0;
+    wstrb   = '0;
+    wvalid  = 0;
+    bready  = 0;
+    araddr  = '0;
+    arprot  = '0;
+    arvalid = 0;
+    rready  = 0;
+    tickets_issued  = 0;
+    tickets_started = 0;
+    tickets_done    = 0;
+    accesses        = 0;
+    forever begin
+      wait (tickets_issued > tickets_started);
+      request = requests.pop_front();
+      tickets_started++;
+      data = '0;
+      cycles = 0;
+      if (request.is_write) begin
+        bus_write(request, response);
+      end else begin
+        bus_read(request, data, response, cycles);
+      end
+      result_data[tickets_done] = data;
+      result_response[tickets_done] = response;
+      result_cycles[tickets_done] = cycles;
+      accesses++;
+      tickets_done++;
+    end
+  end
+
+endmodule

@@ -1,0 +1,61 @@
+// =============================================================================
+// cre_top_power.sv
+// Board model of the switched VDD_CH supply
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module cre_top_power (
+  input  logic clk,
+  input  logic vdd_ch_req,
+  output logic vdd_ch_pgood
+);
+
+  int  up_delay;
+  int  cut_cycles;
+  int  on_cycles;
+  int  requests;
+  int  pgood_falls;
+  bit  request_seen;
+  logic pgood_next;
+
+  initial begin
+    up_delay     = 24;
+    cut_cycles   = 0;
+    on_cycles    = 0;
+    requests     = 0;
+    pgood_falls  = 0;
+    request_seen = 0;
+    vdd_ch_pgood = 0;
+  end
+
+  // Supply in range a fixed time after the request, unless cut
+  always @(posedge clk) begin
+    if (vdd_ch_req && !request_seen) begin
+      requests++;
+    end
+    request_seen = vdd_ch_req;
+    if (cut_cycles > 0) begin
+      cut_cycles--;
+      on_cycles = 0;
+    end else if (vdd_ch_req) begin
+      if (on_cycles < up_delay) begin
+        on_cycles++;
+      end
+    end else begin
+      on_cycles = 0;
+    end
+    pgood_next = vdd_ch_req && cut_cycles == 0 && on_cycles >= up_delay;
+    if (vdd_ch_pgood && !pgood_next) begin
+      pgood_falls++;
+    end
+    // pgood is asynchronous to both clocks, so it moves between edges
+    vdd_ch_pgood <= #1.3 pgood_next;
+  end
+
+  // Drop power-good for a number of cycles, then follow the request again
+  task automatic cut(input int cycles);
+    cut_cycles = cycles;
+  endtask
+
+endmodule

@@ -1,0 +1,2178 @@
+// =============================================================================
+// cre_top_tb.sv
+// Self-checking testbench of the relocation engine top
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module cre_top_tb;
+
+  import cre_top_tb_pkg::*;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_CTRL        = 16'h0004;
+  localparam logic [15:0] REG_STATUS      = 16'h0008;
+  localparam logic [15:0] REG_IRQ_STATUS  = 16'h000C;
+  localparam logic [15:0] REG_IRQ_ENABLE  = 16'h0010;
+  localparam logic [15:0] REG_SRC_BASE0   = 16'h0014;
+  localparam logic [15:0] REG_SRC_BASE1   = 16'h0018;
+  localparam logic [15:0] REG_TARGET_MAP  = 16'h001C;
+  localparam logic [15:0] REG_NEXT_PAGE0  = 16'h0020;
+  localparam logic [15:0] REG_LAST_PAGE0  = 16'h0024;
+  localparam logic [15:0] REG_LOG_COUNT   = 16'h0050;
+  localparam logic [15:0] REG_LOG_DATA0   = 16'h0054;
+  localparam logic [15:0] REG_LOG_DATA1   = 16'h0058;
+  localparam logic [15:0] REG_LOG_POP     = 16'h005C;
+  localparam logic [15:0] REG_BIST_CTRL   = 16'h0060;
+  localparam logic [15:0] REG_BIST_STATUS = 16'h0064;
+  localparam logic [15:0] REG_BITMAP0     = 16'h1000;
+  localparam logic [15:0] REG_BITMAP1     = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE   = 32'h4352_4531;
+  localparam logic [1:0]  OKAY       = 2'b00;
+  localparam logic [1:0]  SLVERR     = 2'b10;
+
+  // CTRL bits
+  localparam logic [31:0] CTRL_START  = 32'h0000_0001;
+  localparam logic [31:0] CTRL_STOP   = 32'h0000_0002;
+  localparam logic [31:0] CTRL_RESUME = 32'h0000_0004;
+
+  // STATUS bits
+  localparam int STATUS_ACTIVE        = 0;
+  localparam int STATUS_ACTIVE_BITMAP = 1;
+  localparam int STATUS_QUEUED        = 2;
+  localparam int STATUS_QUEUED_BITMAP = 3;
+  localparam int STATUS_OWNER0        = 4;
+  localparam int STATUS_OWNER1        = 5;
+  localparam int STATUS_PAUSED        = 6;
+  localparam int STATUS_POWERED       = 7;
+  localparam int STATUS_STOPPING      = 8;
+
+  // IRQ causes
+  localparam int IRQ_WINDOW_DONE   = 0;
+  localparam int IRQ_PAGE_FAILED   = 1;
+  localparam int IRQ_START_REFUSED = 2;
+  localparam int IRQ_SKIPPED       = 3;
+  localparam int IRQ_POWER_LOSS    = 4;
+  localparam int IRQ_BIST          = 5;
+  localparam int IRQ_RANGE_END     = 8;
+  localparam logic [31:0] IRQ_ALL  = 32'h0000_0F3F;
+
+  // BIST_STATUS fields
+  localparam logic [31:0] BIST_ALL     = 32'h0000_07FF;
+  localparam int          BIST_BUSY    = 28;
+  localparam int          BIST_REFUSED = 29;
+  localparam int          BIST_ABORTED = 30;
+
+  // ===========================================================================
+  // Clocks, resets and ports
+  // ===========================================================================
+
+  real  period_ns;
+  logic clk_core;
+  logic clk_cfg;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  logic [63:0] rd_data   [4];
+  logic        rd_valid  [4];
+  logic        rd_ready  [4];
+  logic [63:0] pg_data   [4];
+  logic        pg_valid  [4];
+  logic        pg_ready  [4];
+  logic        pg_last   [4];
+  logic        pg_abort  [4];
+  logic [39:0] cmd_data  [4];
+  logic        cmd_valid [4];
+  logic        cmd_ready [4];
+  logic [39:0] sts_data  [4];
+  logic        sts_valid [4];
+  logic        sts_ready [4];
+
+  logic [63:0] dec_tx_data;
+  logic        dec_tx_valid;
+  logic        dec_tx_ready;
+  logic        dec_tx_last;
+  logic        dec_tx_abort;
+  logic [5:0]  dec_tx_tag;
+  logic [63:0] dec_rx_data;
+  logic        dec_rx_valid;
+  logic        dec_rx_ready;
+  logic        dec_rx_last;
+  logic [5:0]  dec_rx_tag;
+  logic        dec_rx_fail;
+
+  logic [15:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+  logic        vdd_ch_req;
+  logic        vdd_ch_pgood;
+
+  // clk_cfg rises with every second clk_core rising edge
+  initial begin
+    period_ns = 7.518;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 0;
+    clk_cfg  = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1;
+      clk_cfg  = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  cre_top dut (
+    .clk_core         (clk_core),
+    .clk_cfg          (clk_cfg),
+    .rst_core_n       (rst_core_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .ch0_rd_data      (rd_data[0]),
+    .ch0_rd_valid     (rd_valid[0]),
+    .ch0_rd_ready     (rd_ready[0]),
+    .ch0_pg_data      (pg_data[0]),
+    .ch0_pg_valid     (pg_valid[0]),
+    .ch0_pg_ready     (pg_ready[0]),
+    .ch0_pg_last      (pg_last[0]),
+    .ch0_pg_abort     (pg_abort[0]),
+    .ch0_cmd_data     (cmd_data[0]),
+    .ch0_cmd_valid    (cmd_valid[0]),
+    .ch0_cmd_ready    (cmd_ready[0]),
+    .ch0_sts_data     (sts_data[0]),
+    .ch0_sts_valid    (sts_valid[0]),
+    .ch0_sts_ready    (sts_ready[0]),
+    .ch1_rd_data      (rd_data[1]),
+    .ch1_rd_valid     (rd_valid[1]),
+    .ch1_rd_ready     (rd_ready[1]),
+    .ch1_pg_data      (pg_data[1]),
+    .ch1_pg_valid     (pg_valid[1]),
+    .ch1_pg_ready     (pg_ready[1]),
+    .ch1_pg_last      (pg_last[1]),
+    .ch1_pg_abort     (pg_abort[1]),
+    .ch1_cmd_data     (cmd_data[1]),
+    .ch1_cmd_valid    (cmd_valid[1]),
+    .ch1_cmd_ready    (cmd_ready[1]),
+    .ch1_sts_data     (sts_data[1]),
+    .ch1_sts_valid    (sts_valid[1]),
+    .ch1_sts_ready    (sts_ready[1]),
+    .ch2_rd_data      (rd_data[2]),
+    .ch2_rd_valid     (rd_valid[2]),
+    .ch2_rd_ready     (rd_ready[2]),
+    .ch2_pg_data      (pg_data[2]),
+    .ch2_pg_valid     (pg_valid[2]),
+    .ch2_pg_ready     (pg_ready[2]),
+    .ch2_pg_last      (pg_last[2]),
+    .ch2_pg_abort     (pg_abort[2]),
+    .ch2_cmd_data     (cmd_data[2]),
+    .ch2_cmd_valid    (cmd_valid[2]),
+    .ch2_cmd_ready    (cmd_ready[2]),
+    .ch2_sts_data     (sts_data[2]),
+    .ch2_sts_valid    (sts_valid[2]),
+    .ch2_sts_ready    (sts_ready[2]),
+    .ch3_rd_data      (rd_data[3]),
+    .ch3_rd_valid     (rd_valid[3]),
+    .ch3_rd_ready     (rd_ready[3]),
+    .ch3_pg_data      (pg_data[3]),
+    .ch3_pg_valid     (pg_valid[3]),
+    .ch3_pg_ready     (pg_ready[3]),
+    .ch3_pg_last      (pg_last[3]),
+    .ch3_pg_abort     (pg_abort[3]),
+    .ch3_cmd_data     (cmd_data[3]),
+    .ch3_cmd_valid    (cmd_valid[3]),
+    .ch3_cmd_ready    (cmd_ready[3]),
+    .ch3_sts_data     (sts_data[3]),
+    .ch3_sts_valid    (sts_valid[3]),
+    .ch3_sts_ready    (sts_ready[3]),
+    .dec_tx_data      (dec_tx_data),
+    .dec_tx_valid     (dec_tx_valid),
+    .dec_tx_ready     (dec_tx_ready),
+    .dec_tx_last      (dec_tx_last),
+    .dec_tx_abort     (dec_tx_abort),
+    .dec_tx_tag       (dec_tx_tag),
+    .dec_rx_data      (dec_rx_data),
+    .dec_rx_valid     (dec_rx_valid),
+    .dec_rx_ready     (dec_rx_ready),
+    .dec_rx_last      (dec_rx_last),
+    .dec_rx_tag       (dec_rx_tag),
+    .dec_rx_fail      (dec_rx_fail),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awprot     (s_axi_awprot),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arprot     (s_axi_arprot),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .irq              (irq),
+    .vdd_ch_req       (vdd_ch_req),
+    .vdd_ch_pgood     (vdd_ch_pgood)
+  );
+
+  // ===========================================================================
+  // Models
+  // ===========================================================================
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    cre_top_sequencer u_sequencer (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .channel   (2'(c)),
+      .rd_data   (rd_data[c]),
+      .rd_valid  (rd_valid[c]),
+      .rd_ready  (rd_ready[c]),
+      .pg_data   (pg_data[c]),
+      .pg_valid  (pg_valid[c]),
+      .pg_ready  (pg_ready[c]),
+      .pg_last   (pg_last[c]),
+      .pg_abort  (pg_abort[c]),
+      .cmd_data  (cmd_data[c]),
+      .cmd_valid (cmd_valid[c]),
+      .cmd_ready (cmd_ready[c]),
+      .sts_data  (sts_data[c]),
+      .sts_valid (sts_valid[c]),
+      .sts_ready (sts_ready[c])
+    );
+  end
+
+  cre_top_decoder u_decoder (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .tx_data  (dec_tx_data),
+    .tx_valid (dec_tx_valid),
+    .tx_ready (dec_tx_ready),
+    .tx_last  (dec_tx_last),
+    .tx_abort (dec_tx_abort),
+    .tx_tag   (dec_tx_tag),
+    .rx_data  (dec_rx_data),
+    .rx_valid (dec_rx_valid),
+    .rx_ready (dec_rx_ready),
+    .rx_last  (dec_rx_last),
+    .rx_tag   (dec_rx_tag),
+    .rx_fail  (dec_rx_fail)
+  );
+
+  cre_top_power u_power (
+    .clk          (clk_core),
+    .vdd_ch_req   (vdd_ch_req),
+    .vdd_ch_pgood (vdd_ch_pgood)
+  );
+
+  cre_top_axi_master u_host (
+    .clk     (clk_cfg),
+    .rst_n   (rst_cfg_n),
+    .awaddr  (s_axi_awaddr),
+    .awprot  (s_axi_awprot),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .bresp   (s_axi_bresp),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .araddr  (s_axi_araddr),
+    .arprot  (s_axi_arprot),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready)
+  );
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  typedef struct {
+    int bitmap;
+    int index;
+    int channel;
+    int page;
+    int key;
+    int target;
+    int expect_kind;
+    int program_failures;
+    bit bad;
+    bit placed;
+  } page_info_t;
+
+  typedef struct {
+    logic [31:0] data0;
+    logic [31:0] data1;
+  } log_entry_t;
+
+  string       test_name;
+  longint      core_cycle;
+  int          src_base [2];
+  logic [7:0]  target_map;
+  int          next_page_base [4];
+  page_info_t  pages [$];
+  int          page_lookup [int];
+  logic [31:0] bitmap_image [2][256];
+  log_entry_t  log_entries [$];
+  bit          drain_enable;
+  bit          drain_busy;
+  bit          release_statuses;
+  int          simultaneous_releases;
+  int          commands_read [4];
+  int          commands_program [4];
+  int          pg_aborts [4];
+  int          core_reset_edges;
+  int          cfg_reset_edges;
+  int          four_status_cycles;
+  bit          pgood_seen;
+  longint      pgood_rise_cycle;
+  longint      first_command_cycle;
+  int          status_blocked_cycles;
+  bit          verbose;
+
+  // ===========================================================================
+  // Port monitors
+  // ===========================================================================
+
+  logic [127:0] held_payload [9];
+  bit           held_pending [9];
+
+  // A stream output holds valid and payload until its transfer
+  function automatic void check_hold(input int stream, input logic valid, input logic ready,
+                                     input logic [127:0] payload, input string name);
+    if (held_pending[stream]) begin
+      if (!valid) begin
+        bench_error($sformatf("%s valid fell before its transfer", name));
+      end else if (payload != held_payload[stream]) begin
+        bench_error($sformatf("%s payload changed before its transfer", name));
+      end
+    end
+    held_pending[stream] = valid && !ready;
+    held_payload[stream] = payload;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (vdd_ch_pgood && !pgood_seen) begin
+      pgood_rise_cycle = core_cycle;
+    end
+    pgood_seen = vdd_ch_pgood;
+    if (first_command_cycle == 0 && rst_core_n && (cmd_valid[0] || cmd_valid[1] || cmd_valid[2] || cmd_valid[3])) begin
+      first_command_cycle = core_cycle;
+    end
+    if (rst_core_n && ((sts_valid[0] && !sts_ready[0]) || (sts_valid[1] && !sts_ready[1])
+                       || (sts_valid[2] && !sts_ready[2]) || (sts_valid[3] && !sts_ready[3]))) begin
+      status_blocked_cycles++;
+    end
+    if (!rst_core_n) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+
+    // outputs and readies of the core domain stay low in reset
+    if (core_reset_edges >= 1 && vdd_ch_req) begin
+      bench_error("vdd_ch_req high during rst_core_n");
+    end
+    if (core_reset_edges >= 3) begin
+      for (int c = 0; c < 4; c++) begin
+        /*verilator unroll_disable*/
+        if (rd_ready[c] || pg_valid[c] || cmd_valid[c] || sts_ready[c]) begin
+          bench_error($sformatf("ch%0d rd_ready %0d pg_valid %0d cmd_valid %0d sts_ready %0d during rst_core_n",
+                                c, rd_ready[c], pg_valid[c], cmd_valid[c], sts_ready[c]));
+        end
+      end
+      if (dec_tx_valid || dec_rx_ready) begin
+        bench_error("dec_tx_valid or dec_rx_ready high during rst_core_n");
+      end
+    end
+
+    if (verbose && rst_core_n) begin
+      for (int c = 0; c < 4; c++) begin
+        /*verilator unroll_disable*/
+        if (cmd_valid[c] && cmd_ready[c]) begin
+          $display("TRACE %0d ch%0d cmd %010h", core_cycle, c, cmd_data[c]);
+        end
+        if (sts_valid[c] && sts_ready[c]) begin
+          $display("TRACE %0d ch%0d sts %010h", core_cycle, c, sts_data[c]);
+        end
+        if (pg_valid[c] && pg_ready[c] && pg_last[c]) begin
+          $display("TRACE %0d ch%0d pg last abort %0d", core_cycle, c, pg_abort[c]);
+        end
+      end
+      if (dec_tx_valid && dec_tx_ready && dec_tx_last) begin
+        $display("TRACE %0d dec_tx tag %02h abort %0d", core_cycle, dec_tx_tag, dec_tx_abort);
+      end
+      if (dec_rx_valid && dec_rx_ready && dec_rx_last) begin
+        $display("TRACE %0d dec_rx tag %02h fail %0d", core_cycle, dec_rx_tag, dec_rx_fail);
+      end
+    end
+
+    if (rst_core_n) begin
+      for (int c = 0; c < 4; c++) begin
+        /*verilator unroll_disable*/
+        check_hold(c, pg_valid[c], pg_ready[c], {62'd0, pg_last[c], pg_abort[c], pg_data[c]},
+                   $sformatf("ch%0d_pg", c));
+        check_hold(4 + c, cmd_valid[c], cmd_ready[c], {88'd0, cmd_data[c]}, $sformatf("ch%0d_cmd", c));
+        if (cmd_valid[c] && cmd_ready[c]) begin
+          if (cmd_data[c][39:36] == 4'h1) begin
+            commands_read[c]++;
+          end else if (cmd_data[c][39:36] == 4'h2) begin
+            commands_program[c]++;
+          end
+        end
+        if (pg_valid[c] && pg_ready[c] && pg_abort[c]) begin
+          pg_aborts[c]++;
+        end
+      end
+      check_hold(8, dec_tx_valid, dec_tx_ready, {56'd0, dec_tx_last, dec_tx_abort, dec_tx_tag, dec_tx_data},
+                 "dec_tx");
+    end else begin
+      held_pending = '{default: 0};
+    end
+  end
+
+  // vdd_ch_req takes rst_core_n asynchronously
+  always @(negedge rst_core_n) begin
+    #0.2;
+    if (vdd_ch_req) begin
+      bench_error("vdd_ch_req still high 0.2 ns after rst_core_n fell");
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_reset_edges++;
+    end else begin
+      cfg_reset_edges = 0;
+    end
+    if (cfg_reset_edges >= 3) begin
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid || irq) begin
+        bench_error($sformatf("AXI awready %0d wready %0d bvalid %0d arready %0d rvalid %0d irq %0d during rst_cfg_n",
+                              s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Host access
+  // ===========================================================================
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic host_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_host.write(address, data, 4'hF, response);
+    if (response != OKAY) begin
+      bench_error($sformatf("write of %08h to %04h answered %0d", data, address, response));
+    end
+  endtask
+
+  task automatic host_write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                   input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    u_host.write(address, data, strobe, response);
+    if (response != expected) begin
+      bench_error($sformatf("%s: write of %08h to %04h with strobe %h answered %0d, expected %0d",
+                            what, data, address, strobe, response, expected));
+    end
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_host.read(address, data, response);
+    if (response != OKAY) begin
+      bench_error($sformatf("read of %04h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input string what);
+    logic [31:0] data;
+    host_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      bench_error($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_read_response(input logic [15:0] address, input logic [1:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_host.read(address, data, response);
+    if (response != expected) begin
+      bench_error($sformatf("%s: read of %04h answered %0d, expected %0d", what, address, response, expected));
+    end
+    if (expected == SLVERR && data != 0) begin
+      bench_error($sformatf("%s: SLVERR read of %04h returned %08h", what, address, data));
+    end
+  endtask
+
+  function automatic logic [15:0] next_page_register(input int channel);
+    return REG_NEXT_PAGE0 + 16'(8 * channel);
+  endfunction
+
+  function automatic logic [15:0] last_page_register(input int channel);
+    return REG_LAST_PAGE0 + 16'(8 * channel);
+  endfunction
+
+  function automatic logic [15:0] bitmap_register(input int bitmap, input int row);
+    return (bitmap == 0 ? REG_BITMAP0 : REG_BITMAP1) + 16'(4 * row);
+  endfunction
+
+  task automatic wait_status_bit(input int bit_index, input logic value, input int max_cycles, input string what);
+    logic [31:0] data;
+    longint start;
+    start = core_cycle;
+    forever begin
+      host_read(REG_STATUS, data);
+      if (data[bit_index] == value) begin
+        break;
+      end
+      if (core_cycle - start > max_cycles) begin
+        bench_error($sformatf("%s: STATUS bit %0d not %0d after %0d cycles (STATUS %08h)",
+                              what, bit_index, value, max_cycles, data));
+        break;
+      end
+      wait_core(16);
+    end
+  endtask
+
+  task automatic wait_irq_cause(input int bit_index, input int max_cycles, input string what);
+    logic [31:0] data;
+    longint start;
+    start = core_cycle;
+    forever begin
+      host_read(REG_IRQ_STATUS, data);
+      if (data[bit_index]) begin
+        break;
+      end
+      if (core_cycle - start > max_cycles) begin
+        bench_error($sformatf("%s: IRQ_STATUS bit %0d not set after %0d cycles (IRQ_STATUS %08h)",
+                              what, bit_index, max_cycles, data));
+        break;
+      end
+      wait_core(32);
+    end
+  endtask
+
+  // irq is the OR of the enabled causes
+  task automatic check_irq_pin(input string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    host_read(REG_IRQ_STATUS, status);
+    host_read(REG_IRQ_ENABLE, enable);
+    @(posedge clk_cfg);
+    if (irq != |(status & enable)) begin
+      bench_error($sformatf("%s: irq %0d with IRQ_STATUS %08h and IRQ_ENABLE %08h", what, irq, status, enable));
+    end
+  endtask
+
+  // ===========================================================================
+  // Completion log drain
+  // ===========================================================================
+
+  initial begin : log_drain
+    logic [31:0] data0;
+    logic [31:0] data1;
+    logic [1:0]  response;
+    drain_enable = 0;
+    drain_busy = 0;
+    forever begin
+      if (!drain_enable || !rst_cfg_n) begin
+        @(posedge clk_cfg);
+      end
+      if (drain_enable && rst_cfg_n) begin
+        drain_busy = 1;
+        u_host.read(REG_LOG_DATA1, data1, response);
+        if (response == OKAY && data1[30:28] != 3'd0) begin
+          u_host.read(REG_LOG_DATA0, data0, response);
+          if (response == OKAY) begin
+            u_host.write(REG_LOG_POP, 32'h1, 4'hF, response);
+            if (response == OKAY) begin
+              if (verbose) begin
+                $display("TRACE %0d log %08h_%08h", core_cycle, data1, data0);
+              end
+              log_entries.push_back('{data0: data0, data1: data1});
+            end else if (response != 2'b11) begin
+              bench_error($sformatf("LOG_POP answered %0d", response));
+            end
+          end else if (response != 2'b11) begin
+            bench_error($sformatf("LOG_DATA0 read answered %0d", response));
+          end
+        end else begin
+          if (response != OKAY && response != 2'b11) begin
+            bench_error($sformatf("LOG_DATA1 read answered %0d", response));
+          end
+          repeat (4) @(posedge clk_cfg);
+        end
+        drain_busy = 0;
+      end
+    end
+  end
+
+  task automatic stop_drain();
+    drain_enable = 0;
+    while (drain_busy) begin
+      @(posedge clk_cfg);
+    end
+  endtask
+
+  // Pop every entry one at a time, each pop checked to remove exactly one
+  task automatic pop_log_checked(input string what);
+    logic [31:0] count;
+    logic [31:0] next_count;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    host_read(REG_LOG_COUNT, count);
+    while (count != 0) begin
+      host_read(REG_LOG_DATA0, data0);
+      host_read(REG_LOG_DATA1, data1);
+      if (data1[30:28] == 3'd0) begin
+        bench_error($sformatf("%s: LOG_COUNT %0d but LOG_DATA1 %08h holds no entry", what, count, data1));
+        break;
+      end
+      log_entries.push_back('{data0: data0, data1: data1});
+      host_write(REG_LOG_POP, 32'h0);
+      host_read(REG_LOG_COUNT, next_count);
+      if (next_count != count - 1) begin
+        bench_error($sformatf("%s: LOG_POP took LOG_COUNT from %0d to %0d", what, count, next_count));
+        break;
+      end
+      count = next_count;
+    end
+    host_read(REG_LOG_DATA1, data1);
+    host_read(REG_LOG_DATA0, data0);
+    if (data0 != 0 || data1 != 0) begin
+      bench_error($sformatf("%s: empty log reads LOG_DATA0 %08h LOG_DATA1 %08h", what, data0, data1));
+    end
+  endtask
+
+  // ===========================================================================
+  // Pages, bitmaps and windows
+  // ===========================================================================
+
+  task automatic add_page(input int bitmap, input int index, input bit bad);
+    page_info_t info;
+    info.bitmap           = bitmap;
+    info.index            = index;
+    info.channel          = index % 4;
+    info.page             = src_base[bitmap] + index / 4;
+    info.key              = source_key(info.channel, info.page);
+    info.target           = int'(target_map[2 * info.channel +: 2]);
+    info.expect_kind      = KIND_RELOCATED;
+    info.program_failures = 0;
+    info.bad              = bad;
+    info.placed           = 0;
+    bitmap_image[bitmap][index / 32][index % 32] = 1'b1;
+    page_lookup[(bitmap << 13) | index] = pages.size();
+    pages.push_back(info);
+  endtask
+
+  function automatic int page_position(input int bitmap, input int index);
+    return page_lookup[(bitmap << 13) | index];
+  endfunction
+
+  task automatic fail_decode(input int bitmap, input int index);
+    int position;
+    position = page_position(bitmap, index);
+    decode_fail[pages[position].key] = 1;
+    pages[position].expect_kind = KIND_DECODE_FAILED;
+  endtask
+
+  task automatic fail_programs(input int bitmap, input int index, input int failures);
+    int position;
+    position = page_position(bitmap, index);
+    program_fail_budget[pages[position].key] = failures;
+    pages[position].program_failures = failures;
+    if (failures >= 2) begin
+      pages[position].expect_kind = KIND_PROGRAM_FAILED;
+    end
+  endtask
+
+  // Every row is written, since the SRAM holds no reset value
+  task automatic load_bitmap(input int bitmap);
+    run_job(JOB_PLACE);
+    for (int r = 0; r < 256; r++) begin
+      /*verilator unroll_disable*/
+      host_write(bitmap_register(bitmap, r), bitmap_image[bitmap][r]);
+    end
+  endtask
+
+  task automatic setup_run(input logic [7:0] map);
+    src_base[0] = 32'h00_0100;
+    src_base[1] = 32'h00_4000;
+    target_map  = map;
+    host_write(REG_SRC_BASE0, src_base[0]);
+    host_write(REG_SRC_BASE1, src_base[1]);
+    host_write(REG_TARGET_MAP, {24'd0, map});
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      next_page_base[t] = 32'h08_0000 + 32'h1000 * t;
+      expected_next_page[t] = next_page_base[t];
+      page_resync[t] = 0;
+      host_write(next_page_register(t), next_page_base[t]);
+      host_write(last_page_register(t), 32'h00FF_FFFF);
+    end
+    host_write(REG_IRQ_ENABLE, IRQ_ALL);
+  endtask
+
+  task automatic start_window(input int bitmap);
+    host_write(REG_CTRL, CTRL_START | (32'(bitmap) << 8));
+  endtask
+
+  // Entries still in the log once the window has ended are popped here
+  task automatic wait_window_done(input int max_cycles, input string what);
+    logic [31:0] count;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    wait_irq_cause(IRQ_WINDOW_DONE, max_cycles, what);
+    wait_core(200);
+    stop_drain();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      /*verilator unroll_disable*/
+      host_read(REG_LOG_DATA1, data1);
+      if (data1[30:28] == 3'd0) begin
+        break;
+      end
+      host_read(REG_LOG_DATA0, data0);
+      host_write(REG_LOG_POP, 32'h1);
+      log_entries.push_back('{data0: data0, data1: data1});
+    end
+    host_read(REG_LOG_COUNT, count);
+    if (count != 0) begin
+      bench_error($sformatf("%s: log still holds %0d entries after the window", what, count));
+    end
+  endtask
+
+  task automatic wait_power_off(input int max_cycles, input string what);
+    longint start;
+    start = core_cycle;
+    while (vdd_ch_req) begin
+      if (core_cycle - start > max_cycles) begin
+        bench_error($sformatf("%s: vdd_ch_req still high %0d cycles after the window", what, max_cycles));
+        break;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  // ===========================================================================
+  // Scoreboard
+  // ===========================================================================
+
+  typedef struct {
+    int channel;
+    int first;
+    int count;
+  } skipped_t;
+
+  skipped_t skipped_ranges [$];
+
+  function automatic bit in_skipped(input int channel, input int page);
+    foreach (skipped_ranges[i]) begin
+      /*verilator unroll_disable*/
+      if (skipped_ranges[i].channel == channel && page >= skipped_ranges[i].first
+          && page < skipped_ranges[i].first + skipped_ranges[i].count) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Target page holds the source's codeword, scrambled for the target page
+  function automatic void check_copy(input int channel, input int page, input page_info_t info, input string what);
+    int key;
+    codeword_t raw;
+    codeword_t stored;
+    codeword_t expected;
+    key = source_key(channel, page);
+    if (!flash_data.exists(key)) begin
+      bench_error($sformatf("%s: ch%0d page %06h was never programmed", what, channel, page));
+      return;
+    end
+    raw = flash_data[key];
+    stored = scramble(raw, 24'(page));
+    expected = source_codeword(info.channel, info.page);
+    if (!is_clean(stored)) begin
+      bench_error($sformatf("%s: ch%0d page %06h fails the syndrome after descrambling", what, channel, page));
+    end
+    for (int w = 0; w < 72; w++) begin
+      /*verilator unroll_disable*/
+      if (stored[w] != expected[w]) begin
+        bench_error($sformatf("%s: ch%0d page %06h word %0d is %016h, expected %016h of %s",
+                              what, channel, page, w, stored[w], expected[w], key_name(info.key)));
+        break;
+      end
+    end
+  endfunction
+
+  // Every page ends once, every programmed page is accounted for.
+  // complete: every page must have ended. strict: no power loss or reset,
+  // so reads and decodes are counted exactly.
+  task automatic check_scoreboard(input bit complete, input bit strict, input string what);
+    int          final_count [int];
+    int          logged [int];
+    int          failures_seen [int];
+    int          position;
+    int          kind;
+    int          channel;
+    int          page;
+    int          id;
+    int          index;
+    page_info_t  info;
+    logic [31:0] data;
+    logic [31:0] remaining [2][256];
+    bit          source_in_run [int];
+
+    skipped_ranges.delete();
+    foreach (pages[i]) begin
+      /*verilator unroll_disable*/
+      source_in_run[pages[i].key] = 1;
+    end
+
+    // log entries
+    foreach (log_entries[i]) begin
+      /*verilator unroll_disable*/
+      kind    = int'(log_entries[i].data1[30:28]);
+      channel = int'(log_entries[i].data1[17:16]);
+      page    = int'(log_entries[i].data0[23:0]);
+      index   = int'(log_entries[i].data1[12:0]);
+      id      = (int'(log_entries[i].data1[13]) << 13) | index;
+      if ((log_entries[i].data1 & ~32'h7003_3FFF) != 0) begin
+        bench_error($sformatf("%s: log entry %08h_%08h has reserved bits set", what,
+                              log_entries[i].data1, log_entries[i].data0));
+      end
+      if (kind == KIND_SKIPPED) begin
+        if (log_entries[i].data0[31:24] == 0 || log_entries[i].data1[13:0] != 0) begin
+          bench_error($sformatf("%s: SKIPPED entry %08h_%08h malformed", what, log_entries[i].data1, log_entries[i].data0));
+        end
+        skipped_ranges.push_back('{channel: channel, first: page, count: int'(log_entries[i].data0[31:24])});
+        $display("NOTE %s: SKIPPED ch%0d pages %06h + %0d", what, channel, page, log_entries[i].data0[31:24]);
+        continue;
+      end
+      if (kind < KIND_RELOCATED || kind > KIND_PROGRAM_FAILED) begin
+        bench_error($sformatf("%s: log entry %08h_%08h has kind %0d", what, log_entries[i].data1, log_entries[i].data0, kind));
+        continue;
+      end
+      if (log_entries[i].data0[31:24] != 0) begin
+        bench_error($sformatf("%s: log entry %08h_%08h has a page count", what, log_entries[i].data1, log_entries[i].data0));
+      end
+      if (!page_lookup.exists(id)) begin
+        bench_error($sformatf("%s: log entry %08h_%08h names bitmap %0d page %0d, which was never set",
+                              what, log_entries[i].data1, log_entries[i].data0, id >> 13, index));
+        continue;
+      end
+      info = pages[page_lookup[id]];
+      final_count[id] = final_count.exists(id) ? final_count[id] + 1 : 1;
+      if (channel != info.target) begin
+        bench_error($sformatf("%s: %s logged on target ch%0d, mapped to ch%0d", what, key_name(info.key), channel, info.target));
+      end
+      if (kind != info.expect_kind) begin
+        bench_error($sformatf("%s: %s logged with kind %0d, expected %0d", what, key_name(info.key), kind, info.expect_kind));
+      end
+      case (kind)
+        KIND_RELOCATED: begin
+          position = find_program(channel, page, PROGRAM_PASSED);
+          if (position < 0) begin
+            bench_error($sformatf("%s: %s logged as relocated to ch%0d page %06h, which passed no program",
+                                  what, key_name(info.key), channel, page));
+          end else begin
+            if (programs[position].source != info.key) begin
+              bench_error($sformatf("%s: ch%0d page %06h holds %s, logged for %s", what, channel, page,
+                                    key_name(programs[position].source), key_name(info.key)));
+            end
+            logged[position] = logged.exists(position) ? logged[position] + 1 : 1;
+            check_copy(channel, page, info, what);
+          end
+        end
+        KIND_DECODE_FAILED: begin
+          if (log_entries[i].data0 != 0) begin
+            bench_error($sformatf("%s: DECODE_FAILED entry of %s has DATA0 %08h", what, key_name(info.key), log_entries[i].data0));
+          end
+        end
+        KIND_PROGRAM_FAILED: begin
+          position = find_program(channel, page, PROGRAM_FAILED);
+          if (position < 0 || programs[position].source != info.key) begin
+            bench_error($sformatf("%s: %s logged as program failed on ch%0d page %06h, which failed no program of it",
+                                  what, key_name(info.key), channel, page));
+          end else begin
+            logged[position] = logged.exists(position) ? logged[position] + 1 : 1;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // bitmaps handed back
+    begin
+      for (int b = 0; b < 2; b++) begin
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 256; r++) begin
+          /*verilator unroll_disable*/
+          remaining[b][r] = 0;
+          if (bitmap_image[b][r] != 0) begin
+            host_read(bitmap_register(b, r), data);
+            remaining[b][r] = data;
+            if ((data & ~bitmap_image[b][r]) != 0) begin
+              bench_error($sformatf("%s: BITMAP%0d row %0d reads %08h, loaded %08h", what, b, r, data, bitmap_image[b][r]));
+            end
+          end
+        end
+      end
+    end
+
+    // pages
+    foreach (pages[i]) begin
+      /*verilator unroll_disable*/
+      id = (pages[i].bitmap << 13) | pages[i].index;
+      if (!final_count.exists(id)) begin
+        final_count[id] = 0;
+      end
+      if (final_count[id] > 1) begin
+        bench_error($sformatf("%s: %s ended %0d times", what, key_name(pages[i].key), final_count[id]));
+      end
+      if (complete && final_count[id] == 0) begin
+        bench_error($sformatf("%s: %s (bitmap %0d page %0d) never ended", what, key_name(pages[i].key),
+                              pages[i].bitmap, pages[i].index));
+      end
+      begin
+        if (remaining[pages[i].bitmap][pages[i].index / 32][pages[i].index % 32] != (final_count[id] == 0)) begin
+          bench_error($sformatf("%s: %s bitmap bit is %0d with %0d log entries", what, key_name(pages[i].key),
+                                remaining[pages[i].bitmap][pages[i].index / 32][pages[i].index % 32], final_count[id]));
+        end
+      end
+      failures_seen[pages[i].key] = 0;
+    end
+
+    // programs
+    foreach (programs[i]) begin
+      /*verilator unroll_disable*/
+      if (programs[i].source >= 0 && !source_in_run.exists(programs[i].source)) begin
+        bench_error($sformatf("%s: ch%0d page %06h programmed with %s, which is not in the run", what,
+                              programs[i].channel, programs[i].page, key_name(programs[i].source)));
+      end
+      case (programs[i].outcome)
+        PROGRAM_PENDING: begin
+          bench_error($sformatf("%s: program of ch%0d page %06h never ended", what, programs[i].channel, programs[i].page));
+        end
+        PROGRAM_PASSED: begin
+          if (!logged.exists(i)) begin
+            if (in_skipped(programs[i].channel, programs[i].page)) begin
+              $display("NOTE %s: ch%0d page %06h passed and falls in a SKIPPED range", what,
+                       programs[i].channel, programs[i].page);
+            end else begin
+              bench_error($sformatf("%s: ch%0d page %06h passed and was never logged", what,
+                                    programs[i].channel, programs[i].page));
+            end
+          end
+        end
+        PROGRAM_FAILED: begin
+          if (programs[i].source >= 0) begin
+            failures_seen[programs[i].source]++;
+          end
+          if (!logged.exists(i)) begin
+            bit retried;
+            retried = 0;
+            for (int j = i + 1; j < programs.size(); j++) begin
+              /*verilator unroll_disable*/
+              if (programs[j].source == programs[i].source
+                  && (programs[j].outcome == PROGRAM_PASSED || programs[j].outcome == PROGRAM_FAILED)) begin
+                retried = 1;
+              end
+            end
+            if (!retried && !in_skipped(programs[i].channel, programs[i].page)) begin
+              bench_error($sformatf("%s: failed program of ch%0d page %06h was neither retried nor logged", what,
+                                    programs[i].channel, programs[i].page));
+            end
+          end
+        end
+        PROGRAM_CUT: begin
+          if (!in_skipped(programs[i].channel, programs[i].page)) begin
+            bench_error($sformatf("%s: program of ch%0d page %06h cut by reset and not logged as SKIPPED", what,
+                                  programs[i].channel, programs[i].page));
+          end
+        end
+        default: ;
+      endcase
+    end
+    foreach (unseen_pages[i]) begin
+      /*verilator unroll_disable*/
+      if (!in_skipped(unseen_pages[i] >> 24, unseen_pages[i] & 32'h00FF_FFFF)) begin
+        bench_error($sformatf("%s: ch%0d page %06h was allocated, never programmed and not logged as SKIPPED", what,
+                              unseen_pages[i] >> 24, unseen_pages[i] & 32'h00FF_FFFF));
+      end
+    end
+
+    // a SKIPPED page was cut or never programmed
+    foreach (skipped_ranges[i]) begin
+      /*verilator unroll_disable*/
+      for (int p = skipped_ranges[i].first; p < skipped_ranges[i].first + skipped_ranges[i].count; p++) begin
+        bit known;
+        /*verilator unroll_disable*/
+        known = 0;
+        foreach (programs[j]) begin
+          /*verilator unroll_disable*/
+          if (programs[j].channel == skipped_ranges[i].channel && programs[j].page == p
+              && (programs[j].outcome == PROGRAM_CUT || programs[j].outcome == PROGRAM_PASSED)) begin
+            known = 1;
+          end
+        end
+        foreach (unseen_pages[j]) begin
+          /*verilator unroll_disable*/
+          if (unseen_pages[j] == source_key(skipped_ranges[i].channel, p)) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          bench_error($sformatf("%s: SKIPPED names ch%0d page %06h, which no reset cut", what, skipped_ranges[i].channel, p));
+        end
+      end
+    end
+
+    // strict counts
+    foreach (pages[i]) begin
+      int expected_failures;
+      int expected_reads;
+      /*verilator unroll_disable*/
+      expected_failures = pages[i].program_failures > 2 ? 2 : pages[i].program_failures;
+      if (pages[i].expect_kind == KIND_DECODE_FAILED) begin
+        expected_failures = 0;
+      end
+      expected_reads = 1 + (expected_failures > 0 ? 1 : 0);
+      if (strict && failures_seen[pages[i].key] != expected_failures) begin
+        bench_error($sformatf("%s: %s had %0d failed programs, expected %0d", what, key_name(pages[i].key),
+                              failures_seen[pages[i].key], expected_failures));
+      end
+      if (strict && (!reads_issued.exists(pages[i].key) || reads_issued[pages[i].key] != expected_reads)) begin
+        bench_error($sformatf("%s: %s read %0d times, expected %0d", what, key_name(pages[i].key),
+                              reads_issued.exists(pages[i].key) ? reads_issued[pages[i].key] : 0, expected_reads));
+      end
+      if (strict && pages[i].bad
+          && (!decode_count.exists(pages[i].key) || decode_count[pages[i].key] != expected_reads)) begin
+        bench_error($sformatf("%s: %s sent to the decoder %0d times, expected %0d", what, key_name(pages[i].key),
+                              decode_count.exists(pages[i].key) ? decode_count[pages[i].key] : 0, expected_reads));
+      end
+      if (pages[i].expect_kind == KIND_DECODE_FAILED) begin
+        foreach (programs[j]) begin
+          /*verilator unroll_disable*/
+          if (programs[j].source == pages[i].key && programs[j].outcome != PROGRAM_ABORTED) begin
+            bench_error($sformatf("%s: %s failed decoding and was still programmed to ch%0d page %06h", what,
+                                  key_name(pages[i].key), programs[j].channel, programs[j].page));
+          end
+        end
+      end
+    end
+
+    // page pointers
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      if (!page_resync[t]) begin
+        expect_register(next_page_register(t), expected_next_page[t], 32'hFFFF_FFFF,
+                        $sformatf("%s NEXT_PAGE%0d", what, t));
+      end
+    end
+  endtask
+
+
+  // ===========================================================================
+  // Bench jobs
+  // ===========================================================================
+
+  // Heavy reference work runs in one process, so that its code is built once
+  localparam int JOB_PLACE      = 1;
+  localparam int JOB_SCOREBOARD = 2;
+
+  int    job_kind;
+  int    jobs_requested;
+  int    jobs_done;
+  bit    job_complete;
+  bit    job_strict;
+  string job_what;
+
+  task automatic run_job(input int kind);
+    job_kind = kind;
+    jobs_requested++;
+    wait (jobs_done == jobs_requested);
+  endtask
+
+  task automatic scoreboard(input bit complete, input bit strict, input string what);
+    job_complete = complete;
+    job_strict   = strict;
+    job_what     = what;
+    run_job(JOB_SCOREBOARD);
+  endtask
+
+  task automatic place_pages();
+    foreach (pages[i]) begin
+      if (!pages[i].placed) begin
+        place_source(pages[i].channel, pages[i].page, pages[i].bad);
+        pages[i].placed = 1;
+      end
+    end
+  endtask
+
+  initial begin : job_server
+    jobs_requested = 0;
+    jobs_done = 0;
+    forever begin
+      wait (jobs_requested > jobs_done);
+      case (job_kind)
+        JOB_PLACE:      place_pages();
+        JOB_SCOREBOARD: check_scoreboard(job_complete, job_strict, job_what);
+        default:        bench_error($sformatf("unknown bench job %0d", job_kind));
+      endcase
+      jobs_done++;
+    end
+  end
+
+  // ===========================================================================
+  // Common steps
+  // ===========================================================================
+
+  task automatic reset_both();
+    rst_core_n = 0;
+    rst_cfg_n  = 0;
+    wait_core(8);
+    #(period_ns * 0.3);
+    rst_core_n = 1;
+    rst_cfg_n  = 1;
+    wait_core(8);
+  endtask
+
+  task automatic expect_power_requests(input int expected, input string what);
+    if (u_power.requests != expected) begin
+      bench_error($sformatf("%s: VDD_CH requested %0d times, expected %0d", what, u_power.requests, expected));
+    end
+  endtask
+
+  function automatic int total_commands(input bit programs_only);
+    int total;
+    total = 0;
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      total += commands_program[c];
+      if (!programs_only) begin
+        total += commands_read[c];
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic bit any_read_open();
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      if (sequencer_read_word[c] >= 8 && sequencer_read_word[c] <= 63) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit any_program_open();
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      if (sequencer_program_words[c] >= 4 && sequencer_program_words[c] <= 67) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Statuses of all four channels released in one cycle
+  initial begin : status_release
+    release_statuses = 0;
+    simultaneous_releases = 0;
+    forever begin
+      @(posedge clk_core);
+      if (release_statuses) begin
+        int waited;
+        status_hold = '{1, 1, 1, 1};
+        waited = 0;
+        while (release_statuses && waited < 400
+               && !(sequencer_status_waiting[0] && sequencer_status_waiting[1]
+                    && sequencer_status_waiting[2] && sequencer_status_waiting[3])) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (waited < 400) begin
+          simultaneous_releases++;
+        end
+        status_hold = '{0, 0, 0, 0};
+        @(posedge clk_core);
+      end else begin
+        status_hold = '{0, 0, 0, 0};
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // All channels at full rate, cross-channel, one codeword in eight failing
+  task automatic run_workload();
+    real mean;
+    longint busy;
+    longint span;
+    int codewords;
+    longint window_start;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < 128; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, ((index / 4) + (index % 4)) % 8 == 3);
+    end
+    window_start = core_cycle;
+    load_bitmap(0);
+    $display("NOTE workload: bitmap load took %0d cycles", core_cycle - window_start);
+    drain_enable = 1;
+    window_start = core_cycle;
+    start_window(0);
+    while (log_entries.size() < 8 && core_cycle - window_start < 20000) begin
+      wait_core(16);
+    end
+    expect_register(REG_STATUS, 32'h0000_0091, 32'h0000_01FF, "workload STATUS in mid-window");
+    if (first_command_cycle - pgood_rise_cycle < 1040 || first_command_cycle - pgood_rise_cycle > 1300) begin
+      bench_error($sformatf("workload: first command %0d cycles after power-good, expected 1040 to 1300",
+                            first_command_cycle - pgood_rise_cycle));
+    end
+    wait_window_done(60000, "workload");
+    $display("NOTE workload: window of 128 pages took %0d cycles", core_cycle - window_start);
+    wait_power_off(3000, "workload");
+    scoreboard(1, 1, "workload");
+    expect_power_requests(1, "workload");
+    // Span from the first to the last word taken on each read port, so that
+    // every stall behind the port counts, not only the ingress rate
+    busy = 0;
+    span = 0;
+    codewords = 0;
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      busy += rd_busy_cycles[c];
+      span += rd_last_cycle[c] - rd_first_cycle[c] + 1;
+      codewords += rd_codewords[c];
+    end
+    if (codewords != 128) begin
+      bench_error($sformatf("workload: %0d codewords read, expected 128", codewords));
+    end
+    mean = codewords == 0 ? 0.0 : real'(span) / real'(codewords);
+    $display("NOTE workload: %0d decoder codewords, %0d programs, %0.1f cycles per codeword with input offered",
+             decoder_received, programs.size(), codewords == 0 ? 0.0 : real'(busy) / real'(codewords));
+    $display("FIGURE codeword_cycles %0.1f", mean);
+  endtask
+
+  // rst_core_n alone with read, program and decoder streams open
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] status;
+    int address_cycles;
+    longint start;
+    bit found;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < 64; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, (index % 4) == ((index / 4) % 4));
+    end
+    program_delay = '{150, 150, 150, 150};
+    decoder_delay = 100;
+    host_write(bitmap_register(1, 0), 32'hA5A5_5A5A);
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    start = core_cycle;
+    while (log_entries.size() < 16 && core_cycle - start < 20000) begin
+      wait_core(8);
+    end
+
+    start = core_cycle;
+    found = 0;
+    while (core_cycle - start < 20000) begin
+      @(posedge clk_core);
+      if (any_read_open() && any_program_open() && decoder_open_words > 0) begin
+        found = 1;
+        break;
+      end
+    end
+    if (!found) begin
+      bench_error("core_reset: read, program and decoder streams were never open together");
+    end
+    $display("NOTE core_reset: reset at cycle %0d, read words %0d %0d %0d %0d, program words %0d %0d %0d %0d, decoder %0d",
+             core_cycle, sequencer_read_word[0], sequencer_read_word[1], sequencer_read_word[2],
+             sequencer_read_word[3], sequencer_program_words[0], sequencer_program_words[1],
+             sequencer_program_words[2], sequencer_program_words[3], decoder_open_words);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+
+    // bitmap access while the core is in reset
+    stop_drain();
+    u_host.read(bitmap_register(1, 0), data, response);
+    if (response != SLVERR) begin
+      bench_error($sformatf("core_reset: bitmap read during rst_core_n answered %0d", response));
+    end
+    wait_core(40);
+
+    // a stray status and a bitmap read in the first cycle after the reset
+    injected_status[0].push_back({4'h0, 6'h3F, 1'b0, 5'd0, 24'h00_0000});
+    @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_core_n = 1;
+    u_host.read_now(bitmap_register(1, 0), data, response, address_cycles);
+    $display("NOTE core_reset: first bitmap read after reset answered %0d with %08h, address taken after %0d cycles",
+             response, data, address_cycles);
+    if (response == OKAY && data != 32'hA5A5_5A5A) begin
+      bench_error($sformatf("core_reset: BITMAP1 row 0 reads %08h after the reset, expected A5A55A5A", data));
+    end else if (response != OKAY && response != SLVERR) begin
+      bench_error($sformatf("core_reset: first bitmap read after the reset answered %0d", response));
+    end
+    wait_core(20);
+    expect_register(bitmap_register(1, 0), 32'hA5A5_5A5A, 32'hFFFF_FFFF, "core_reset BITMAP1 after reset");
+    drain_enable = 1;
+
+    wait_window_done(80000, "core_reset");
+    wait_power_off(3000, "core_reset");
+    if (injected_status[0].size() != 0) begin
+      bench_error("core_reset: the status offered after the reset was never taken");
+    end
+    host_read(REG_STATUS, status);
+    if (status[23:16] != 8'd1) begin
+      bench_error($sformatf("core_reset: STATUS.IGNORED is %0d, expected 1", status[23:16]));
+    end
+    scoreboard(1, 0, "core_reset");
+    host_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_SKIPPED] != (skipped_ranges.size() > 0)) begin
+      bench_error($sformatf("core_reset: IRQ_STATUS.SKIPPED %0d with %0d SKIPPED entries", status[IRQ_SKIPPED],
+                            skipped_ranges.size()));
+    end
+    expect_power_requests(2, "core_reset");
+  endtask
+
+  // rst_cfg_n alone in mid-window: state kept, window paused until RESUME
+  task automatic run_cfg_reset();
+    logic [31:0] kept [8];
+    logic [31:0] next_before [4];
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] log_count;
+    logic [31:0] log_data0;
+    logic [31:0] log_data1;
+    int address_cycles;
+    int commands_paused;
+    longint start;
+    reset_both();
+    setup_run(8'h93);
+    host_write(last_page_register(2), 32'h00F0_0000);
+    for (int index = 0; index < 64; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, ((index / 4) + (index % 4)) % 8 == 5);
+    end
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+
+    start = core_cycle;
+    while (log_entries.size() < 12 && core_cycle - start < 20000) begin
+      wait_core(16);
+    end
+    stop_drain();
+    start = core_cycle;
+    do begin
+      host_read(REG_LOG_COUNT, log_count);
+    end while (log_count < 3 && core_cycle - start < 5000);
+    host_read(REG_SRC_BASE0, kept[0]);
+    host_read(REG_SRC_BASE1, kept[1]);
+    host_read(REG_TARGET_MAP, kept[2]);
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      host_read(last_page_register(t), kept[3 + t]);
+    end
+    host_read(REG_LOG_COUNT, log_count);
+    host_read(REG_LOG_DATA0, log_data0);
+    host_read(REG_LOG_DATA1, log_data1);
+
+    @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 0;
+    wait_core(16);
+    commands_paused = total_commands(0);
+    repeat (6) @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1;
+    u_host.read_now(REG_ID, data, response, address_cycles);
+    $display("NOTE cfg_reset: first read after reset took its address after %0d cycles", address_cycles);
+    if (response != OKAY || data != ID_VALUE) begin
+      bench_error($sformatf("cfg_reset: first read of ID after the reset answered %0d with %08h", response, data));
+    end
+
+    // retained state
+    expect_register(REG_STATUS, 32'h0000_0041, 32'h0000_0141, "cfg_reset STATUS paused");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "cfg_reset IRQ_ENABLE");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "cfg_reset IRQ_STATUS");
+    expect_register(REG_SRC_BASE0, kept[0], 32'hFFFF_FFFF, "cfg_reset SRC_BASE0");
+    expect_register(REG_SRC_BASE1, kept[1], 32'hFFFF_FFFF, "cfg_reset SRC_BASE1");
+    expect_register(REG_TARGET_MAP, kept[2], 32'hFFFF_FFFF, "cfg_reset TARGET_MAP");
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      expect_register(last_page_register(t), kept[3 + t], 32'hFFFF_FFFF, $sformatf("cfg_reset LAST_PAGE%0d", t));
+    end
+    host_read(REG_LOG_COUNT, data);
+    if (data < log_count) begin
+      bench_error($sformatf("cfg_reset: LOG_COUNT fell from %0d to %0d", log_count, data));
+    end
+    expect_register(REG_LOG_DATA0, log_data0, 32'hFFFF_FFFF, "cfg_reset LOG_DATA0");
+    expect_register(REG_LOG_DATA1, log_data1, 32'hFFFF_FFFF, "cfg_reset LOG_DATA1");
+
+    // paused: no read and no grant until RESUME
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      host_read(next_page_register(t), next_before[t]);
+    end
+    wait_core(800);
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      expect_register(next_page_register(t), next_before[t], 32'hFFFF_FFFF, $sformatf("cfg_reset paused NEXT_PAGE%0d", t));
+    end
+    if (total_commands(0) != commands_paused) begin
+      bench_error($sformatf("cfg_reset: %0d commands issued while paused", total_commands(0) - commands_paused));
+    end
+    check_irq_pin("cfg_reset paused");
+
+    host_write(REG_IRQ_ENABLE, IRQ_ALL);
+    drain_enable = 1;
+    host_write(REG_CTRL, CTRL_RESUME);
+    wait_status_bit(STATUS_PAUSED, 0, 200, "cfg_reset RESUME");
+    wait_window_done(60000, "cfg_reset");
+    wait_power_off(3000, "cfg_reset");
+    if (total_commands(0) == commands_paused) begin
+      bench_error("cfg_reset: no command after RESUME");
+    end
+    scoreboard(1, 1, "cfg_reset");
+    expect_power_requests(1, "cfg_reset");
+  endtask
+
+  // VDD_CH lost in mid-read and restored at once
+  task automatic run_power_loss();
+    longint start;
+    bit found;
+    bit drained;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < 64; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, (index % 4) == ((index / 4 + 1) % 4));
+    end
+    program_delay = '{60, 60, 60, 60};
+    decoder_delay = 80;
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    start = core_cycle;
+    while (log_entries.size() < 16 && core_cycle - start < 20000) begin
+      wait_core(8);
+    end
+
+    start = core_cycle;
+    found = 0;
+    while (core_cycle - start < 20000) begin
+      @(posedge clk_core);
+      if (any_read_open() && rd_pending_words[0] + rd_pending_words[1] + rd_pending_words[2] + rd_pending_words[3] > 300
+          && (any_program_open() || decoder_open_words > 0)) begin
+        found = 1;
+        break;
+      end
+    end
+    if (!found) begin
+      bench_error("power_loss: no read open with words owed");
+    end
+    $display("NOTE power_loss: loss at cycle %0d with %0d %0d %0d %0d words owed", core_cycle,
+             rd_pending_words[0], rd_pending_words[1], rd_pending_words[2], rd_pending_words[3]);
+
+    // owed words trickle in while the partitions come back
+    rd_stall_percent = '{80, 80, 80, 80};
+    u_power.cut(3);
+    wait_core(2);
+    loss_watch = '{1, 1, 1, 1};
+    start = core_cycle;
+    drained = 0;
+    while (core_cycle - start < 6000) begin
+      @(posedge clk_core);
+      if (rd_pending_words[0] + rd_pending_words[1] + rd_pending_words[2] + rd_pending_words[3] == 0) begin
+        drained = 1;
+        break;
+      end
+    end
+    if (!drained) begin
+      bench_error("power_loss: owed read words were not taken after the loss");
+    end
+    $display("NOTE power_loss: owed words drained after %0d cycles", core_cycle - start);
+    rd_stall_percent = '{0, 0, 0, 0};
+    wait_irq_cause(IRQ_POWER_LOSS, 200, "power_loss");
+    wait_window_done(80000, "power_loss");
+    wait_power_off(3000, "power_loss");
+    scoreboard(1, 0, "power_loss");
+    expect_power_requests(2, "power_loss");
+    $display("NOTE power_loss: program aborts %0d %0d %0d %0d, decoder aborts %0d",
+             pg_aborts[0], pg_aborts[1], pg_aborts[2], pg_aborts[3], decoder_aborted);
+  endtask
+
+  // A decoder failure, a page failing twice, single failures that retry
+  task automatic run_failures();
+    logic [31:0] status;
+    reset_both();
+    setup_run(8'hE4);
+    for (int index = 0; index < 32; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 1 || index == 12 || index == 17);
+    end
+    fail_decode(0, 1);
+    fail_programs(0, 6, 2);
+    fail_programs(0, 11, 1);
+    fail_programs(0, 12, 1);
+    pg_stall_percent  = '{25, 25, 25, 25};
+    cmd_stall_percent = '{20, 20, 20, 20};
+    decoder_stall_percent = 20;
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_window_done(60000, "failures");
+    wait_power_off(3000, "failures");
+    scoreboard(1, 1, "failures");
+    expect_power_requests(1, "failures");
+    if (decoder_failed != 1) begin
+      bench_error($sformatf("failures: %0d decoder failures returned, expected 1", decoder_failed));
+    end
+    host_read(REG_IRQ_STATUS, status);
+    if (status != 32'h0000_0003) begin
+      bench_error($sformatf("failures: IRQ_STATUS %08h, expected WINDOW_DONE and PAGE_FAILED", status));
+    end
+    check_irq_pin("failures");
+    host_write(REG_IRQ_STATUS, 32'h0000_0002);
+    expect_register(REG_IRQ_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, "failures W1C PAGE_FAILED");
+    check_irq_pin("failures after W1C");
+  endtask
+
+  // Long clear runs in both bitmaps, the second queued: one power cycle
+  task automatic run_long_clear();
+    logic [31:0] status;
+    longint start;
+    bit found;
+    reset_both();
+    setup_run(8'hE4);
+    for (int index = 0; index < 4; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, 0);
+      add_page(0, 97 * 32 + 4 + index, index == 2);
+      add_page(0, 255 * 32 + 28 + index, 0);
+      add_page(1, 40 * 32 + 8 + index, 0);
+    end
+    add_page(0, 190 * 32 + 16, 0);
+    add_page(1, 200 * 32, 0);
+    add_page(1, 200 * 32 + 5, 1);
+    load_bitmap(0);
+    load_bitmap(1);
+    drain_enable = 1;
+    start_window(0);
+    start_window(1);
+    expect_register(REG_STATUS, 32'h0000_003D, 32'h0000_003D, "long_clear STATUS with bitmap 1 queued");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h0000_0004, "long_clear START acted once");
+    start_window(0);
+    wait_irq_cause(IRQ_START_REFUSED, 200, "long_clear third START");
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 30000) begin
+      wait_core(16);
+      foreach (log_entries[i]) begin
+        if (log_entries[i].data1[13]) begin
+          found = 1;
+        end
+      end
+    end
+    expect_register(REG_STATUS, 32'h0000_00A3, 32'h0000_01EF, "long_clear STATUS while walking bitmap 1");
+    wait_window_done(60000, "long_clear");
+    wait_power_off(3000, "long_clear");
+    scoreboard(1, 1, "long_clear");
+    expect_power_requests(1, "long_clear");
+    if (u_power.pgood_falls != 1) begin
+      bench_error($sformatf("long_clear: power-good fell %0d times, expected once", u_power.pgood_falls));
+    end
+    host_read(REG_STATUS, status);
+    if (status[8:0] != 0) begin
+      bench_error($sformatf("long_clear: STATUS %08h after the window", status));
+    end
+  endtask
+
+  // BIST refused in a window, a passing run, a run aborted by VDD_CH
+  task automatic run_bist();
+    logic [31:0] status;
+    longint start;
+    int requests_before;
+    reset_both();
+    setup_run(8'hE4);
+    for (int index = 0; index < 16; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 9);
+    end
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_status_bit(STATUS_ACTIVE, 1, 200, "bist window");
+    host_write(REG_BIST_CTRL, 32'h1);
+    wait_irq_cause(IRQ_BIST, 400, "bist refused");
+    expect_register(REG_BIST_STATUS, 32'h2000_0000, 32'h7000_0000, "bist refused in a window");
+    wait_window_done(60000, "bist");
+    wait_power_off(3000, "bist");
+    scoreboard(1, 1, "bist");
+
+    // passing run
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    host_write(bitmap_register(1, 3), 32'hFFFF_0000);
+    host_write(bitmap_register(0, 7), 32'h0000_FFFF);
+    requests_before = u_power.requests;
+    host_write(REG_BIST_CTRL, 32'h1);
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_BIST_STATUS, status);
+    end while ((status[BIST_BUSY] || status[10:0] != BIST_ALL) && core_cycle - start < 30000);
+    $display("NOTE bist: march ended after %0d cycles", core_cycle - start);
+    if (status != 32'h07FF_07FF) begin
+      bench_error($sformatf("bist: BIST_STATUS %08h after a run, expected 07FF07FF", status));
+    end
+    expect_register(REG_IRQ_STATUS, 32'h0000_0020, 32'hFFFF_FFFF, "bist IRQ after a run");
+    if (u_power.requests != requests_before + 1) begin
+      bench_error($sformatf("bist: %0d VDD_CH requests for one BIST start", u_power.requests - requests_before));
+    end
+    expect_register(bitmap_register(1, 3), 32'h0, 32'hFFFF_FFFF, "bist BITMAP1 row 3 after march");
+    expect_register(bitmap_register(0, 7), 32'h0, 32'hFFFF_FFFF, "bist BITMAP0 row 7 after march");
+    wait_power_off(3000, "bist");
+
+    // VDD_CH lost during the march
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    host_write(REG_BIST_CTRL, 32'h1);
+    start = core_cycle;
+    while (!vdd_ch_pgood && core_cycle - start < 2000) begin
+      wait_core(8);
+    end
+    wait_core(1500);
+    host_read(REG_BIST_STATUS, status);
+    if (!status[BIST_BUSY]) begin
+      bench_error($sformatf("bist: BIST_STATUS %08h not busy in mid-march", status));
+    end
+    u_power.cut(4);
+    wait_irq_cause(IRQ_BIST, 400, "bist aborted");
+    host_read(REG_BIST_STATUS, status);
+    $display("NOTE bist: BIST_STATUS %08h after the loss", status);
+    if (!status[BIST_ABORTED] || status[BIST_BUSY] || status[BIST_REFUSED]) begin
+      bench_error($sformatf("bist: BIST_STATUS %08h after VDD_CH loss, expected ABORTED alone", status));
+    end
+    if (status[10:0] == BIST_ALL) begin
+      bench_error($sformatf("bist: BIST_STATUS %08h reports every march done after the loss", status));
+    end
+    expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0030, "bist IRQ after abort");
+    wait_power_off(3000, "bist aborted");
+  endtask
+
+  // Host load racing the swap, SLVERR on engine-owned bitmaps, row-wide clears
+  task automatic run_bitmap_race();
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      loaded_cycle;
+    int          slow_position;
+    int          slow_program;
+    reset_both();
+    setup_run(8'hE4);
+    for (int index = 0; index < 33; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 13);
+    end
+    for (int index = 0; index < 16; index++) begin
+      /*verilator unroll_disable*/
+      add_page(1, index, 0);
+    end
+    slow_position = page_position(0, 32);
+    slow_program_extra[pages[slow_position].key] = 1500;
+    load_bitmap(0);
+    load_bitmap(1);
+    drain_enable = 1;
+    release_statuses = 1;
+    start_window(0);
+    start_window(1);
+    expect_read_response(bitmap_register(0, 0), SLVERR, "bitmap_race read of active bitmap");
+    host_write_expect(bitmap_register(1, 0), 32'h0, 4'hF, SLVERR, "bitmap_race write of queued bitmap");
+    expect_read_response(bitmap_register(1, 5), SLVERR, "bitmap_race read of queued bitmap");
+
+    // reload bitmap 0 as soon as the engine gives it back
+    loaded_cycle = 0;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      /*verilator unroll_disable*/
+      u_host.write(bitmap_register(0, 0), 32'hFFFF_FFFF, 4'hF, response);
+      if (response == OKAY) begin
+        loaded_cycle = core_cycle;
+        break;
+      end
+      if (response != SLVERR) begin
+        bench_error($sformatf("bitmap_race: bitmap write answered %0d", response));
+      end
+    end
+    if (loaded_cycle == 0) begin
+      bench_error("bitmap_race: bitmap 0 never came back to the host");
+    end
+    host_read(REG_STATUS, status);
+    if (status[STATUS_OWNER0]) begin
+      bench_error($sformatf("bitmap_race: write to bitmap 0 accepted while STATUS %08h shows it engine-owned", status));
+    end
+    host_write(bitmap_register(0, 1), 32'h1234_5678);
+    slow_program = -1;
+    foreach (programs[i]) begin
+      /*verilator unroll_disable*/
+      if (programs[i].source == pages[slow_position].key && programs[i].outcome == PROGRAM_PASSED) begin
+        slow_program = i;
+      end
+    end
+    if (slow_program < 0) begin
+      bench_error($sformatf("bitmap_race: bitmap 0 came back at cycle %0d before its slow page was relocated",
+                            loaded_cycle));
+    end
+    $display("NOTE bitmap_race: bitmap 0 reloaded at cycle %0d", loaded_cycle);
+
+    wait_window_done(60000, "bitmap_race");
+    release_statuses = 0;
+    wait_power_off(3000, "bitmap_race");
+    expect_register(bitmap_register(0, 0), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "bitmap_race reloaded row 0");
+    expect_register(bitmap_register(0, 1), 32'h1234_5678, 32'hFFFF_FFFF, "bitmap_race reloaded row 1");
+    bitmap_image[0] = '{default: 0};
+    scoreboard(1, 1, "bitmap_race");
+    $display("NOTE bitmap_race: %0d releases of four statuses together, %0d cycles with four statuses taken",
+             simultaneous_releases, four_status_cycles);
+    if (simultaneous_releases == 0) begin
+      bench_error("bitmap_race: four channels never offered statuses together");
+    end
+  endtask
+
+  // Reset values, read-back, strobes, unlisted addresses, W1C, actions once
+  task automatic run_registers();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [15:0] rw_address [12];
+    logic [31:0] rw_mask [12];
+    logic [15:0] unlisted [8];
+    longint start;
+    int commands_stopped;
+    int ended;
+    reset_both();
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+    expect_register(REG_SRC_BASE0, 32'h0, 32'hFFFF_FFFF, "SRC_BASE0 reset");
+    expect_register(REG_SRC_BASE1, 32'h0, 32'hFFFF_FFFF, "SRC_BASE1 reset");
+    expect_register(REG_TARGET_MAP, 32'h0000_00E4, 32'hFFFF_FFFF, "TARGET_MAP reset");
+    for (int t = 0; t < 4; t++) begin
+      /*verilator unroll_disable*/
+      expect_register(next_page_register(t), 32'h0, 32'hFFFF_FFFF, $sformatf("NEXT_PAGE%0d reset", t));
+      expect_register(last_page_register(t), 32'h00FF_FFFF, 32'hFFFF_FFFF, $sformatf("LAST_PAGE%0d reset", t));
+    end
+    expect_register(REG_LOG_COUNT, 32'h0, 32'hFFFF_FFFF, "LOG_COUNT reset");
+    expect_register(REG_LOG_DATA0, 32'h0, 32'hFFFF_FFFF, "LOG_DATA0 reset");
+    expect_register(REG_LOG_DATA1, 32'h0, 32'hFFFF_FFFF, "LOG_DATA1 reset");
+    expect_register(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS reset");
+    if (irq) begin
+      bench_error("irq high after reset");
+    end
+
+    // read-back of every RW register
+    rw_address = '{REG_IRQ_ENABLE, REG_SRC_BASE0, REG_SRC_BASE1, REG_TARGET_MAP,
+                   16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h003C};
+    rw_mask    = '{IRQ_ALL, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h0000_00FF,
+                   32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF,
+                   32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF};
+    for (int i = 0; i < 12; i++) begin
+      /*verilator unroll_disable*/
+      host_write(rw_address[i], 32'hFFFF_FFFF);
+      expect_register(rw_address[i], rw_mask[i], 32'hFFFF_FFFF, "read-back of ones");
+      host_write(rw_address[i], 32'h5A5A_5A5A ^ 32'(i));
+      expect_register(rw_address[i], (32'h5A5A_5A5A ^ 32'(i)) & rw_mask[i], 32'hFFFF_FFFF, "read-back of pattern");
+    end
+    for (int i = 0; i < 12; i++) begin
+      /*verilator unroll_disable*/
+      expect_register(rw_address[i], (32'h5A5A_5A5A ^ 32'(i)) & rw_mask[i], 32'hFFFF_FFFF, "registers kept apart");
+    end
+    for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/
+      host_write(bitmap_register(r % 2, 64 * r + 3), 32'hC3C3_0000 | 32'(r));
+    end
+    for (int r = 0; r < 4; r++) begin
+      /*verilator unroll_disable*/
+      expect_register(bitmap_register(r % 2, 64 * r + 3), 32'hC3C3_0000 | 32'(r), 32'hFFFF_FFFF, "bitmap read-back");
+    end
+
+    // partial strobes and unlisted addresses
+    host_write(REG_SRC_BASE0, 32'h0012_3456);
+    host_write_expect(REG_SRC_BASE0, 32'h00AB_CDEF, 4'b0111, SLVERR, "partial strobe");
+    host_write_expect(REG_SRC_BASE0, 32'h00AB_CDEF, 4'b0001, SLVERR, "byte strobe");
+    host_write_expect(REG_SRC_BASE0, 32'h00AB_CDEF, 4'b0000, SLVERR, "empty strobe");
+    host_write_expect(bitmap_register(0, 3), 32'hFFFF_FFFF, 4'b1110, SLVERR, "bitmap partial strobe");
+    expect_register(REG_SRC_BASE0, 32'h0012_3456, 32'hFFFF_FFFF, "SRC_BASE0 after refused writes");
+    expect_register(bitmap_register(0, 3), 32'hC3C3_0000, 32'hFFFF_FFFF, "bitmap after refused write");
+    unlisted = '{16'h0040, 16'h004C, 16'h0068, 16'h0100, 16'h0FFC, 16'h1400, 16'h3000, 16'h0016};
+    foreach (unlisted[i]) begin
+      /*verilator unroll_disable*/
+      host_write_expect(unlisted[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "unlisted write");
+      expect_read_response(unlisted[i], SLVERR, "unlisted read");
+    end
+    expect_register(REG_SRC_BASE0, 32'h0012_3456, 32'hFFFF_FFFF, "SRC_BASE0 after unlisted writes");
+    expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after unlisted writes");
+
+    // a window of 12 pages, START once, a refused START, W1C and irq
+    setup_run(8'hE4);
+    for (int index = 0; index < 32; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 6);
+    end
+    load_bitmap(0);
+    host_write(REG_IRQ_ENABLE, 32'h1 << IRQ_START_REFUSED);
+    start_window(0);
+    wait_status_bit(STATUS_ACTIVE, 1, 200, "registers START");
+    wait_core(100);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "registers START acted once");
+    expect_register(REG_STATUS, 32'h0000_0011, 32'h0000_01FD, "registers STATUS in window");
+    check_irq_pin("registers irq quiet");
+    start_window(0);
+    wait_irq_cause(IRQ_START_REFUSED, 200, "registers second START");
+    check_irq_pin("registers irq START_REFUSED");
+    host_write(REG_IRQ_STATUS, 32'h1 << IRQ_WINDOW_DONE);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_START_REFUSED, 32'h1 << IRQ_START_REFUSED, "W1C of another bit");
+    if (!irq) begin
+      bench_error("registers: irq low with START_REFUSED set and enabled");
+    end
+    host_write(REG_IRQ_STATUS, 32'h1 << IRQ_START_REFUSED);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_START_REFUSED, "W1C of START_REFUSED");
+    check_irq_pin("registers irq after W1C");
+    host_write(REG_CTRL, CTRL_RESUME);
+    injected_status[2].push_back({4'h3, 6'h21, 1'b0, 5'd0, 24'h00_1234});
+
+    // a full log holds the remaining outcomes back and loses none
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_LOG_COUNT, data);
+    end while (data < 16 && core_cycle - start < 20000);
+    status_blocked_cycles = 0;
+    wait_core(600);
+    expect_register(REG_LOG_COUNT, 32'd16, 32'hFFFF_FFFF, "registers full log");
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "registers window held by a full log");
+    $display("NOTE registers: statuses held back %0d of 600 cycles with the log full", status_blocked_cycles);
+    if (status_blocked_cycles == 0) begin
+      bench_error("registers: sts_ready never fell with the log full and outcomes waiting");
+    end
+
+    // each pop removes one entry, and waiting outcomes may refill the log
+    count = 16;
+    for (int pop = 0; pop < 8; pop++) begin
+      logic [31:0] data0;
+      logic [31:0] data1;
+      /*verilator unroll_disable*/
+      host_read(REG_LOG_DATA0, data0);
+      host_read(REG_LOG_DATA1, data1);
+      log_entries.push_back('{data0: data0, data1: data1});
+      host_write(REG_LOG_POP, 32'h0);
+      host_read(REG_LOG_COUNT, data);
+      if (data + 1 < count || data > 16) begin
+        bench_error($sformatf("registers: LOG_COUNT went from %0d to %0d over one pop", count, data));
+      end
+      count = data;
+      wait_core(40);
+    end
+    wait_irq_cause(IRQ_WINDOW_DONE, 40000, "registers window");
+    wait_core(200);
+    if (irq) begin
+      bench_error("registers: irq high with WINDOW_DONE set and not enabled");
+    end
+    pop_log_checked("registers");
+    host_read(REG_STATUS, status);
+    if (status[23:16] != 8'd1 || status[8:0] != 0) begin
+      bench_error($sformatf("registers: STATUS %08h after the window, expected IGNORED 1 and idle", status));
+    end
+
+    // IGNORED saturates
+    for (int i = 0; i < 260; i++) begin
+      /*verilator unroll_disable*/
+      injected_status[1].push_back({4'h0, 6'(i), 1'b0, 5'd0, 24'(i)});
+    end
+    start = core_cycle;
+    while (injected_status[1].size() != 0 && core_cycle - start < 4000) begin
+      wait_core(16);
+    end
+    if (injected_status[1].size() != 0) begin
+      bench_error($sformatf("registers: %0d stray statuses never taken", injected_status[1].size()));
+    end
+    expect_register(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000, "registers IGNORED saturated");
+
+    // STOP a window of 64 pages
+    for (int index = 0; index < 64; index++) begin
+      /*verilator unroll_disable*/
+      add_page(1, index, index % 8 == 3);
+    end
+    load_bitmap(1);
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    drain_enable = 1;
+    start_window(1);
+    start = core_cycle;
+    while (log_entries.size() < 32 + 8 && core_cycle - start < 20000) begin
+      wait_core(8);
+    end
+    host_write(REG_CTRL, CTRL_STOP);
+    wait_core(16);
+    commands_stopped = total_commands(0) - total_commands(1);
+    host_read(REG_STATUS, status);
+    if (!status[STATUS_STOPPING] && status[STATUS_ACTIVE]) begin
+      bench_error($sformatf("registers: STATUS %08h after STOP without STOPPING", status));
+    end
+    wait_window_done(40000, "registers STOP");
+    wait_power_off(3000, "registers STOP");
+    if (total_commands(0) - total_commands(1) != commands_stopped) begin
+      bench_error($sformatf("registers: %0d reads issued after STOP", total_commands(0) - total_commands(1) - commands_stopped));
+    end
+    expect_register(REG_STATUS, 32'h0000_0000, 32'h0000_01FF, "registers STATUS after STOP");
+    scoreboard(0, 0, "registers");
+    ended = 0;
+    foreach (log_entries[i]) begin
+      /*verilator unroll_disable*/
+      if (log_entries[i].data1[13]) begin
+        ended++;
+      end
+    end
+    if (ended == 64) begin
+      bench_error("registers: STOP left no page of the window");
+    end
+    $display("NOTE registers: %0d of 64 pages ended before STOP took effect", ended);
+    expect_power_requests(2, "registers");
+  endtask
+
+  // LAST_PAGE reached: grants withheld, IRQ.RANGE_END, resume on a new range
+  task automatic run_range_end();
+    logic [31:0] status;
+    longint start;
+    reset_both();
+    setup_run(8'hE4);
+    host_write(last_page_register(1), next_page_base[1] + 3);
+    for (int index = 0; index < 32; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 9 || index == 22);
+    end
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_irq_cause(IRQ_RANGE_END + 1, 30000, "range_end");
+    start = core_cycle;
+    while (log_entries.size() < 28 && core_cycle - start < 30000) begin
+      wait_core(16);
+    end
+    wait_core(1000);
+    if (commands_program[1] != 4 || expected_next_page[1] != next_page_base[1] + 4) begin
+      bench_error($sformatf("range_end: %0d programs on ch1 with LAST_PAGE1 four pages on", commands_program[1]));
+    end
+    if (log_entries.size() != 28) begin
+      bench_error($sformatf("range_end: %0d pages ended with ch1 at its range end, expected 28", log_entries.size()));
+    end
+    host_read(REG_IRQ_STATUS, status);
+    if (status[11:8] != 4'b0010 || status[IRQ_WINDOW_DONE]) begin
+      bench_error($sformatf("range_end: IRQ_STATUS %08h, expected RANGE_END of ch1 alone", status));
+    end
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "range_end window still active");
+    check_irq_pin("range_end");
+
+    // new range
+    host_write(REG_IRQ_STATUS, 32'h1 << (IRQ_RANGE_END + 1));
+    expected_next_page[1] = 32'h0A_0000;
+    host_write(next_page_register(1), 32'h0A_0000);
+    wait_core(200);
+    if (commands_program[1] != 4) begin
+      bench_error("range_end: grant given with NEXT_PAGE1 above LAST_PAGE1");
+    end
+    host_write(last_page_register(1), 32'h0A_00FF);
+    host_write(REG_IRQ_STATUS, 32'h1 << (IRQ_RANGE_END + 1));
+    wait_window_done(40000, "range_end");
+    wait_power_off(3000, "range_end");
+    scoreboard(1, 1, "range_end");
+    expect_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0F01, "range_end IRQ_STATUS at the end");
+    expect_register(next_page_register(1), 32'h0A_0004, 32'hFFFF_FFFF, "range_end NEXT_PAGE1");
+  endtask
+
+  // ===========================================================================
+  // Bench state and sequence
+  // ===========================================================================
+
+  task automatic bench_init();
+    error_count = 0;
+    core_cycle = 0;
+    pages.delete();
+    page_lookup.delete();
+    log_entries.delete();
+    bitmap_image = '{default: '{default: 32'h0}};
+    commands_read = '{0, 0, 0, 0};
+    commands_program = '{0, 0, 0, 0};
+    pg_aborts = '{0, 0, 0, 0};
+    four_status_cycles = 0;
+    pgood_seen = 0;
+    pgood_rise_cycle = 0;
+    first_command_cycle = 0;
+    status_blocked_cycles = 0;
+    core_reset_edges = 0;
+    cfg_reset_edges = 0;
+    held_pending = '{default: 0};
+    held_payload = '{default: '0};
+    flash_data.delete();
+    flash_state.delete();
+    bad_source.delete();
+    decode_fail.delete();
+    program_fail_budget.delete();
+    slow_program_extra.delete();
+    decode_count.delete();
+    reads_issued.delete();
+    programs.delete();
+    unseen_pages.delete();
+    expected_next_page = '{0, 0, 0, 0};
+    page_resync = '{1, 1, 1, 1};
+    program_delay = '{40, 40, 40, 40};
+    read_latency = '{4, 4, 4, 4};
+    pg_stall_percent = '{0, 0, 0, 0};
+    cmd_stall_percent = '{0, 0, 0, 0};
+    rd_stall_percent = '{0, 0, 0, 0};
+    decoder_delay = 60;
+    decoder_stall_percent = 0;
+    status_hold = '{0, 0, 0, 0};
+    for (int c = 0; c < 4; c++) begin
+      /*verilator unroll_disable*/
+      injected_status[c].delete();
+    end
+    rd_busy_cycles = '{0, 0, 0, 0};
+    rd_codewords = '{0, 0, 0, 0};
+    rd_first_cycle = '{-1, -1, -1, -1};
+    rd_last_cycle = '{0, 0, 0, 0};
+    rd_pending_words = '{0, 0, 0, 0};
+    loss_watch = '{0, 0, 0, 0};
+    sequencer_status_waiting = '{0, 0, 0, 0};
+    sequencer_read_word = '{0, 0, 0, 0};
+    sequencer_program_words = '{0, 0, 0, 0};
+    sequencer_outstanding = '{0, 0, 0, 0};
+    decoder_open_words = 0;
+    decoder_received = 0;
+    decoder_aborted = 0;
+    decoder_returned = 0;
+    decoder_failed = 0;
+  endtask
+
+  // Statuses taken in one cycle on all four channels
+  always @(posedge clk_core) begin
+    if (rst_core_n && sts_valid[0] && sts_ready[0] && sts_valid[1] && sts_ready[1]
+        && sts_valid[2] && sts_ready[2] && sts_valid[3] && sts_ready[3]) begin
+      four_status_cycles++;
+    end
+  end
+
+  int watchdog_cycles;
+
+  initial begin : watchdog
+    watchdog_cycles = 400000;
+    forever begin
+      @(posedge clk_core);
+      if (core_cycle > longint'(watchdog_cycles)) begin
+        bench_error($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+        finish_bench();
+      end
+      if (error_count > 40) begin
+        $display("BENCH ERROR: too many errors, stopping");
+        finish_bench();
+      end
+    end
+  end
+
+  task automatic finish_bench();
+    $display("NOTE run %s ended at cycle %0d", test_name, int'(core_cycle));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    test_mode  = 0;
+    scan_en    = 0;
+    scan_in    = '0;
+    rst_core_n = 0;
+    rst_cfg_n  = 0;
+    bench_init();
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload":    run_workload();
+      "core_reset":  run_core_reset();
+      "cfg_reset":   run_cfg_reset();
+      "power_loss":  run_power_loss();
+      "failures":    run_failures();
+      "long_clear":  run_long_clear();
+      "bist":        run_bist();
+      "bitmap_race": run_bitmap_race();
+      "registers":   run_registers();
+      "range_end":   run_range_end();
+      default:       bench_error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
