@@ -116,10 +116,12 @@ decoder with ``rst_core_n`` (see the integration notes), so no read word,
 status or decoder return of before the reset is delivered after it.
 
 Each domain sees the other's reset. While the core is in reset, the
-``clk_cfg`` side ignores events from the core, realigns its toggle copies to
-their reset value, and answers a bitmap access that waits on the core with
-SLVERR. While the ``clk_cfg`` side is in reset, the core ignores its events
-and realigns its own copies in the same way.
+``clk_cfg`` side realigns its copies of the core's toggles to their reset
+value, and answers a bitmap access that waits on the core with SLVERR. The
+``clk_cfg`` copies are on the retained reset, so a reset of ``clk_cfg`` alone
+neither takes nor loses a core event, and an event that the core sent during
+it is taken when it ends. An event whose effect must survive a core reset is
+acknowledged before the core acts on it (see page allocation and outcomes).
 
 Modes
 -----
@@ -218,8 +220,10 @@ last word has left on ``ob``. The top sends the read command for a page only
 after its descriptor has been accepted, so a read never waits for a slot and
 the shared flash bus is never held by a read that cannot drain.
 
-Descriptors are taken in order. Word 0 of the ``rd`` stream after a
-codeword's last word belongs to the next accepted descriptor. ``rd_ready`` is
+Descriptors are taken in order, and the READ commands of a channel leave in
+the order in which the partition accepted their descriptors. Word 0 of the
+``rd`` stream after a codeword's last word belongs to the next accepted
+descriptor. ``rd_ready`` is
 low while no descriptor is waiting for its words.
 
 Syndrome pipeline
@@ -365,11 +369,13 @@ the bitmap is queued, and its walk starts when the active walk has finished,
 without a power cycle. A start that finds both bitmaps busy, or a bitmap that
 the host does not own, is refused with ``IRQ.START_REFUSED``.
 
-A walk reads rows 0 to 255 in order and issues every set bit, channel by
+Walks are serial: a queued bitmap is walked only after the active one has
+been handed back. A walk reads rows 0 to 255 in order and issues every set bit, channel by
 channel, as the channel's slots allow. A walk pass that issues nothing, and
 ends with no in-flight entry on that bitmap, finds the bitmap clear, and the
 bitmap goes back to the host. Otherwise a new pass starts from row 0 once
-every entry of the previous pass on that bitmap has ended. Pages that a
+every entry of the previous pass on that bitmap has ended and its clear has
+been written. Pages that a
 VDD_CH loss or a core reset dropped are found again in this way.
 
 ``CTRL.STOP`` stops the issue of new reads. Entries in flight finish, and the
@@ -410,10 +416,21 @@ DECODE_FAILED       the decoder returned the page with ``dec_rx_fail``; the
 PROGRAM_FAILED      the second program of the page failed
 ==================  ==========================================================
 
+The outcome of a page is taken in three steps, in this order: the program
+status is counted for its target channel (``done``), the log entry is
+acknowledged, and then the bit is cleared. A core reset between the log entry
+and the clear leaves the bit set, so the page is relocated again and logged a
+second time. The newest entry holds, and the older copy is a valid but
+unreferenced page. A core reset never logs a page both as RELOCATED and as
+SKIPPED, because the status is counted before it is logged.
+
 A first program failure re-issues the page. Its entry goes back to READ with
 the retry flag set, the scheduler sends a new descriptor and read command for
 the same source page, and the codeword is programmed to the page that the
-next grant allocates. A page therefore costs at most two target pages.
+next grant allocates. Between core resets and VDD_CH losses a page therefore
+costs at most two target pages. A core reset makes a cut program SKIPPED, and
+a loss drops the retry flag of an entry in READ, so across them a page can
+take more.
 
 When VDD_CH is lost, every entry in READ is freed without an outcome, and its
 bit stays set. Entries in DECODE, ENCODE and PROGRAM continue. When the core
@@ -426,8 +443,9 @@ Bitmap clears
 A clear is one write to the bitmap SRAM with a bit mask that holds only the
 bit to clear, so it never reads the row. Two clears to one row, in the same
 cycle from two channels or in successive cycles, therefore both take effect
-without a merge or a stall. Clears that arrive in the same cycle are written
-one per cycle, in channel order. The walk's row reads take the port only in
+without a merge. Clears are written one per cycle, and clears that arrive
+in the same cycle wait in a short queue, in channel order. While that queue
+is full, ``ch*_sts_ready`` is low. The walk's row reads take the port only in
 cycles without a clear. Host accesses reach only a host-owned bitmap, so they
 never meet a clear.
 
@@ -458,9 +476,13 @@ and the page number is given back (``NEXT_PAGE`` is not incremented twice for
 one codeword).
 
 Because ``NEXT_PAGE`` is a ``clk_cfg`` register, an allocation crosses to
-``clk_cfg`` as a toggle, and the channel gives no further grant until the
-increment has been acknowledged. A grant takes at least 73 cycles, so this
-costs no throughput.
+``clk_cfg`` as a toggle. The PROGRAM command is sent only after the increment
+has been acknowledged, so a core reset can never leave a programmed page
+behind an unincremented pointer. A grant takes at least 73 cycles, so this
+costs no throughput. The arbiter considers a partition's request only while
+that partition is not streaming, so a channel never waits on a source that is
+busy with the decoder link. A grant cut by a VDD_CH loss before its PROGRAM
+was sent gives its page back with no command and no abort word.
 
 The ``clk_cfg`` side also keeps, for each target channel, the page up to
 which statuses have been received. After a core reset it logs every page
@@ -504,10 +526,63 @@ Owed read words
 ---------------
 
 The top owns ``ch*_rd_ready``. It counts, for each channel, the words still
-owed by every issued read (72 each). While VDD_CH is on, ``ch*_rd_ready``
-follows the partition's ``rd_ready``. After VDD_CH is lost, the top accepts
-and discards the owed words, and gives the partition no new descriptor until
-its channel owes nothing.
+owed by every issued read, adding 72 when a READ is accepted at the command
+port. While VDD_CH is on, ``ch*_rd_ready`` follows the partition's
+``rd_ready``. After VDD_CH is lost, the top accepts and discards the owed
+words, and gives no partition a new descriptor until every channel owes
+nothing and no READ waits at a command port.
+
+Sequencing details
+------------------
+
+The following rules complete the description above. They were settled while
+the units were built and are checked by the top bench.
+
+* ``program_issued`` and ``decode_issued`` mark the cycle in which the source's
+  last word enters the crossbar's or decoder link's source register. A stream
+  that a VDD_CH loss cuts still belongs to an entry in READ, which the loss
+  frees, so no separate abort event is needed.
+* The first program word leaves only after the PROGRAM command has been
+  accepted at the command port. The command merge takes READ and PROGRAM
+  commands in turn.
+* While the window is paused, retried reads also wait for ``CTRL.RESUME``,
+  and statuses, decoder returns and clears go on. A status is taken only when
+  the log's toggle is free.
+* While the window is paused, a descriptor that the partition has not taken
+  is withdrawn, and the READ of a taken one waits for ``CTRL.RESUME``. STOP
+  withdraws walk descriptors only, and retries continue. A withdrawn entry is
+  freed, or waits for re-issue if it is a retry.
+* A retry that waits for re-issue, or a READ entry that is already a retry,
+  survives a VDD_CH loss and stays queued, so a page never uses more than two
+  target pages.
+* The re-encoder accumulates the syndrome of the data part while it streams
+  the data out, and forms each parity word as it is sent, so it stores no
+  parity.
+* A status counts for page tracking only when it matches an entry in PROGRAM
+  whose target is the status's channel. Any other status is ignored and
+  counted in ``STATUS.IGNORED``.
+* A walk pass starts only when no entry of that bitmap is in flight, after a
+  loss too. The bitmap SRAM port gives priority to clears, then to the host,
+  then to the walk.
+* A hand-back from the scheduler is applied before a host write of ``CTRL`` in
+  the same cycle. A START that meets the end of the last walk continues the
+  window, with no WINDOW_DONE and no power cycle. STOP hands a queued bitmap
+  back at once and has no effect when no window is active. START is refused
+  while STOPPING or while BIST is busy.
+* ``RANGE_END`` is set on the rising edge of ``NEXT_PAGE`` > ``LAST_PAGE``,
+  whether an allocation or a host write caused it.
+* A SKIPPED entry's first page is ``NEXT_PAGE`` minus its count, so the host
+  must not rewrite ``NEXT_PAGE`` while programs are outstanding.
+* VDD_CH is needed while ``(power_request and not window_done) or
+  bist_power_request``. Power-down also needs every partition idle. A new
+  power-up waits for ``vdd_ch_pgood`` to be low, and a fall of power-good
+  counts as a loss from the settling step onwards.
+
+Toggles between the domains follow one rule. A receiver realigns its copy to
+the reset value while the sender's domain is in reset. The ``clk_cfg``
+copies of core-to-configuration toggles are on the retained reset, so they
+keep taking events during a ``clk_cfg`` reset alone. Core senders never
+realign.
 
 Power
 =====
