@@ -143,6 +143,7 @@ module cre_channel_tb;
   int grant_delay_max;
   bit hold_grants;
   bit grant_with_verdict;
+  bit desc_with_stream_end;
 
   // Codewords queued by a run, taken before random ones
   codeword_t special_codeword [int];
@@ -236,6 +237,7 @@ module cre_channel_tb;
   int     resets_with_streams_open;
   int     dirty_seen;
   int     grants_with_verdict;
+  int     accepts_with_free;
   int     clean_seen;
   longint last_progress_edge;
 
@@ -346,18 +348,19 @@ module cre_channel_tb;
   // ===========================================================================
   // Drive
   // ===========================================================================
+  // Fields without their valid carry noise, as the top's buses do.
   task automatic drive();
     rst_core_n    = next_rst_n;
     bist_run      = next_bist_run;
     desc_valid    = next_desc_valid;
-    desc_tag      = next_desc_tag;
-    desc_src_page = next_desc_src_page;
-    desc_target   = next_desc_target;
+    desc_tag      = next_desc_valid ? next_desc_tag : 6'($urandom());
+    desc_src_page = next_desc_valid ? next_desc_src_page : 24'($urandom());
+    desc_target   = next_desc_valid ? next_desc_target : 2'($urandom());
     rd_valid      = next_rd_valid;
-    rd_data       = next_rd_data;
+    rd_data       = next_rd_valid ? next_rd_data : random_word();
     ob_ready      = next_ob_ready;
     gnt_valid     = next_gnt_valid;
-    gnt_page      = next_gnt_page;
+    gnt_page      = next_gnt_valid ? next_gnt_page : 24'($urandom());
   endtask
 
   // ===========================================================================
@@ -627,6 +630,9 @@ module cre_channel_tb;
       last_progress_edge = at;
     end
 
+    if (ob_fire && ob_last && desc_fire)
+      accepts_with_free++;
+
     if (ob_fire && stream_id >= 0) begin
       stream_word++;
       if (stream_word == CODEWORD_WORDS) begin
@@ -648,12 +654,29 @@ module cre_channel_tb;
       idle_rises++;
 
     // -------------------------------------------------------------------------
+    // Next cycle: outbound backpressure
+    // -------------------------------------------------------------------------
+    if (ob_stall_left > 0) begin
+      ob_stall_left--;
+      next_ob_ready = 1'b0;
+    end
+    else if (ob_stall_percent > 0 && $urandom_range(99) < ob_stall_percent) begin
+      ob_stall_left = $urandom_range(1, ob_stall_max);
+      next_ob_ready = 1'b0;
+    end
+    else
+      next_ob_ready = ($urandom_range(99) < ob_ready_percent);
+
+    // -------------------------------------------------------------------------
     // Next cycle: descriptor
     // -------------------------------------------------------------------------
+    // With desc_with_stream_end, a descriptor is offered for the edge that
+    // takes the last word of a stream, so that a slot is taken and freed at once.
     if (offer_id < 0 && created < create_limit) begin
       if (desc_gap_left > 0)
         desc_gap_left--;
-      else
+      else if (!desc_with_stream_end || accepted_next == first_live ||
+               (stream_id >= 0 && stream_word == CODEWORD_WORDS - 1 && next_ob_ready))
         create_descriptor();
     end
 
@@ -670,20 +693,6 @@ module cre_channel_tb;
     end
 
     // -------------------------------------------------------------------------
-    // Next cycle: outbound backpressure
-    // -------------------------------------------------------------------------
-    if (ob_stall_left > 0) begin
-      ob_stall_left--;
-      next_ob_ready = 1'b0;
-    end
-    else if (ob_stall_percent > 0 && $urandom_range(99) < ob_stall_percent) begin
-      ob_stall_left = $urandom_range(1, ob_stall_max);
-      next_ob_ready = 1'b0;
-    end
-    else
-      next_ob_ready = ($urandom_range(99) < ob_ready_percent);
-
-    // -------------------------------------------------------------------------
     // Next cycle: grant
     // -------------------------------------------------------------------------
     // A grant waits for the end of the previous stream, as the top does.
@@ -698,9 +707,7 @@ module cre_channel_tb;
     if (req_valid && !gnt_valid && stream_id < 0 && request_id < accepted_next && !hold_grants) begin
       if (grant_wait > 0)
         grant_wait--;
-      else if (verdict_due > at + 1)
-        ;
-      else begin
+      else if (verdict_due <= at + 1) begin
         next_gnt_valid = 1'b1;
         next_gnt_page  = random_page();
         grant_wait     = $urandom_range(grant_delay_max);
@@ -727,8 +734,8 @@ module cre_channel_tb;
   // ===========================================================================
   // BIST checks
   // ===========================================================================
-  // bist_run is registered at the input, so done and pass clear on the
-  // second edge after its fall.
+  // Done and pass are given two edges to clear after bist_run falls, one of
+  // them for the input register.
   task automatic check_bist(longint at);
     if (!bist_run) begin
       if (at - bist_fall_edge >= 2 && bist_done !== 2'b00)
@@ -806,20 +813,21 @@ module cre_channel_tb;
   endtask
 
   task automatic set_quiet_traffic();
-    dirty_percent     = 25;
-    desc_gap_min      = 0;
-    desc_gap_max      = 0;
-    rd_gap_fixed      = 0;
-    rd_gap_percent    = 0;
-    rd_gap_max        = 1;
-    rd_pause_permille = 0;
-    rd_early          = 1'b0;
-    ob_ready_percent  = 100;
-    ob_stall_percent  = 0;
-    ob_stall_max      = 1;
-    grant_delay_max   = 0;
-    hold_grants       = 1'b0;
-    grant_with_verdict = 1'b0;
+    dirty_percent        = 25;
+    desc_gap_min         = 0;
+    desc_gap_max         = 0;
+    rd_gap_fixed         = 0;
+    rd_gap_percent       = 0;
+    rd_gap_max           = 1;
+    rd_pause_permille    = 0;
+    rd_early             = 1'b0;
+    ob_ready_percent     = 100;
+    ob_stall_percent     = 0;
+    ob_stall_max         = 1;
+    grant_delay_max      = 0;
+    hold_grants          = 1'b0;
+    grant_with_verdict   = 1'b0;
+    desc_with_stream_end = 1'b0;
   endtask
 
   // Issue count more codewords and wait until every slot is free
@@ -893,6 +901,15 @@ module cre_channel_tb;
     grant_delay_max    = 6;
     grant_with_verdict = (rotators == 8);
     traffic(12);
+
+    // descriptors meeting the ends of streams
+    desc_gap_max         = 0;
+    grant_with_verdict   = 1'b0;
+    desc_with_stream_end = 1'b1;
+    traffic(10);
+
+    if (accepts_with_free == 0)
+      fail("no descriptor was taken as a slot was freed");
 
     if (rotators == 8 && grants_with_verdict == 0)
       fail("no grant met a verdict");
@@ -1109,6 +1126,14 @@ module cre_channel_tb;
     desc_gap_max       = 80;
     grant_with_verdict = (rotators == 8);
     traffic(12);
+
+    // descriptors taken at the edge that frees a slot
+    grant_with_verdict   = 1'b0;
+    desc_with_stream_end = 1'b1;
+    traffic(12);
+
+    if (accepts_with_free == 0)
+      fail("no descriptor was taken as a slot was freed");
     if (rotators == 8 && grants_with_verdict == 0)
       fail("no grant met a verdict");
     if (idle_rises < 4)
@@ -1169,6 +1194,7 @@ module cre_channel_tb;
     dirty_seen               = 0;
     clean_seen               = 0;
     grants_with_verdict      = 0;
+    accepts_with_free        = 0;
     last_progress_edge       = 0;
     figure_first_edge        = 0;
     figure_last_edge         = 0;
@@ -1247,8 +1273,10 @@ module cre_channel_tb;
       $display("FIGURE verdict_cycles %0d", max_verdict_cycles);
     $display("%0d codewords through, %0d issued (%0d clean, %0d dirty), %0d verdicts, %0d cycles",
              completed, created, clean_seen, dirty_seen, verdict_count, edge_number);
-    $display("slots reserved at most %0d, grant to first word at most %0d, verdict to request at most %0d, %0d grants with a verdict",
-             max_occupancy, max_stream_start, max_request_wait, grants_with_verdict);
+    $display("slots reserved at most %0d, grant to first word at most %0d, verdict to request at most %0d",
+             max_occupancy, max_stream_start, max_request_wait);
+    $display("%0d grants with a verdict, %0d descriptors taken as a slot was freed",
+             grants_with_verdict, accepts_with_free);
     if (error_count != 0) begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");
