@@ -305,6 +305,33 @@ read waits until those reads are done. A grant without a request is ignored.
 While ``bist_run`` is high, and for three cycles after it falls,
 ``desc_ready`` and ``rd_ready`` are low.
 
+Timing bounds at the partition ports
+------------------------------------
+
+The bounds that a bench of the partition can rely on are given in the
+following table. Verdict latency counts from the edge at which the last word
+is accepted to the edge at which ``vd_valid`` is seen high.
+
+==============================================  ===============================
+Event                                           Bound
+==============================================  ===============================
+verdict after the last word                     5 cycles at 8 units, 6 at 4
+request after its verdict                       at most 8 cycles
+first ``ob`` word after ``gnt_valid``           at most 16 cycles
+``desc_ready`` after reset ends                 high within 2 cycles
+``desc_ready`` with seven slots reserved        never high
+``desc_ready`` after ``bist_run`` falls         low for at most 8 cycles
+``bist_done``, ``bist_pass`` after the fall     cleared within 2 cycles
+one march                                       2,560 to 7,680 cycles
+==============================================  ===============================
+
+``desc_ready``, ``rd_ready`` and ``idle`` are registered and may follow a
+change one cycle late. Data and page fields are ignored while their valid is
+low. The top grants no earlier than one edge after the previous stream's last
+word is accepted. The sustained rate under back-to-back input is set by the
+outbound side once all slots are full, 72 words plus the 5-cycle grant
+latency for each codeword.
+
 Partition ports
 ---------------
 

@@ -789,6 +789,22 @@ module cre_top_tb;
     end
   endtask
 
+  // Engine idle and powered down, and exactly the expected causes raised
+  task automatic expect_idle(input logic [31:0] causes, input string what);
+    expect_register(REG_STATUS, 32'h0, 32'h0000_01FF, {what, " STATUS idle"});
+    expect_register(REG_IRQ_STATUS, causes, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+  endtask
+
+  function automatic bit any_skipped();
+    foreach (log_entries[i]) begin
+      /*verilator unroll_disable*/
+      if (log_entries[i].data1[30:28] == 3'(KIND_SKIPPED)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic wait_power_off(input int max_cycles, input string what);
     longint start;
     start = core_cycle;
@@ -1284,6 +1300,7 @@ module cre_top_tb;
     wait_window_done(60000, "workload");
     $display("NOTE workload: window of 128 pages took %0d cycles", core_cycle - window_start);
     wait_power_off(3000, "workload");
+    expect_idle(32'h1, "workload");
     scoreboard(1, 1, "workload");
     expect_power_requests(1, "workload");
     // Span from the first to the last word taken on each read port, so that
@@ -1377,6 +1394,7 @@ module cre_top_tb;
 
     wait_window_done(80000, "core_reset");
     wait_power_off(3000, "core_reset");
+    expect_idle(any_skipped() ? 32'h9 : 32'h1, "core_reset");
     if (injected_status[0].size() != 0) begin
       bench_error("core_reset: the status offered after the reset was never taken");
     end
@@ -1489,6 +1507,7 @@ module cre_top_tb;
     wait_status_bit(STATUS_PAUSED, 0, 200, "cfg_reset RESUME");
     wait_window_done(60000, "cfg_reset");
     wait_power_off(3000, "cfg_reset");
+    expect_idle(32'h1, "cfg_reset");
     if (total_commands(0) == commands_paused) begin
       bench_error("cfg_reset: no command after RESUME");
     end
@@ -1555,6 +1574,7 @@ module cre_top_tb;
     wait_irq_cause(IRQ_POWER_LOSS, 200, "power_loss");
     wait_window_done(80000, "power_loss");
     wait_power_off(3000, "power_loss");
+    expect_idle(32'h11, "power_loss");
     scoreboard(1, 0, "power_loss");
     expect_power_requests(2, "power_loss");
     $display("NOTE power_loss: program aborts %0d %0d %0d %0d, decoder aborts %0d",
@@ -1636,6 +1656,7 @@ module cre_top_tb;
     expect_register(REG_STATUS, 32'h0000_00A3, 32'h0000_01EF, "long_clear STATUS while walking bitmap 1");
     wait_window_done(60000, "long_clear");
     wait_power_off(3000, "long_clear");
+    expect_idle(32'h5, "long_clear");
     scoreboard(1, 1, "long_clear");
     expect_power_requests(1, "long_clear");
     if (u_power.pgood_falls != 1) begin
@@ -1667,7 +1688,6 @@ module cre_top_tb;
     expect_register(REG_BIST_STATUS, 32'h2000_0000, 32'h7000_0000, "bist refused in a window");
     wait_window_done(60000, "bist");
     wait_power_off(3000, "bist");
-    scoreboard(1, 1, "bist");
 
     // passing run
     host_write(REG_IRQ_STATUS, IRQ_ALL);
@@ -1716,6 +1736,21 @@ module cre_top_tb;
     end
     expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0030, "bist IRQ after abort");
     wait_power_off(3000, "bist aborted");
+
+    // a window after the marches, through slots and re-encoder
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    for (int index = 64; index < 76; index++) begin
+      /*verilator unroll_disable*/
+      add_page(0, index, index == 66 || index == 71);
+    end
+    bitmap_image[0][0] = 0;
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_window_done(60000, "bist after march");
+    wait_power_off(3000, "bist after march");
+    expect_idle(32'h1, "bist after march");
+    scoreboard(1, 1, "bist");
   endtask
 
   // Host load racing the swap, SLVERR on engine-owned bitmaps, row-wide clears
@@ -1785,6 +1820,7 @@ module cre_top_tb;
     wait_window_done(60000, "bitmap_race");
     release_statuses = 0;
     wait_power_off(3000, "bitmap_race");
+    expect_idle(32'h1, "bitmap_race");
     expect_register(bitmap_register(0, 0), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "bitmap_race reloaded row 0");
     expect_register(bitmap_register(0, 1), 32'h1234_5678, 32'hFFFF_FFFF, "bitmap_race reloaded row 1");
     bitmap_image[0] = '{default: 0};
@@ -1875,7 +1911,7 @@ module cre_top_tb;
 
     // a window of 12 pages, START once, a refused START, W1C and irq
     setup_run(8'hE4);
-    for (int index = 0; index < 32; index++) begin
+    for (int index = 0; index < 12; index++) begin
       /*verilator unroll_disable*/
       add_page(0, index, index == 6);
     end
@@ -1900,8 +1936,27 @@ module cre_top_tb;
     check_irq_pin("registers irq after W1C");
     host_write(REG_CTRL, CTRL_RESUME);
     injected_status[2].push_back({4'h3, 6'h21, 1'b0, 5'd0, 24'h00_1234});
+    wait_irq_cause(IRQ_WINDOW_DONE, 40000, "registers window");
+    wait_core(200);
+    if (irq) begin
+      bench_error("registers: irq high with WINDOW_DONE set and not enabled");
+    end
+    pop_log_checked("registers");
+    host_read(REG_STATUS, status);
+    if (status[23:16] != 8'd1 || status[8:0] != 0) begin
+      bench_error($sformatf("registers: STATUS %08h after the window, expected IGNORED 1 and idle", status));
+    end
+    wait_power_off(3000, "registers first window");
+    bitmap_image[0][0] = 0;
 
     // a full log holds the remaining outcomes back and loses none
+    for (int index = 0; index < 32; index++) begin
+      /*verilator unroll_disable*/
+      add_page(1, index, index == 6);
+    end
+    load_bitmap(1);
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    start_window(1);
     start = core_cycle;
     do begin
       wait_core(64);
@@ -1918,31 +1973,31 @@ module cre_top_tb;
 
     // each pop removes one entry, and waiting outcomes may refill the log
     count = 16;
-    for (int pop = 0; pop < 8; pop++) begin
+    start = core_cycle;
+    forever begin
       logic [31:0] data0;
       logic [31:0] data1;
-      /*verilator unroll_disable*/
-      host_read(REG_LOG_DATA0, data0);
-      host_read(REG_LOG_DATA1, data1);
-      log_entries.push_back('{data0: data0, data1: data1});
-      host_write(REG_LOG_POP, 32'h0);
-      host_read(REG_LOG_COUNT, data);
-      if (data + 1 < count || data > 16) begin
-        bench_error($sformatf("registers: LOG_COUNT went from %0d to %0d over one pop", count, data));
+      host_read(REG_IRQ_STATUS, status);
+      host_read(REG_LOG_COUNT, count);
+      if ((status[IRQ_WINDOW_DONE] && count == 0) || core_cycle - start > 40000) begin
+        break;
       end
-      count = data;
-      wait_core(40);
+      if (count != 0) begin
+        host_read(REG_LOG_DATA0, data0);
+        host_read(REG_LOG_DATA1, data1);
+        log_entries.push_back('{data0: data0, data1: data1});
+        host_write(REG_LOG_POP, 32'h0);
+        host_read(REG_LOG_COUNT, data);
+        if (data + 1 < count || data > 16) begin
+          bench_error($sformatf("registers: LOG_COUNT went from %0d to %0d over one pop", count, data));
+        end
+      end
+      wait_core(16);
     end
-    wait_irq_cause(IRQ_WINDOW_DONE, 40000, "registers window");
-    wait_core(200);
-    if (irq) begin
-      bench_error("registers: irq high with WINDOW_DONE set and not enabled");
+    if (!status[IRQ_WINDOW_DONE] || count != 0) begin
+      bench_error($sformatf("registers: full-log window never ended (IRQ_STATUS %08h, LOG_COUNT %0d)", status, count));
     end
-    pop_log_checked("registers");
-    host_read(REG_STATUS, status);
-    if (status[23:16] != 8'd1 || status[8:0] != 0) begin
-      bench_error($sformatf("registers: STATUS %08h after the window, expected IGNORED 1 and idle", status));
-    end
+    wait_power_off(3000, "registers full-log window");
 
     // IGNORED saturates
     for (int i = 0; i < 260; i++) begin
@@ -1959,16 +2014,17 @@ module cre_top_tb;
     expect_register(REG_STATUS, 32'h00FF_0000, 32'h00FF_0000, "registers IGNORED saturated");
 
     // STOP a window of 64 pages
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 64; index < 128; index++) begin
       /*verilator unroll_disable*/
-      add_page(1, index, index % 8 == 3);
+      add_page(0, index, index % 8 == 3);
     end
-    load_bitmap(1);
+    load_bitmap(0);
     host_write(REG_IRQ_STATUS, IRQ_ALL);
     drain_enable = 1;
-    start_window(1);
     start = core_cycle;
-    while (log_entries.size() < 32 + 8 && core_cycle - start < 20000) begin
+    ended = log_entries.size();
+    start_window(0);
+    while (log_entries.size() < ended + 8 && core_cycle - start < 20000) begin
       wait_core(8);
     end
     host_write(REG_CTRL, CTRL_STOP);
@@ -1988,7 +2044,7 @@ module cre_top_tb;
     ended = 0;
     foreach (log_entries[i]) begin
       /*verilator unroll_disable*/
-      if (log_entries[i].data1[13]) begin
+      if (!log_entries[i].data1[13] && log_entries[i].data1[12:0] >= 64) begin
         ended++;
       end
     end
@@ -1996,7 +2052,7 @@ module cre_top_tb;
       bench_error("registers: STOP left no page of the window");
     end
     $display("NOTE registers: %0d of 64 pages ended before STOP took effect", ended);
-    expect_power_requests(2, "registers");
+    expect_power_requests(3, "registers");
   endtask
 
   // LAST_PAGE reached: grants withheld, IRQ.RANGE_END, resume on a new range
@@ -2044,6 +2100,7 @@ module cre_top_tb;
     host_write(REG_IRQ_STATUS, 32'h1 << (IRQ_RANGE_END + 1));
     wait_window_done(40000, "range_end");
     wait_power_off(3000, "range_end");
+    expect_idle(32'h1, "range_end");
     scoreboard(1, 1, "range_end");
     expect_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0F01, "range_end IRQ_STATUS at the end");
     expect_register(next_page_register(1), 32'h0A_0004, 32'hFFFF_FFFF, "range_end NEXT_PAGE1");
@@ -2124,7 +2181,7 @@ module cre_top_tb;
   int watchdog_cycles;
 
   initial begin : watchdog
-    watchdog_cycles = 400000;
+    watchdog_cycles = 100000;
     forever begin
       @(posedge clk_core);
       if (core_cycle > longint'(watchdog_cycles)) begin
@@ -2139,7 +2196,7 @@ module cre_top_tb;
   end
 
   task automatic finish_bench();
-    $display("NOTE run %s ended at cycle %0d", test_name, int'(core_cycle));
+    $display("NOTE run %s ended at %0t", test_name, $time);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
