@@ -98,7 +98,8 @@
   "model": "tb/cre_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "cre_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -36,6 +36,8 @@ module cre_top_decoder (
   int        receive_words;
   int        receive_tag;
   int        return_word;
+  bit        releasing;
+  longint    last_receive;
   longint    cycle;
   logic [31:0] stall_state;
 
@@ -74,7 +76,6 @@ module cre_top_decoder (
       expected = xor_words(expected, error_pattern(channel, page));
     end
     for (int w = 0; w < 72; w++) begin
-      /*verilator unroll_disable*/
       if (receive_buffer[w] != expected[w]) begin
         bench_error($sformatf("decoder codeword %s word %0d is %016h, expected %016h",
                               key_name(source), w, receive_buffer[w], expected[w]));
@@ -91,6 +92,7 @@ module cre_top_decoder (
     end else begin
       returned = source_data(channel, page);
     end
+    last_receive = cycle;
     return_queue.push_back('{tag: receive_tag, failed: failed, data: returned,
                              ready_cycle: cycle + longint'(decoder_delay)});
   endtask
@@ -109,6 +111,8 @@ module cre_top_decoder (
     cycle    = 0;
     receive_words = 0;
     return_word = 0;
+    releasing = 0;
+    last_receive = 0;
     stall_state = 32'h0BAD_F00D;
   end
 
@@ -159,7 +163,6 @@ module cre_top_decoder (
         if (return_word == 64) begin
           return_t head;
           head = return_queue.pop_front();
-          decoder_returned++;
           if (head.failed) begin
             decoder_failed++;
           end
@@ -171,7 +174,26 @@ module cre_top_decoder (
 
       tx_ready <= (stall_state[6:0] % 100) >= decoder_stall_percent;
 
-      if (return_queue.size() > 0 && return_queue[0].ready_cycle <= cycle) begin
+      // returns can be held back and then sent as one burst
+      if (return_queue.size() == 0) begin
+        releasing = 0;
+      end else if (decoder_burst == 0 || return_queue.size() >= decoder_burst || cycle - last_receive > 400) begin
+        releasing = 1;
+      end
+      // the newest ready return may overtake the others
+      if (decoder_reorder && return_word == 0 && !(rx_valid && !rx_ready) && return_queue.size() > 1
+          && return_queue[return_queue.size() - 1].ready_cycle <= cycle) begin
+        return_t newest;
+        newest = return_queue.pop_back();
+        return_queue.push_front(newest);
+      end
+      if (rx_valid && !rx_ready) begin
+        rx_valid <= 1;
+      end else if ((stall_state[13:7] % 100) < decoder_gap_percent) begin
+        rx_valid <= 0;
+        rx_last  <= 0;
+        rx_fail  <= 0;
+      end else if (return_word != 0 || (releasing && return_queue[0].ready_cycle <= cycle)) begin
         rx_valid <= 1;
         rx_data  <= return_queue[0].data[return_word];
         rx_tag   <= 6'(return_queue[0].tag);

@@ -108,7 +108,6 @@ module cre_top_sequencer (
                                   ch, page, expected_next_page[ch]));
           end
           for (int p = expected_next_page[ch]; p < page; p++) begin
-            /*verilator unroll_disable*/
             unseen_pages.push_back(source_key(ch, p));
           end
           page_resync[ch] = 0;
@@ -218,11 +217,9 @@ module cre_top_sequencer (
 
   task automatic reset_model();
     foreach (status_queue[i]) begin
-      /*verilator unroll_disable*/
       programs[status_queue[i].record].outcome = PROGRAM_CUT;
     end
     foreach (program_queue[i]) begin
-      /*verilator unroll_disable*/
       programs[program_queue[i].record].outcome = PROGRAM_CUT;
     end
     read_queue.delete();
@@ -237,7 +234,6 @@ module cre_top_sequencer (
     sequencer_status_waiting[ch] = 0;
     sequencer_read_word[ch] = 0;
     sequencer_program_words[ch] = 0;
-    sequencer_outstanding[ch] = 0;
   endtask
 
   // ===========================================================================
@@ -307,7 +303,6 @@ module cre_top_sequencer (
       sequencer_status_waiting[ch] = status_queue.size() > 0 && status_queue[0].ready_cycle <= cycle;
       sequencer_read_word[ch]      = read_word;
       sequencer_program_words[ch]  = program_words;
-      sequencer_outstanding[ch]    = program_queue.size() + status_queue.size();
 
       // outputs of the next cycle
       if (rd_valid && !rd_ready) begin

@@ -419,7 +419,6 @@ module cre_top_tb;
     end
     if (core_reset_edges >= 3) begin
       for (int c = 0; c < 4; c++) begin
-        /*verilator unroll_disable*/
         if (rd_ready[c] || pg_valid[c] || cmd_valid[c] || sts_ready[c]) begin
           bench_error($sformatf("ch%0d rd_ready %0d pg_valid %0d cmd_valid %0d sts_ready %0d during rst_core_n",
                                 c, rd_ready[c], pg_valid[c], cmd_valid[c], sts_ready[c]));
@@ -432,7 +431,6 @@ module cre_top_tb;
 
     if (verbose && rst_core_n) begin
       for (int c = 0; c < 4; c++) begin
-        /*verilator unroll_disable*/
         if (cmd_valid[c] && cmd_ready[c]) begin
           $display("TRACE %0d ch%0d cmd %010h", core_cycle, c, cmd_data[c]);
         end
@@ -453,7 +451,6 @@ module cre_top_tb;
 
     if (rst_core_n) begin
       for (int c = 0; c < 4; c++) begin
-        /*verilator unroll_disable*/
         check_hold(c, pg_valid[c], pg_ready[c], {62'd0, pg_last[c], pg_abort[c], pg_data[c]},
                    $sformatf("ch%0d_pg", c));
         check_hold(4 + c, cmd_valid[c], cmd_ready[c], {88'd0, cmd_data[c]}, $sformatf("ch%0d_cmd", c));
@@ -738,7 +735,6 @@ module cre_top_tb;
   task automatic load_bitmap(input int bitmap);
     run_job(JOB_PLACE);
     for (int r = 0; r < 256; r++) begin
-      /*verilator unroll_disable*/
       host_write(bitmap_register(bitmap, r), bitmap_image[bitmap][r]);
     end
   endtask
@@ -751,7 +747,6 @@ module cre_top_tb;
     host_write(REG_SRC_BASE1, src_base[1]);
     host_write(REG_TARGET_MAP, {24'd0, map});
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       next_page_base[t] = 32'h08_0000 + 32'h1000 * t;
       expected_next_page[t] = next_page_base[t];
       page_resync[t] = 0;
@@ -774,7 +769,6 @@ module cre_top_tb;
     wait_core(200);
     stop_drain();
     for (int attempt = 0; attempt < 64; attempt++) begin
-      /*verilator unroll_disable*/
       host_read(REG_LOG_DATA1, data1);
       if (data1[30:28] == 3'd0) begin
         break;
@@ -797,7 +791,6 @@ module cre_top_tb;
 
   function automatic bit any_skipped();
     foreach (log_entries[i]) begin
-      /*verilator unroll_disable*/
       if (log_entries[i].data1[30:28] == 3'(KIND_SKIPPED)) begin
         return 1;
       end
@@ -831,7 +824,6 @@ module cre_top_tb;
 
   function automatic bit in_skipped(input int channel, input int page);
     foreach (skipped_ranges[i]) begin
-      /*verilator unroll_disable*/
       if (skipped_ranges[i].channel == channel && page >= skipped_ranges[i].first
           && page < skipped_ranges[i].first + skipped_ranges[i].count) begin
         return 1;
@@ -858,7 +850,6 @@ module cre_top_tb;
       bench_error($sformatf("%s: ch%0d page %06h fails the syndrome after descrambling", what, channel, page));
     end
     for (int w = 0; w < 72; w++) begin
-      /*verilator unroll_disable*/
       if (stored[w] != expected[w]) begin
         bench_error($sformatf("%s: ch%0d page %06h word %0d is %016h, expected %016h of %s",
                               what, channel, page, w, stored[w], expected[w], key_name(info.key)));
@@ -867,9 +858,9 @@ module cre_top_tb;
     end
   endfunction
 
-  // Every page ends once, every programmed page is accounted for.
-  // complete: every page must have ended. strict: no power loss or reset,
-  // so reads and decodes are counted exactly.
+  // Every page ends once and every programmed page is accounted for. With
+  // complete set, every page must have ended. With strict set, reads and
+  // decodes are counted exactly, as no power loss or reset took place.
   task automatic check_scoreboard(input bit complete, input bit strict, input string what);
     int          final_count [int];
     int          logged [int];
@@ -887,13 +878,11 @@ module cre_top_tb;
 
     skipped_ranges.delete();
     foreach (pages[i]) begin
-      /*verilator unroll_disable*/
       source_in_run[pages[i].key] = 1;
     end
 
     // log entries
     foreach (log_entries[i]) begin
-      /*verilator unroll_disable*/
       kind    = int'(log_entries[i].data1[30:28]);
       channel = int'(log_entries[i].data1[17:16]);
       page    = int'(log_entries[i].data0[23:0]);
@@ -967,9 +956,7 @@ module cre_top_tb;
     // bitmaps handed back
     begin
       for (int b = 0; b < 2; b++) begin
-        /*verilator unroll_disable*/
         for (int r = 0; r < 256; r++) begin
-          /*verilator unroll_disable*/
           remaining[b][r] = 0;
           if (bitmap_image[b][r] != 0) begin
             host_read(bitmap_register(b, r), data);
@@ -984,7 +971,6 @@ module cre_top_tb;
 
     // pages
     foreach (pages[i]) begin
-      /*verilator unroll_disable*/
       id = (pages[i].bitmap << 13) | pages[i].index;
       if (!final_count.exists(id)) begin
         final_count[id] = 0;
@@ -1007,7 +993,6 @@ module cre_top_tb;
 
     // programs
     foreach (programs[i]) begin
-      /*verilator unroll_disable*/
       if (programs[i].source >= 0 && !source_in_run.exists(programs[i].source)) begin
         bench_error($sformatf("%s: ch%0d page %06h programmed with %s, which is not in the run", what,
                               programs[i].channel, programs[i].page, key_name(programs[i].source)));
@@ -1035,7 +1020,6 @@ module cre_top_tb;
             bit retried;
             retried = 0;
             for (int j = i + 1; j < programs.size(); j++) begin
-              /*verilator unroll_disable*/
               if (programs[j].source == programs[i].source
                   && (programs[j].outcome == PROGRAM_PASSED || programs[j].outcome == PROGRAM_FAILED)) begin
                 retried = 1;
@@ -1057,7 +1041,6 @@ module cre_top_tb;
       endcase
     end
     foreach (unseen_pages[i]) begin
-      /*verilator unroll_disable*/
       if (!in_skipped(unseen_pages[i] >> 24, unseen_pages[i] & 32'h00FF_FFFF)) begin
         bench_error($sformatf("%s: ch%0d page %06h was allocated, never programmed and not logged as SKIPPED", what,
                               unseen_pages[i] >> 24, unseen_pages[i] & 32'h00FF_FFFF));
@@ -1066,20 +1049,16 @@ module cre_top_tb;
 
     // a SKIPPED page was cut or never programmed
     foreach (skipped_ranges[i]) begin
-      /*verilator unroll_disable*/
       for (int p = skipped_ranges[i].first; p < skipped_ranges[i].first + skipped_ranges[i].count; p++) begin
         bit known;
-        /*verilator unroll_disable*/
         known = 0;
         foreach (programs[j]) begin
-          /*verilator unroll_disable*/
           if (programs[j].channel == skipped_ranges[i].channel && programs[j].page == p
               && (programs[j].outcome == PROGRAM_CUT || programs[j].outcome == PROGRAM_PASSED)) begin
             known = 1;
           end
         end
         foreach (unseen_pages[j]) begin
-          /*verilator unroll_disable*/
           if (unseen_pages[j] == source_key(skipped_ranges[i].channel, p)) begin
             known = 1;
           end
@@ -1094,7 +1073,6 @@ module cre_top_tb;
     foreach (pages[i]) begin
       int expected_failures;
       int expected_reads;
-      /*verilator unroll_disable*/
       expected_failures = pages[i].program_failures > 2 ? 2 : pages[i].program_failures;
       if (pages[i].expect_kind == KIND_DECODE_FAILED) begin
         expected_failures = 0;
@@ -1115,7 +1093,6 @@ module cre_top_tb;
       end
       if (pages[i].expect_kind == KIND_DECODE_FAILED) begin
         foreach (programs[j]) begin
-          /*verilator unroll_disable*/
           if (programs[j].source == pages[i].key && programs[j].outcome != PROGRAM_ABORTED) begin
             bench_error($sformatf("%s: %s failed decoding and was still programmed to ch%0d page %06h", what,
                                   key_name(pages[i].key), programs[j].channel, programs[j].page));
@@ -1126,7 +1103,6 @@ module cre_top_tb;
 
     // page pointers
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       if (!page_resync[t]) begin
         expect_register(next_page_register(t), expected_next_page[t], 32'hFFFF_FFFF,
                         $sformatf("%s NEXT_PAGE%0d", what, t));
@@ -1210,7 +1186,6 @@ module cre_top_tb;
     int total;
     total = 0;
     for (int c = 0; c < 4; c++) begin
-      /*verilator unroll_disable*/
       total += commands_program[c];
       if (!programs_only) begin
         total += commands_read[c];
@@ -1221,7 +1196,6 @@ module cre_top_tb;
 
   function automatic bit any_read_open();
     for (int c = 0; c < 4; c++) begin
-      /*verilator unroll_disable*/
       if (sequencer_read_word[c] >= 8 && sequencer_read_word[c] <= 63) begin
         return 1;
       end
@@ -1231,7 +1205,6 @@ module cre_top_tb;
 
   function automatic bit any_program_open();
     for (int c = 0; c < 4; c++) begin
-      /*verilator unroll_disable*/
       if (sequencer_program_words[c] >= 4 && sequencer_program_words[c] <= 67) begin
         return 1;
       end
@@ -1280,7 +1253,6 @@ module cre_top_tb;
     reset_both();
     setup_run(8'h93);
     for (int index = 0; index < 128; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, ((index / 4) + (index % 4)) % 8 == 3);
     end
     window_start = core_cycle;
@@ -1309,7 +1281,6 @@ module cre_top_tb;
     span = 0;
     codewords = 0;
     for (int c = 0; c < 4; c++) begin
-      /*verilator unroll_disable*/
       busy += rd_busy_cycles[c];
       span += rd_last_cycle[c] - rd_first_cycle[c] + 1;
       codewords += rd_codewords[c];
@@ -1334,7 +1305,6 @@ module cre_top_tb;
     reset_both();
     setup_run(8'h93);
     for (int index = 0; index < 64; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, (index % 4) == ((index / 4) % 4));
     end
     program_delay = '{150, 150, 150, 150};
@@ -1427,7 +1397,6 @@ module cre_top_tb;
     setup_run(8'h93);
     host_write(last_page_register(2), 32'h00F0_0000);
     for (int index = 0; index < 64; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, ((index / 4) + (index % 4)) % 8 == 5);
     end
     load_bitmap(0);
@@ -1447,7 +1416,6 @@ module cre_top_tb;
     host_read(REG_SRC_BASE1, kept[1]);
     host_read(REG_TARGET_MAP, kept[2]);
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       host_read(last_page_register(t), kept[3 + t]);
     end
     host_read(REG_LOG_COUNT, log_count);
@@ -1476,7 +1444,6 @@ module cre_top_tb;
     expect_register(REG_SRC_BASE1, kept[1], 32'hFFFF_FFFF, "cfg_reset SRC_BASE1");
     expect_register(REG_TARGET_MAP, kept[2], 32'hFFFF_FFFF, "cfg_reset TARGET_MAP");
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       expect_register(last_page_register(t), kept[3 + t], 32'hFFFF_FFFF, $sformatf("cfg_reset LAST_PAGE%0d", t));
     end
     host_read(REG_LOG_COUNT, data);
@@ -1488,12 +1455,10 @@ module cre_top_tb;
 
     // paused: no read and no grant until RESUME
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       host_read(next_page_register(t), next_before[t]);
     end
     wait_core(800);
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       expect_register(next_page_register(t), next_before[t], 32'hFFFF_FFFF, $sformatf("cfg_reset paused NEXT_PAGE%0d", t));
     end
     if (total_commands(0) != commands_paused) begin
@@ -1523,7 +1488,6 @@ module cre_top_tb;
     reset_both();
     setup_run(8'h93);
     for (int index = 0; index < 64; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, (index % 4) == ((index / 4 + 1) % 4));
     end
     program_delay = '{60, 60, 60, 60};
@@ -1587,8 +1551,7 @@ module cre_top_tb;
     reset_both();
     setup_run(8'hE4);
     for (int index = 0; index < 32; index++) begin
-      /*verilator unroll_disable*/
-      add_page(0, index, index == 1 || index == 12 || index == 17);
+      add_page(0, index, index == 1 || index == 12 || index == 17 || (index >= 20 && index % 2 == 0));
     end
     fail_decode(0, 1);
     fail_programs(0, 6, 2);
@@ -1597,6 +1560,10 @@ module cre_top_tb;
     pg_stall_percent  = '{25, 25, 25, 25};
     cmd_stall_percent = '{20, 20, 20, 20};
     decoder_stall_percent = 20;
+    decoder_burst = 6;
+    decoder_gap_percent = 15;
+    decoder_reorder = 1;
+    rd_stall_percent = '{10, 10, 10, 10};
     load_bitmap(0);
     drain_enable = 1;
     start_window(0);
@@ -1625,7 +1592,6 @@ module cre_top_tb;
     reset_both();
     setup_run(8'hE4);
     for (int index = 0; index < 4; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, 0);
       add_page(0, 97 * 32 + 4 + index, index == 2);
       add_page(0, 255 * 32 + 28 + index, 0);
@@ -1676,7 +1642,6 @@ module cre_top_tb;
     reset_both();
     setup_run(8'hE4);
     for (int index = 0; index < 16; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index == 9);
     end
     load_bitmap(0);
@@ -1740,7 +1705,6 @@ module cre_top_tb;
     // a window after the marches, through slots and re-encoder
     host_write(REG_IRQ_STATUS, IRQ_ALL);
     for (int index = 64; index < 76; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index == 66 || index == 71);
     end
     bitmap_image[0][0] = 0;
@@ -1764,11 +1728,9 @@ module cre_top_tb;
     reset_both();
     setup_run(8'hE4);
     for (int index = 0; index < 33; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index == 13);
     end
     for (int index = 0; index < 16; index++) begin
-      /*verilator unroll_disable*/
       add_page(1, index, 0);
     end
     slow_position = page_position(0, 32);
@@ -1786,7 +1748,6 @@ module cre_top_tb;
     // reload bitmap 0 as soon as the engine gives it back
     loaded_cycle = 0;
     for (int attempt = 0; attempt < 4000; attempt++) begin
-      /*verilator unroll_disable*/
       u_host.write(bitmap_register(0, 0), 32'hFFFF_FFFF, 4'hF, response);
       if (response == OKAY) begin
         loaded_cycle = core_cycle;
@@ -1806,7 +1767,6 @@ module cre_top_tb;
     host_write(bitmap_register(0, 1), 32'h1234_5678);
     slow_program = -1;
     foreach (programs[i]) begin
-      /*verilator unroll_disable*/
       if (programs[i].source == pages[slow_position].key && programs[i].outcome == PROGRAM_PASSED) begin
         slow_program = i;
       end
@@ -1854,7 +1814,6 @@ module cre_top_tb;
     expect_register(REG_SRC_BASE1, 32'h0, 32'hFFFF_FFFF, "SRC_BASE1 reset");
     expect_register(REG_TARGET_MAP, 32'h0000_00E4, 32'hFFFF_FFFF, "TARGET_MAP reset");
     for (int t = 0; t < 4; t++) begin
-      /*verilator unroll_disable*/
       expect_register(next_page_register(t), 32'h0, 32'hFFFF_FFFF, $sformatf("NEXT_PAGE%0d reset", t));
       expect_register(last_page_register(t), 32'h00FF_FFFF, 32'hFFFF_FFFF, $sformatf("LAST_PAGE%0d reset", t));
     end
@@ -1873,23 +1832,35 @@ module cre_top_tb;
                    32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF,
                    32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF};
     for (int i = 0; i < 12; i++) begin
-      /*verilator unroll_disable*/
       host_write(rw_address[i], 32'hFFFF_FFFF);
       expect_register(rw_address[i], rw_mask[i], 32'hFFFF_FFFF, "read-back of ones");
       host_write(rw_address[i], 32'h5A5A_5A5A ^ 32'(i));
       expect_register(rw_address[i], (32'h5A5A_5A5A ^ 32'(i)) & rw_mask[i], 32'hFFFF_FFFF, "read-back of pattern");
     end
     for (int i = 0; i < 12; i++) begin
-      /*verilator unroll_disable*/
       expect_register(rw_address[i], (32'h5A5A_5A5A ^ 32'(i)) & rw_mask[i], 32'hFFFF_FFFF, "registers kept apart");
     end
     for (int r = 0; r < 4; r++) begin
-      /*verilator unroll_disable*/
       host_write(bitmap_register(r % 2, 64 * r + 3), 32'hC3C3_0000 | 32'(r));
     end
     for (int r = 0; r < 4; r++) begin
-      /*verilator unroll_disable*/
       expect_register(bitmap_register(r % 2, 64 * r + 3), 32'hC3C3_0000 | 32'(r), 32'hFFFF_FFFF, "bitmap read-back");
+    end
+
+    // a read and a write of one register offered together
+    for (int i = 0; i < 3; i++) begin
+      logic [1:0] response;
+      int order;
+      host_write(REG_SRC_BASE1, 32'h0000_0A00 + 32'(i));
+      u_host.write_and_read(REG_SRC_BASE1, 32'h0000_0B00 + 32'(i), REG_SRC_BASE1, data, response, order);
+      $display("NOTE registers: write and read of SRC_BASE1 together taken in order %0d", order);
+      if (response != OKAY || (order == 0 && data != 32'h0000_0A00 + 32'(i))
+          || (order == 2 && data != 32'h0000_0B00 + 32'(i))
+          || (data != 32'h0000_0A00 + 32'(i) && data != 32'h0000_0B00 + 32'(i))) begin
+        bench_error($sformatf("registers: read beside a write of SRC_BASE1 returned %08h (%0d) in order %0d",
+                              data, response, order));
+      end
+      expect_register(REG_SRC_BASE1, 32'h0000_0B00 + 32'(i), 32'hFFFF_FFFF, "SRC_BASE1 after a paired write");
     end
 
     // partial strobes and unlisted addresses
@@ -1902,17 +1873,41 @@ module cre_top_tb;
     expect_register(bitmap_register(0, 3), 32'hC3C3_0000, 32'hFFFF_FFFF, "bitmap after refused write");
     unlisted = '{16'h0040, 16'h004C, 16'h0068, 16'h0100, 16'h0FFC, 16'h1400, 16'h3000, 16'h0016};
     foreach (unlisted[i]) begin
-      /*verilator unroll_disable*/
       host_write_expect(unlisted[i], 32'hFFFF_FFFF, 4'hF, SLVERR, "unlisted write");
       expect_read_response(unlisted[i], SLVERR, "unlisted read");
     end
     expect_register(REG_SRC_BASE0, 32'h0012_3456, 32'hFFFF_FFFF, "SRC_BASE0 after unlisted writes");
+
+    // address and data on different cycles, responses taken late
+    for (int skew = -3; skew <= 3; skew++) begin
+      logic [1:0] response;
+      u_host.write_skewed(REG_SRC_BASE1, 32'h0000_0100 + 32'(skew + 3), skew, skew + 3, response);
+      if (response != OKAY) begin
+        bench_error($sformatf("registers: write with skew %0d answered %0d", skew, response));
+      end
+      u_host.read_delayed(REG_SRC_BASE1, 4, data, response);
+      if (response != OKAY || data != 32'h0000_0100 + 32'(skew + 3)) begin
+        bench_error($sformatf("registers: write with skew %0d reads back %08h (%0d)", skew, data, response));
+      end
+    end
+    begin
+      logic [1:0] response;
+      u_host.write_skewed(bitmap_register(1, 200), 32'h0F0F_1234, 2, 3, response);
+      u_host.read_delayed(bitmap_register(1, 200), 2, data, response);
+      if (response != OKAY || data != 32'h0F0F_1234) begin
+        bench_error($sformatf("registers: skewed bitmap write reads back %08h (%0d)", data, response));
+      end
+      u_host.write_skewed(16'h0044, 32'h1, -2, 2, response);
+      if (response != SLVERR) begin
+        bench_error($sformatf("registers: skewed write to an unlisted address answered %0d", response));
+      end
+      u_host.write_skewed(bitmap_register(1, 200), 32'h0, 3, 0, response);
+    end
     expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after unlisted writes");
 
     // a window of 12 pages, START once, a refused START, W1C and irq
     setup_run(8'hE4);
     for (int index = 0; index < 12; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index == 6);
     end
     load_bitmap(0);
@@ -1941,6 +1936,23 @@ module cre_top_tb;
     if (irq) begin
       bench_error("registers: irq high with WINDOW_DONE set and not enabled");
     end
+    begin
+      logic [31:0] data0;
+      logic [31:0] data1;
+      logic [1:0] response;
+      int order;
+      host_read(REG_LOG_DATA0, data0);
+      host_read(REG_LOG_DATA1, data1);
+      host_read(REG_LOG_COUNT, count);
+      u_host.write_and_read(REG_LOG_POP, 32'h0, REG_LOG_DATA1, data, response, order);
+      $display("NOTE registers: LOG_POP and LOG_DATA1 read together taken in order %0d", order);
+      log_entries.push_back('{data0: data0, data1: data1});
+      if (response != OKAY || (order == 0 && data != data1) || (order == 2 && data == data1)) begin
+        bench_error($sformatf("registers: LOG_DATA1 read beside LOG_POP returned %08h in order %0d, oldest %08h",
+                              data, order, data1));
+      end
+      expect_register(REG_LOG_COUNT, count - 1, 32'hFFFF_FFFF, "registers LOG_COUNT after a paired pop");
+    end
     pop_log_checked("registers");
     host_read(REG_STATUS, status);
     if (status[23:16] != 8'd1 || status[8:0] != 0) begin
@@ -1951,7 +1963,6 @@ module cre_top_tb;
 
     // a full log holds the remaining outcomes back and loses none
     for (int index = 0; index < 32; index++) begin
-      /*verilator unroll_disable*/
       add_page(1, index, index == 6);
     end
     load_bitmap(1);
@@ -2001,7 +2012,6 @@ module cre_top_tb;
 
     // IGNORED saturates
     for (int i = 0; i < 260; i++) begin
-      /*verilator unroll_disable*/
       injected_status[1].push_back({4'h0, 6'(i), 1'b0, 5'd0, 24'(i)});
     end
     start = core_cycle;
@@ -2015,7 +2025,6 @@ module cre_top_tb;
 
     // STOP a window of 64 pages
     for (int index = 64; index < 128; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index % 8 == 3);
     end
     load_bitmap(0);
@@ -2043,7 +2052,6 @@ module cre_top_tb;
     scoreboard(0, 0, "registers");
     ended = 0;
     foreach (log_entries[i]) begin
-      /*verilator unroll_disable*/
       if (!log_entries[i].data1[13] && log_entries[i].data1[12:0] >= 64) begin
         ended++;
       end
@@ -2063,7 +2071,6 @@ module cre_top_tb;
     setup_run(8'hE4);
     host_write(last_page_register(1), next_page_base[1] + 3);
     for (int index = 0; index < 32; index++) begin
-      /*verilator unroll_disable*/
       add_page(0, index, index == 9 || index == 22);
     end
     load_bitmap(0);
@@ -2148,9 +2155,11 @@ module cre_top_tb;
     rd_stall_percent = '{0, 0, 0, 0};
     decoder_delay = 60;
     decoder_stall_percent = 0;
+    decoder_burst = 0;
+    decoder_gap_percent = 0;
+    decoder_reorder = 0;
     status_hold = '{0, 0, 0, 0};
     for (int c = 0; c < 4; c++) begin
-      /*verilator unroll_disable*/
       injected_status[c].delete();
     end
     rd_busy_cycles = '{0, 0, 0, 0};
@@ -2162,11 +2171,9 @@ module cre_top_tb;
     sequencer_status_waiting = '{0, 0, 0, 0};
     sequencer_read_word = '{0, 0, 0, 0};
     sequencer_program_words = '{0, 0, 0, 0};
-    sequencer_outstanding = '{0, 0, 0, 0};
     decoder_open_words = 0;
     decoder_received = 0;
     decoder_aborted = 0;
-    decoder_returned = 0;
     decoder_failed = 0;
   endtask
 

@@ -47,7 +47,6 @@ package cre_top_tb_pkg;
   function automatic codeword_t from_reference(input cre_ref_pkg::codeword_t word);
     codeword_t result;
     for (int w = 0; w < 72; w++) begin
-      /*verilator unroll_disable*/
       result[w] = word[w];
     end
     return result;
@@ -56,7 +55,6 @@ package cre_top_tb_pkg;
   function automatic cre_ref_pkg::codeword_t to_reference(input codeword_t word);
     cre_ref_pkg::codeword_t result;
     for (int w = 0; w < 72; w++) begin
-      /*verilator unroll_disable*/
       result[w] = word[w];
     end
     return result;
@@ -88,7 +86,6 @@ package cre_top_tb_pkg;
   function automatic codeword_t xor_words(input codeword_t left, input codeword_t right);
     codeword_t result;
     for (int w = 0; w < 72; w++) begin
-      /*verilator unroll_disable*/
       result[w] = left[w] ^ right[w];
     end
     return result;
@@ -122,7 +119,6 @@ package cre_top_tb_pkg;
     hash = mix64({32'(channel), 32'(page)});
     word[0] = {DATA_MAGIC, 6'd0, 2'(channel), 24'(page), hash[15:0]};
     for (int w = 1; w < 64; w++) begin
-      /*verilator unroll_disable*/
       word[w] = mix64(hash ^ 64'(w));
     end
     return word;
@@ -201,7 +197,6 @@ package cre_top_tb_pkg;
 
   function automatic int find_program(input int channel, input int page, input int outcome);
     for (int i = 0; i < programs.size(); i++) begin
-      /*verilator unroll_disable*/
       if (programs[i].channel == channel && programs[i].page == page && programs[i].outcome == outcome) begin
         return i;
       end
@@ -215,14 +210,17 @@ package cre_top_tb_pkg;
   int  unseen_pages [$];
 
   // Sequencer and decoder knobs
-  int  program_delay [4]    = '{40, 40, 40, 40};
-  int  read_latency [4]     = '{4, 4, 4, 4};
-  int  pg_stall_percent [4] = '{0, 0, 0, 0};
-  int  cmd_stall_percent [4] = '{0, 0, 0, 0};
-  int  rd_stall_percent [4]  = '{0, 0, 0, 0};
-  int  decoder_delay        = 60;
-  int  decoder_stall_percent = 0;
-  bit  status_hold [4];
+  int          program_delay [4]     = '{40, 40, 40, 40};
+  int          read_latency [4]      = '{4, 4, 4, 4};
+  int          pg_stall_percent [4]  = '{0, 0, 0, 0};
+  int          cmd_stall_percent [4] = '{0, 0, 0, 0};
+  int          rd_stall_percent [4]  = '{0, 0, 0, 0};
+  int          decoder_delay         = 60;
+  int          decoder_stall_percent = 0;
+  int          decoder_burst         = 0;
+  int          decoder_gap_percent   = 0;
+  bit          decoder_reorder       = 0;
+  bit          status_hold [4];
   logic [39:0] injected_status [4][$];
 
   // Read traffic, for the workload figure and owed-word checks
@@ -233,19 +231,16 @@ package cre_top_tb_pkg;
   int     rd_pending_words [4];
   int     reads_issued [int];
   bit     loss_watch [4];
-  int     words_discarded_min;
 
   // Model state seen by the bench
   bit     sequencer_status_waiting [4];
   int     sequencer_read_word [4];
   int     sequencer_program_words [4];
-  int     sequencer_outstanding [4];
   int     decoder_open_words;
 
   // Decoder traffic
   int decoder_received;
   int decoder_aborted;
-  int decoder_returned;
   int decoder_failed;
 
   // Simple deterministic generator for stalls

@@ -1,0 +1,83 @@
+# =============================================================================
+# cre_top.shift.sdc
+# Top-level constraints, scan shift mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# clk_core and clk_cfg
+# -----------------------------------------------------------------------------
+set period 40.0
+
+create_clock -name clk_core -period $period [get_ports clk_core]
+create_clock -name clk_cfg  -period $period [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# clk_cfg rises within 100 ps of clk_core at the pins, so the paths between the
+# two clocks carry that skew on top of the uncertainty.
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_clock_uncertainty -hold  0.15 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold  0.15 -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# The tester holds test_mode high for the whole shift, which overrides the power
+# sequencer and takes every internal reset from its port.
+set_case_analysis 1 [get_ports test_mode]
+# Only the chains are timed while shifting, so scan_en is held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Derates, drive and load
+# -----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets against the mean clock arrival
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set core_arrival [at_mean_arrival clk_core]
+set cfg_arrival  [at_mean_arrival clk_cfg]
+set budget       [expr {0.25 * $period}]
+
+set cfg_ports  [get_ports {s_axi_* irq scan_in[19] scan_out[19] rst_cfg_n}]
+set async      [get_ports {vdd_ch_pgood vdd_ch_req}]
+set core_ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {$port ni $cfg_ports && $port ni $async} {
+    lappend core_ports $port
+  }
+}
+
+foreach {arrival ports} [list $core_arrival $core_ports $cfg_arrival $cfg_ports] {
+  set inputs  [get_ports -filter "direction == input"  $ports]
+  set outputs [get_ports -filter "direction == output" $ports]
+  set_input_delay  {*}$arrival -max $budget $inputs
+  set_input_delay  {*}$arrival -min 0.0     $inputs
+  set_output_delay {*}$arrival -max $budget $outputs
+  set_output_delay {*}$arrival -min 0.0     $outputs
+}
+
+# -----------------------------------------------------------------------------
+# Asynchronous board interface
+# -----------------------------------------------------------------------------
+# vdd_ch_pgood comes from the board at any time and enters a synchronizer.
+set_max_delay $period -ignore_clock_latency -from [get_ports vdd_ch_pgood]
+set_false_path -hold -from [get_ports vdd_ch_pgood]
+
+# The board reads vdd_ch_req asynchronously, so only its delay is bounded.
+set_max_delay $period -ignore_clock_latency -to [get_ports vdd_ch_req]
+set_false_path -hold -to [get_ports vdd_ch_req]

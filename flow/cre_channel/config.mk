@@ -1,0 +1,96 @@
+# =============================================================================
+# config.mk
+# Flow settings of the channel partition
+# =============================================================================
+
+export DESIGN_NAME     = cre_channel
+export DESIGN_NICKNAME = cre_channel
+export PLATFORM        = ihp-sg13g2
+
+CRE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+CRE_FLOW   = $(CRE_ROOT)/flow
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM       = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export CORNERS         = slow fast
+
+# Signals stay on Metal2 to Metal5; the grid owns Metal5 straps and TopMetal1.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS       = $(CRE_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL     = $(CRE_FLOW)/common/fastroute.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export VERILOG_FILES          = $(addprefix $(CRE_ROOT)/,$(shell sed -e 's|//.*||' -e 's|#.*||' $(CRE_ROOT)/rtl/cre_channel.f))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(CRE_ROOT)/constraints/cre_channel.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_AREA               = 1
+export SYNTH_HIERARCHICAL     = 1
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# DIE_AREA and CORE_AREA follow from the synthesized area (outline.tcl).
+-include $(CRE_ROOT)/build/cre_channel/outline.mk
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(CRE_FLOW)/common/scan_replace.tcl
+
+# macros.tcl places both SRAMs fixed, so the macro placer that runs after it
+# finds nothing to move; its halo is zero because the columns touch the edges.
+export MACRO_PLACEMENT_TCL = $(CRE_FLOW)/cre_channel/macros.tcl
+export MACRO_PLACE_HALO    = 0 0
+export SRAM_MASTER         = $(SRAM)
+export SRAM_WEST_ORIENT    = R90
+export SRAM_EAST_ORIENT    = MXR90
+export SRAM_HALO           = 10.0
+
+export TAPCELL_TCL = $(CRE_FLOW)/common/tapcell.tcl
+export PDN_TCL     = $(CRE_FLOW)/cre_channel/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(CRE_FLOW)/cre_channel/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal4
+
+export PRE_GLOBAL_PLACE_TCL = $(CRE_FLOW)/common/scan_stitch.tcl
+export SCAN_CHAINS          = 4
+
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRE_FLOW)/common/supply_connect.tcl
+
+export PLACE_DENSITY      = 0.55
+export GPL_TIMING_DRIVEN  = 0
+export SKIP_REPORT_METRICS = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CRE_FLOW)/common/post_cts.tcl
+export CRE_SDC                = $(CRE_ROOT)/constraints/cre_channel.func.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

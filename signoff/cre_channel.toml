@@ -1,0 +1,62 @@
+# =============================================================================
+# cre_channel.toml
+# Sign-off configuration of the channel partition
+# =============================================================================
+
+include = "signoff/cre_channel.limits.toml"
+design  = "designs/cre_channel.json"
+
+[files]
+synth = "build/cre_channel/1_2_yosys.v"
+odb   = "build/cre_channel/6_final.odb"
+gds   = "build/cre_channel/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_channel.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The top registers every partition output after its clamp and drives every
+# partition input from a register, so each side of a port has 3.0 ns of the
+# 7.518 ns cycle. Scan and test ports get 25% of the clock, as at the top.
+[[timing.port]]
+name       = ["scan_*", "test_mode"]
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name      = ["rst_core_n", "rd_*", "desc_*", "vd_*", "req_*", "gnt_*", "ob_*", "idle", "bist_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops at the floorplan and stitched by location at placement"

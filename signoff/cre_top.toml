@@ -1,0 +1,69 @@
+# =============================================================================
+# cre_top.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/cre_top.limits.toml"
+design  = "designs/cre_top.json"
+
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/cre_top/1_2_yosys.v"
+odb   = "build/cre_top/6_final.odb"
+gds   = "build/cre_top/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cre_top.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The channel partition, hardened on its own; its views come with its layout.
+[[macro]]
+name = "cre_channel"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops at the floorplan and stitched by location at placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# Test mode takes every internal reset straight from its port, so the reset
+# schemes hold in operation only.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["vdd_ch_pgood"]
+reason = "board power-good of VDD_CH, asynchronous to both clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in test mode the tester drives both resets as static inputs and every internal reset bypasses its synchronizer"
