@@ -28,11 +28,13 @@ The partition outline is 1.3 times as tall as wide at 52% utilization of the
 routed design, counting standard cells without fill and both SRAMs against
 the core area. The routed cell area is predicted from synthesis as
 
-   A_cells = (A_synth + 14.5 um2 x N_flops) x 1.2
+   A_cells = (A_synth + 14.5 um2 x N_flops) x 1.34
 
-where 14.5 um2 is the scan multiplexer added to each flop and the factor 1.2
-covers the clock tree, buffering and repair. The derivation is given in the
-following table.
+where 14.5 um2 is the scan multiplexer added to each flop and the factor 1.34
+covers the clock tree, buffering and repair. The plan's factor of 1.2 gave a
+routed utilization of 55.97% (run ``channel_route_4``), and 1.34 is the growth
+measured there (350,776 um2 routed against 261,097 um2 of cells and scan
+multiplexers). The derivation is given in the following table.
 
 ==============================  =====================  =======================
 Quantity                        Value                  Source
@@ -60,7 +62,10 @@ Utilization of the core         52.1%                  estimate
 ==============================  =====================  =======================
 
 The first synthesis gives A_synth and N_flops, and its figures replace the
-estimate of 300,000 um2. The first placement then confirms the routed area.
+estimate of 300,000 um2. With A_synth = 225,702 um2 and 2,441 flops, the flow
+sets a die of 904.32 x 1,175.58 um (core 888.96 x 1,160.46 um). The routed
+partition on it (run ``channel_route_5``) has 350,780 um2 of cells without
+fill and a utilization of 52.07%.
 
 SRAM columns and regions
 ------------------------

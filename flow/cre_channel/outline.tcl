@@ -6,7 +6,9 @@
 set aspect      1.3
 set utilization 0.52
 set scan_mux    14.5
-set growth      1.2
+# Growth from the scan netlist to the routed cells, measured on the routed
+# partition (350,776 um2 against 261,097 um2 of cells and scan muxes).
+set growth      1.34
 
 read_db $::env(SYNTH_ODB)
 set block [ord::get_db_block]
