@@ -233,7 +233,18 @@ way. Their findings are listed in the following table.
        programmed target page that no log entry names, which the models'
        rule of one status event forbids.
      - medium
-     - Open. The two events must be merged into one crossing.
-     - top replay, scenario log_then_clear (accepted after a core reset)
+     - The mark and the entry cross as one toggle event (``outcome_req``)
+       with a flag for each, and the ``clk_cfg`` side applies both in one
+       cycle or neither. A core reset before the acknowledge drops the
+       whole event, and the target page is logged as SKIPPED.
+     - top replay, scenario log_then_clear
 
 R4 is covered by the scan shift simulation through every chain.
+
+S9 is covered by the top bench's replay run, scenario log_then_clear, which
+resets the core 1 to 10 cycles after a status of channel 1. With two events,
+the resets at 2 to 5 cycles each left a passed target page that no log entry
+named, and the run failed. With one event, the reset at 1 cycle puts the page
+in a SKIPPED entry, every later one finds it logged as RELOCATED, and the run
+passes. The relocation model already took the mark and the entry as one
+event, so it was not changed.

@@ -443,13 +443,33 @@ DECODE_FAILED       the decoder returned the page with ``dec_rx_fail``; the
 PROGRAM_FAILED      the second program of the page failed
 ==================  ==========================================================
 
-The outcome of a page is taken in three steps, in this order: the program
-status is counted for its target channel (``done``), the log entry is
-acknowledged, and then the bit is cleared. A core reset between the log entry
-and the clear leaves the bit set, so the page is relocated again and logged a
-second time. The newest entry holds, and the older copy is a valid but
-unreferenced page. A core reset never logs a page both as RELOCATED and as
-SKIPPED, because the status is counted before it is logged.
+The outcome of a page is taken in two steps. One toggle event carries the
+program status mark (``done``) of the target channel and the log entry to the
+``clk_cfg`` side, which applies both in the same cycle or neither. The bit is
+cleared after the event has been acknowledged. A core reset before the
+acknowledge drops the whole event, so the target page falls in the channel's
+SKIPPED entry and the page is relocated again. A core reset between the
+acknowledge and the clear leaves the bit set, so the page is relocated again
+and logged a second time. The newest entry holds, and the older copy is a
+valid but unreferenced page. A core reset therefore never logs a page both as
+RELOCATED and as SKIPPED, and never leaves a programmed target page that no
+log entry names.
+
+The event holds a status mark, a log entry or both, as given in the following
+table.
+
+=========================  ================  ===============  ===================
+Case                       ``outcome_done``  ``outcome_log``  Log entry
+=========================  ================  ===============  ===================
+program status passed      1                 1                RELOCATED
+second program failure     1                 1                PROGRAM_FAILED
+first program failure      1                 0                none, page re-issued
+``dec_rx_fail`` return     0                 1                DECODE_FAILED
+=========================  ================  ===============  ===================
+
+The ``clk_cfg`` side takes the event while no SKIPPED entry waits and, if the
+event holds a log entry, while the log has a free place. The mark counts for
+the channel named in the entry (``LOG_DATA1[17:16]``).
 
 A first program failure re-issues the page. Its entry goes back to READ with
 the retry flag set, the scheduler sends a new descriptor and read command for
@@ -574,7 +594,7 @@ the units were built and are checked by the top bench.
   commands in turn.
 * While the window is paused, retried reads also wait for ``CTRL.RESUME``,
   and statuses, decoder returns and clears go on. A status is taken only when
-  the log's toggle is free.
+  the outcome toggle is free.
 * While the window is paused, a descriptor that the partition has not taken
   is withdrawn, and the READ of a taken one waits for ``CTRL.RESUME``. STOP
   withdraws walk descriptors only, and retries continue. A withdrawn entry is
@@ -794,12 +814,12 @@ Signal                                                 From                   Me
 ``last_page[95:0]``                                    axi_regs               ``LAST_PAGE*``
 ``bitmap_done_req``, ``_ack``                          scheduler              toggle: ``walk_bitmap`` is clear and
                                                                               unreferenced, give it back
-``log_req``, ``_ack``, ``log_entry[63:0]``             scheduler              toggle: push one completion log entry
+``outcome_req``, ``_ack``, ``outcome_entry[63:0]``     scheduler              toggle: one page outcome, with
+                                                                              ``outcome_done`` (status mark) and
+                                                                              ``outcome_log`` (log entry)
 ``alloc_req[3:0]``, ``_ack``, ``alloc_return[3:0]``    xbar                   toggle per target channel: +1 on
                                                                               ``NEXT_PAGE``, or -1 with ``alloc_return``
                                                                               (aborted stream)
-``done_req[3:0]``, ``_ack``                            scheduler              toggle per target channel: a program
-                                                                              status arrived
 ``table_empty``                                        scheduler              no in-flight entry
 ``status_ignored_req``, ``_ack``                       scheduler              toggle: one ignored status
 ``bmp_req``, ``bmp_ack``                               axi_regs, scheduler    four-phase host bitmap access, with

@@ -38,3 +38,20 @@ bench-cases-bad: $(BENCH_CHANNEL_BIN)
 
 $(BENCH_CHANNEL_BIN):
 	tb/run_bench.sh
+
+# The top bench's outcome check must reject the RTL in which a status mark and
+# its log entry cross to clk_cfg as two events (tests/cases/top_outcome_split_events.patch).
+TOP_CASE := $(BENCH_CASES)/top_split_events
+
+.PHONY: bench-top-bad
+bench-top-bad:
+	@rm -rf $(TOP_CASE) && mkdir -p $(TOP_CASE)
+	@cp -r rtl tb designs $(TOP_CASE)/
+	@patch -s -d $(TOP_CASE) -p1 < tests/cases/top_outcome_split_events.patch
+	@cd $(TOP_CASE) && tb/run_top_bench.sh replay > replay.log 2>&1 || true
+	@if grep -q 'BENCH FAIL' $(TOP_CASE)/replay.log \
+	    && grep -q 'no log entry names it' $(TOP_CASE)/build/tb_top/obj/test=replay.log; then \
+	   echo "top bench rejected tests/cases/top_outcome_split_events.patch as it must"; \
+	 else \
+	   echo "top bench did not reject tests/cases/top_outcome_split_events.patch"; exit 1; \
+	 fi

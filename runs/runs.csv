@@ -13,4 +13,4 @@ channel_route_4,0c72e65,cre_channel,routed (sign-off),0.237,0.00,0.056,0,0,35077
 top_place_1,edb895e,cre_top,repaired placement,-1.12,-3.8,-0.30,,,,about 44000 cells; partition scan_en pins lead the misses; ideal clocks
 top_cts_1,edb895e,cre_top,clock tree,-0.76,,-0.86,,,,49 setup endpoints failing; clk_core mean latency 2.79 ns; partition registers 1.1 to 2.1 ns after the top's
 top_grt_1,edb895e,cre_top,global route,,,,1987,,,stopped after 20 extra iterations of the second round (41930 at the start)
-channel_route_5,HEAD,cre_channel,routed (sign-off),0.277,0.00,0.051,0,0,350780,SIGNOFF PASS; outline from the measured growth 1.34; 904.32 x 1175.58 um; utilization 52.07%; 20427 cells; 54.7 mW
+channel_route_5,c1df64d,cre_channel,routed (sign-off),0.277,0.00,0.051,0,0,350780,SIGNOFF PASS; outline from the measured growth 1.34; 904.32 x 1175.58 um; utilization 52.07%; 20427 cells; 54.7 mW

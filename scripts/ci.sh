@@ -39,6 +39,8 @@ step "lock, design, bench, coverage and mutants of cre_top" \
   signoff_step build/ci/quick_top.log make --no-print-directory signoff-quick-top SIGNOFF_QUICK=lock,design,bench,coverage,mutants
 step "bench checks reject their failing cases" \
   make --no-print-directory bench-cases-bad
+step "top bench rejects the outcome split into two events" \
+  make --no-print-directory bench-top-bad
 step "cre_channel flow through global placement" \
   make --no-print-directory ci-place
 step "floorplan check rejects a bad configuration" \

@@ -895,6 +895,7 @@ module cre_top_tb;
     logic [31:0] data;
     logic [31:0] remaining [2][256];
     bit          source_in_run [int];
+    bit          source_still_set [int];
 
     skipped_ranges.delete();
     foreach (pages[i]) begin
@@ -1009,6 +1010,9 @@ module cre_top_tb;
         end
       end
       failures_seen[pages[i].key] = 0;
+      if (remaining[pages[i].bitmap][pages[i].index / 32][pages[i].index % 32]) begin
+        source_still_set[pages[i].key] = 1;
+      end
     end
 
     // programs
@@ -1021,20 +1025,27 @@ module cre_top_tb;
         PROGRAM_PENDING: begin
           bench_error($sformatf("%s: program of ch%0d page %06h never ended", what, programs[i].channel, programs[i].page));
         end
+        // A page whose passing status the top took is named once, by
+        // RELOCATED, or by SKIPPED when a core reset fell before its status
+        // was counted. It is never left unnamed, even after a reset.
         PROGRAM_PASSED: begin
-          if (!logged.exists(i)) begin
-            if (in_skipped(programs[i].channel, programs[i].page)) begin
-              $display("NOTE %s: ch%0d page %06h passed and falls in a SKIPPED range", what,
-                       programs[i].channel, programs[i].page);
-            end else if (repeat_allowed) begin
-              // The status is counted before its page is logged, so a core
-              // reset between the two leaves this copy unnamed.
-              $display("NOTE %s: ch%0d page %06h passed, and a core reset cut its log entry", what,
-                       programs[i].channel, programs[i].page);
-            end else begin
-              bench_error($sformatf("%s: ch%0d page %06h passed and was never logged", what,
-                                    programs[i].channel, programs[i].page));
-            end
+          if (logged.exists(i) && in_skipped(programs[i].channel, programs[i].page)) begin
+            bench_error($sformatf("%s: ch%0d page %06h logged both as RELOCATED and as SKIPPED", what,
+                                  programs[i].channel, programs[i].page));
+          end else if (logged.exists(i) && logged[i] > 1) begin
+            bench_error($sformatf("%s: ch%0d page %06h logged as RELOCATED %0d times", what,
+                                  programs[i].channel, programs[i].page, logged[i]));
+          end else if (in_skipped(programs[i].channel, programs[i].page)) begin
+            $display("NOTE %s: ch%0d page %06h passed and falls in a SKIPPED range", what,
+                     programs[i].channel, programs[i].page);
+          end else if (!logged.exists(i)) begin
+            bench_error($sformatf("%s: ch%0d page %06h passed with %s and no log entry names it", what,
+                                  programs[i].channel, programs[i].page,
+                                  programs[i].source >= 0 ? key_name(programs[i].source) : "no source"));
+          end
+          if (programs[i].source >= 0 && source_still_set.exists(programs[i].source)) begin
+            bench_error($sformatf("%s: ch%0d page %06h holds %s, whose bitmap bit is still set", what,
+                                  programs[i].channel, programs[i].page, key_name(programs[i].source)));
           end
         end
         PROGRAM_FAILED: begin
@@ -2427,25 +2438,81 @@ module cre_top_tb;
     end
   endtask
 
-  // model_log_then_clear and model_async_reset: rst_core_n at several cycles
-  // after a status of channel 1, while other pages of the row are in flight
+  // model_log_then_clear and model_async_reset: rst_core_n at every cycle
+  // from 1 to 10 after a status of channel 1, while other pages of the row
+  // are in flight. The sweep spans the status mark, the log entry and the
+  // clear, so some reset falls between each two of them.
   task automatic replay_log_then_clear();
-    int offsets [$] = '{1, 3, 5, 6, 7, 8};
+    int offsets [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    int reset_program [$];
     int twice;
+    int skipped;
+    int relogged;
+    int unnamed;
     scenario_begin(8'hE1);
-    for (int index = 0; index < 32; index += 4) begin
+    for (int index = 0; index < 64; index += 4) begin
       add_page(0, index, 0);
     end
     load_rows(0);
     drain_enable = 1;
     start_window(0);
     foreach (offsets[i]) begin
+      int newest;
       wait_count(COUNT_STATUSES, 1, sts_taken[1] + 1, "replay log_then_clear");
       wait_core(offsets[i]);
+      newest = -1;
+      foreach (programs[j]) begin
+        if (programs[j].channel == 1 && programs[j].outcome == PROGRAM_PASSED) begin
+          newest = j;
+        end
+      end
+      reset_program.push_back(newest);
       pulse_core_reset();
     end
     repeat_allowed = 1;
     finish_scenario(0, "replay log_then_clear");
+
+    // where each reset fell, from the page whose status it followed
+    skipped = 0;
+    relogged = 0;
+    unnamed = 0;
+    foreach (reset_program[i]) begin
+      int    position;
+      int    named_at;
+      string outcome;
+      position = reset_program[i];
+      if (position < 0) begin
+        bench_error($sformatf("replay log_then_clear offset %0d: no passed program on ch1 before the reset",
+                              offsets[i]));
+        continue;
+      end
+      named_at = -1;
+      foreach (log_entries[j]) begin
+        if (log_entries[j].data1[30:28] == 3'(KIND_RELOCATED) && log_entries[j].data1[17:16] == 2'd1
+            && int'(log_entries[j].data0[23:0]) == programs[position].page) begin
+          named_at = j;
+        end
+      end
+      if (in_skipped(1, programs[position].page)) begin
+        outcome = "SKIPPED, status not counted";
+        skipped++;
+      end else if (named_at < 0) begin
+        outcome = "no log entry";
+        unnamed++;
+      end else begin
+        outcome = "RELOCATED and cleared";
+        for (int j = named_at + 1; j < log_entries.size(); j++) begin
+          if (log_entries[j].data1[30:28] == 3'(KIND_RELOCATED)
+              && log_entries[j].data1[13:0] == log_entries[named_at].data1[13:0]) begin
+            outcome = "RELOCATED with its bit still set, relocated again";
+          end
+        end
+        relogged += (outcome != "RELOCATED and cleared") ? 1 : 0;
+      end
+      $display("NOTE replay log_then_clear offset %0d: ch1 page %06h of %s, %s", offsets[i],
+               programs[position].page, key_name(programs[position].source), outcome);
+    end
+
     twice = 0;
     foreach (pages[i]) begin
       int count;
@@ -2461,6 +2528,13 @@ module cre_top_tb;
     $display("NOTE replay log_then_clear: %0d pages logged twice after %0d resets", twice, offsets.size());
     if (twice == 0) begin
       bench_error("replay log_then_clear: no core reset fell between a log entry and its clear");
+    end
+    if (skipped == 0 || relogged == 0) begin
+      bench_error($sformatf("replay log_then_clear: %0d resets before a status was counted, %0d %s",
+                            skipped, relogged, "between a log entry and its clear, expected both"));
+    end
+    if (unnamed != 0) begin
+      bench_error($sformatf("replay log_then_clear: %0d resets left a programmed page that no log entry names", unnamed));
     end
   endtask
 

@@ -44,17 +44,17 @@ module cre_axi_regs (
   output logic [95:0] next_page,
   output logic [3:0]  range_end,
 
-  // Completion log
-  input  logic        log_req,
-  output logic        log_ack,
-  input  logic [63:0] log_entry,
+  // Page outcomes, status mark and log entry in one event
+  input  logic        outcome_req,
+  output logic        outcome_ack,
+  input  logic        outcome_done,
+  input  logic        outcome_log,
+  input  logic [63:0] outcome_entry,
 
   // Page allocation and program statuses, channel t in bit t
   input  logic [3:0]  alloc_req,
   output logic [3:0]  alloc_ack,
   input  logic [3:0]  alloc_return,
-  input  logic [3:0]  done_req,
-  output logic [3:0]  done_ack,
   input  logic        status_ignored,
   output logic        status_ignored_ack,
 
@@ -232,6 +232,7 @@ module cre_axi_regs (
   logic [23:0] skip_first_page;
   logic [7:0]  skip_count;
   logic        skip_taken;
+  logic [3:0]  done_taken;
 
   assign cfg_in_reset = ~rst_cfg_n;
 
@@ -619,8 +620,7 @@ module cre_axi_regs (
     .alloc_req       (alloc_req),
     .alloc_ack       (alloc_ack),
     .alloc_return    (alloc_return),
-    .done_req        (done_req),
-    .done_ack        (done_ack),
+    .done_taken      (done_taken),
     .range_end_set   (range_end_set),
     .skip_valid      (skip_valid),
     .skip_channel    (skip_channel),
@@ -634,9 +634,12 @@ module cre_axi_regs (
     .rst_retained_n  (rst_retained_n),
     .scan_en         (scan_en),
     .core_in_reset   (core_in_reset),
-    .log_req         (log_req),
-    .log_ack         (log_ack),
-    .log_entry       (log_entry),
+    .outcome_req     (outcome_req),
+    .outcome_ack     (outcome_ack),
+    .outcome_done    (outcome_done),
+    .outcome_log     (outcome_log),
+    .outcome_entry   (outcome_entry),
+    .done_taken      (done_taken),
     .skip_valid      (skip_valid),
     .skip_channel    (skip_channel),
     .skip_first_page (skip_first_page),

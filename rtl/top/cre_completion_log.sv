@@ -1,6 +1,6 @@
 // =============================================================================
 // cre_completion_log.sv
-// Sixteen-entry completion log of page outcomes
+// Outcome receiver and sixteen-entry completion log
 // =============================================================================
 
 module cre_completion_log
@@ -12,13 +12,18 @@ module cre_completion_log
   input  logic        core_in_reset,
 
   // Outcomes from the scheduler, LOG_DATA1 in [63:32] and LOG_DATA0 in [31:0]
-  input  logic        log_req,
-  output logic        log_ack,
+  input  logic        outcome_req,
+  output logic        outcome_ack,
+  input  logic        outcome_done,
+  input  logic        outcome_log,
   // The entry's reserved bits and its count field, which only a SKIPPED entry
   // uses, are not stored.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0] log_entry,
+  input  logic [63:0] outcome_entry,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Program status marks, channel t in bit t
+  output logic [3:0]  done_taken,
 
   // SKIPPED entries after a core reset
   input  logic        skip_valid,
@@ -52,14 +57,15 @@ module cre_completion_log
   logic [3:0] write_ptr_q;
   logic [3:0] read_ptr_q;
   logic [4:0] count_q;
-  logic       log_ack_q;
+  logic       outcome_ack_q;
 
   entry_t     head;
   entry_t     incoming;
   logic       head_skipped;
   logic       full;
   logic       empty;
-  logic       log_event;
+  logic       outcome_event;
+  logic       outcome_take;
   logic       push_skip;
   logic       push_outcome;
   logic       push;
@@ -69,12 +75,14 @@ module cre_completion_log
   assign empty = (count_q == 5'd0);
 
   // SKIPPED entries go first, as their pages were cut before any outcome that
-  // is still waiting.
-  assign log_event    = (log_req != log_ack_q) & ~core_in_reset;
-  assign push_skip    = skip_valid & ~full;
-  assign push_outcome = log_event & ~full & ~skip_valid;
-  assign push         = push_skip | push_outcome;
-  assign remove       = pop & ~empty;
+  // is still waiting. An outcome's status mark and log entry are taken in one
+  // cycle, and a mark without an entry needs no free place.
+  assign outcome_event = (outcome_req != outcome_ack_q) & ~core_in_reset;
+  assign outcome_take  = outcome_event & ~skip_valid & ~(outcome_log & full);
+  assign push_skip     = skip_valid & ~full;
+  assign push_outcome  = outcome_take & outcome_log;
+  assign push          = push_skip | push_outcome;
+  assign remove        = pop & ~empty;
 
   always_comb begin
     if (skip_valid) begin
@@ -83,23 +91,25 @@ module cre_completion_log
       incoming.detail  = {6'd0, skip_count};
       incoming.page    = skip_first_page;
     end else begin
-      incoming.kind    = log_entry[62:60];
-      incoming.channel = log_entry[49:48];
-      incoming.detail  = log_entry[45:32];
-      incoming.page    = log_entry[23:0];
+      incoming.kind    = outcome_entry[62:60];
+      incoming.channel = outcome_entry[49:48];
+      incoming.detail  = outcome_entry[45:32];
+      incoming.page    = outcome_entry[23:0];
     end
   end
 
   // Handshake, realigned while the core is in reset
   always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
     if (!rst_retained_n) begin
-      log_ack_q <= 1'b0;
+      outcome_ack_q <= 1'b0;
     end else if (core_in_reset) begin
-      log_ack_q <= 1'b0;
-    end else if (push_outcome) begin
-      log_ack_q <= ~log_ack_q;
+      outcome_ack_q <= 1'b0;
+    end else if (outcome_take) begin
+      outcome_ack_q <= ~outcome_ack_q;
     end
   end
+
+  assign done_taken = {4{outcome_take & outcome_done}} & (4'b0001 << outcome_entry[49:48]);
 
   // Pointers
   always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
@@ -154,7 +164,7 @@ module cre_completion_log
                      head_skipped ? head.detail[7:0] : 8'd0,
                      head.page};
 
-  assign log_ack         = log_ack_q;
+  assign outcome_ack     = outcome_ack_q;
   assign log_count       = count_q;
   assign skip_taken      = push_skip;
   assign page_failed_set = push_outcome &
@@ -167,6 +177,9 @@ module cre_completion_log
 
   count_in_range: assert property (@(posedge clk_cfg) disable iff (in_reset)
     (count_q <= 5'(DEPTH)));
+
+  outcome_has_content: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    (!outcome_take || outcome_done || outcome_log));
 
   pointers_follow_count: assert property (@(posedge clk_cfg) disable iff (in_reset)
     ((write_ptr_q - read_ptr_q) == count_q[3:0]));

@@ -39,11 +39,11 @@ module cre_outcome (
   output logic [4:0]   clear_bit,
 
   // Events to clk_cfg
-  output logic         log_req,
-  input  logic         log_ack,
-  output logic [63:0]  log_entry,
-  output logic [3:0]   done_req,
-  input  logic [3:0]   done_ack,
+  output logic         outcome_req,
+  input  logic         outcome_ack,
+  output logic         outcome_done,
+  output logic         outcome_log,
+  output logic [63:0]  outcome_entry,
   output logic         status_ignored,
   input  logic         status_ignored_ack
 );
@@ -54,8 +54,7 @@ module cre_outcome (
     OUTCOME_IDLE,
     OUTCOME_LOOKUP,
     OUTCOME_DECIDE,
-    OUTCOME_LOG,
-    OUTCOME_LOG_WAIT,
+    OUTCOME_WAIT,
     OUTCOME_FINISH
   } outcome_state_t;
 
@@ -73,6 +72,7 @@ module cre_outcome (
   logic              from_status;
   logic [1:0]        channel;
   logic [3:0]        kind;
+  logic [2:0]        log_kind;
   logic              failed_program;
   logic [23:0]       status_page;
 
@@ -82,11 +82,8 @@ module cre_outcome (
   logic [10:0]       entry_index;
   logic [1:0]        entry_target;
 
-  logic              log_send;
-  logic              log_busy;
-  logic [3:0]        done_send;
-  logic [3:0]        done_busy;
-  logic              done_pending;
+  logic              outcome_send;
+  logic              outcome_busy;
   logic              ignored_send;
   logic              ignored_busy;
   logic              valid_status;
@@ -152,41 +149,46 @@ module cre_outcome (
   assign status_page    = status[channel][23:0];
   assign valid_status   = (kind == STS_PROGRAM) & (entry_state == ENTRY_PROGRAM) & (entry_target == channel);
 
-  // The status is counted before its page is logged, and logged before its
-  // bit is cleared, so a core reset between any two steps never logs a page
-  // both as RELOCATED and as SKIPPED.
-  assign done_pending  = from_status & done_busy[channel];
+  always_comb begin
+    if (!from_status) begin
+      log_kind = LOG_DECODE_FAILED;
+    end else if (failed_program) begin
+      log_kind = LOG_PROGRAM_FAILED;
+    end else begin
+      log_kind = LOG_RELOCATED;
+    end
+  end
 
   assign lookup_active = state == OUTCOME_LOOKUP;
   assign outcome_tag   = lookup_tag;
 
+  // The status mark and the log entry leave as one event, so the clk_cfg
+  // side takes both or neither across a reset of either domain. A first
+  // program failure sends the mark alone and re-issues the page without
+  // waiting for the acknowledge.
   always_comb begin
     outcome_free   = 1'b0;
     outcome_retry  = 1'b0;
     clear_valid    = 1'b0;
     status_release = '0;
-    done_send      = '0;
+    outcome_send   = 1'b0;
     ignored_send   = 1'b0;
-    log_send       = 1'b0;
     case (state)
       OUTCOME_DECIDE: begin
-        if (from_status) begin
-          if (!valid_status) begin
-            if (!ignored_busy) begin
-              ignored_send            = 1'b1;
-              status_release[channel] = 1'b1;
-            end
-          end else if (!done_busy[channel]) begin
-            done_send[channel] = 1'b1;
-            if (failed_program && !entry_retry) begin
-              outcome_retry           = 1'b1;
-              status_release[channel] = 1'b1;
-            end
+        if (!from_status) begin
+          outcome_send = (entry_state == ENTRY_FAILED) & ~outcome_busy;
+        end else if (!valid_status) begin
+          if (!ignored_busy) begin
+            ignored_send            = 1'b1;
+            status_release[channel] = 1'b1;
+          end
+        end else if (!outcome_busy) begin
+          outcome_send = 1'b1;
+          if (failed_program && !entry_retry) begin
+            outcome_retry           = 1'b1;
+            status_release[channel] = 1'b1;
           end
         end
-      end
-      OUTCOME_LOG: begin
-        log_send = ~log_busy & ~done_pending;
       end
       OUTCOME_FINISH: begin
         outcome_free            = 1'b1;
@@ -200,16 +202,18 @@ module cre_outcome (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= OUTCOME_IDLE;
-      from_status  <= 1'b0;
-      channel      <= '0;
-      lookup_tag   <= '0;
-      entry_state  <= ENTRY_FREE;
-      entry_retry  <= 1'b0;
-      entry_bitmap <= 1'b0;
-      entry_index  <= '0;
-      entry_target <= '0;
-      log_entry    <= '0;
+      state         <= OUTCOME_IDLE;
+      from_status   <= 1'b0;
+      channel       <= '0;
+      lookup_tag    <= '0;
+      entry_state   <= ENTRY_FREE;
+      entry_retry   <= 1'b0;
+      entry_bitmap  <= 1'b0;
+      entry_index   <= '0;
+      entry_target  <= '0;
+      outcome_done  <= 1'b0;
+      outcome_log   <= 1'b0;
+      outcome_entry <= '0;
     end else begin
       case (state)
         OUTCOME_IDLE: begin
@@ -240,38 +244,22 @@ module cre_outcome (
           end
         end
         OUTCOME_DECIDE: begin
-          log_entry[63:32] <= {1'b0, LOG_RELOCATED, 10'd0, channel, 2'd0, entry_bitmap, entry_index, lookup_tag[5:4]};
-          log_entry[31:0]  <= {8'd0, status_page};
-          if (!from_status) begin
-            if (entry_state == ENTRY_FAILED) begin
-              state                  <= OUTCOME_LOG;
-              log_entry[62:60]       <= LOG_DECODE_FAILED;
-              log_entry[23:0]        <= '0;
-            end else begin
+          if (outcome_send) begin
+            outcome_done         <= from_status;
+            outcome_log          <= ~outcome_retry;
+            outcome_entry[63:32] <= {1'b0, log_kind, 10'd0, channel, 2'd0, entry_bitmap, entry_index, lookup_tag[5:4]};
+            outcome_entry[31:0]  <= {8'd0, from_status ? status_page : 24'd0};
+            state                <= outcome_retry ? OUTCOME_IDLE : OUTCOME_WAIT;
+          end else if (!from_status) begin
+            if (entry_state != ENTRY_FAILED) begin
               state <= OUTCOME_IDLE;
             end
-          end else if (!valid_status) begin
-            if (!ignored_busy) begin
-              state <= OUTCOME_IDLE;
-            end
-          end else if (!done_busy[channel]) begin
-            if (!failed_program) begin
-              state <= OUTCOME_LOG;
-            end else if (entry_retry) begin
-              state            <= OUTCOME_LOG;
-              log_entry[62:60] <= LOG_PROGRAM_FAILED;
-            end else begin
-              state <= OUTCOME_IDLE;
-            end
+          end else if (!valid_status && !ignored_busy) begin
+            state <= OUTCOME_IDLE;
           end
         end
-        OUTCOME_LOG: begin
-          if (log_send) begin
-            state <= OUTCOME_LOG_WAIT;
-          end
-        end
-        OUTCOME_LOG_WAIT: begin
-          if (!log_busy) begin
+        OUTCOME_WAIT: begin
+          if (!outcome_busy) begin
             state <= OUTCOME_FINISH;
           end
         end
@@ -294,25 +282,14 @@ module cre_outcome (
   // Events to clk_cfg
   // ---------------------------------------------------------------------------
 
-  cre_toggle_sender u_log_sender (
+  cre_toggle_sender u_outcome_sender (
     .clk   (clk),
     .rst_n (rst_n),
-    .send  (log_send),
-    .ack   (log_ack),
-    .req   (log_req),
-    .busy  (log_busy)
+    .send  (outcome_send),
+    .ack   (outcome_ack),
+    .req   (outcome_req),
+    .busy  (outcome_busy)
   );
-
-  for (genvar t = 0; t < 4; t++) begin : g_done
-    cre_toggle_sender u_done_sender (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .send  (done_send[t]),
-      .ack   (done_ack[t]),
-      .req   (done_req[t]),
-      .busy  (done_busy[t])
-    );
-  end
 
   cre_toggle_sender u_ignored_sender (
     .clk   (clk),
@@ -330,10 +307,10 @@ module cre_outcome (
   logic in_reset;
   assign in_reset = ~rst_n;
 
-  log_after_done: assert property (@(posedge clk) disable iff (in_reset)
-    log_send |-> !done_pending);
+  entry_held: assert property (@(posedge clk) disable iff (in_reset)
+    outcome_busy |=> $stable({outcome_done, outcome_log, outcome_entry}));
 
-  clear_after_log: assert property (@(posedge clk) disable iff (in_reset)
-    clear_valid |-> !log_busy && !done_pending);
+  clear_after_ack: assert property (@(posedge clk) disable iff (in_reset)
+    clear_valid |-> !outcome_busy && outcome_log);
 
 endmodule

@@ -19,12 +19,13 @@ module cre_page_alloc (
   output logic [95:0] next_page,
   output logic [95:0] last_page,
 
-  // Allocation and status events from clk_core
+  // Allocation events from clk_core
   input  logic [3:0]  alloc_req,
   output logic [3:0]  alloc_ack,
   input  logic [3:0]  alloc_return,
-  input  logic [3:0]  done_req,
-  output logic [3:0]  done_ack,
+
+  // Program status marks, taken with their log entries
+  input  logic [3:0]  done_taken,
 
   // Range end, level and cause
   output logic [3:0]  range_end,
@@ -43,44 +44,38 @@ module cre_page_alloc (
   logic [7:0]  outstanding_q [4];
   logic [3:0]  skip_pending_q;
   logic [3:0]  alloc_ack_q;
-  logic [3:0]  done_ack_q;
   logic        core_in_reset_q;
   logic [3:0]  over_q;
 
   logic        reset_entry;
   logic [3:0]  alloc_event;
-  logic [3:0]  done_event;
   logic [3:0]  over;
   logic [3:0]  skip_take;
 
   // Events are ignored while the core is in reset, and the copies realigned.
   // A reset of clk_cfg alone leaves them, so events go on being taken. A
   // channel whose SKIPPED entry waits for a log place takes no event, so that
-  // its pointer and count still describe the pages that the reset cut.
+  // its pointer and count still describe the pages that the reset cut. The
+  // completion log holds back status marks under the same rule.
   assign alloc_event = (alloc_req ^ alloc_ack_q) & ~skip_pending_q & {4{~core_in_reset}};
-  assign done_event  = (done_req ^ done_ack_q) & ~skip_pending_q & {4{~core_in_reset}};
   assign reset_entry = core_in_reset & ~core_in_reset_q;
 
   // Handshakes
   always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
     if (!rst_retained_n) begin
       alloc_ack_q     <= '0;
-      done_ack_q      <= '0;
       core_in_reset_q <= 1'b0;
     end else begin
       core_in_reset_q <= core_in_reset;
       if (core_in_reset) begin
         alloc_ack_q <= '0;
-        done_ack_q  <= '0;
       end else begin
         alloc_ack_q <= alloc_ack_q ^ alloc_event;
-        done_ack_q  <= done_ack_q ^ done_event;
       end
     end
   end
 
   assign alloc_ack = alloc_ack_q;
-  assign done_ack  = done_ack_q;
 
   for (genvar t = 0; t < 4; t++) begin : g_channel
     logic [8:0]  count_after;
@@ -122,7 +117,7 @@ module cre_page_alloc (
     // Pages allocated and not yet reported by a status or given back. A
     // status that no allocation accounts for leaves the count at 0.
     always_comb begin
-      case ({alloc_event[t], alloc_return[t], done_event[t]})
+      case ({alloc_event[t], alloc_return[t], done_taken[t]})
         3'b100:  count_after = {1'b0, outstanding_q[t]} + 9'd1;
         3'b110,
         3'b001,
@@ -191,6 +186,9 @@ module cre_page_alloc (
 
   take_only_pending: assert property (@(posedge clk_cfg) disable iff (in_reset)
     (!skip_taken || skip_valid));
+
+  no_mark_while_skip_pending: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    ((done_taken & skip_pending_q) == 4'd0));
 
   one_skip_taken: assert property (@(posedge clk_cfg) disable iff (in_reset)
     ((skip_take & (skip_take - 4'd1)) == 4'd0));

@@ -21,11 +21,11 @@ module cre_scheduler (
   input  logic         bitmap_done_ack,
 
   // Events to clk_cfg
-  output logic         log_req,
-  input  logic         log_ack,
-  output logic [63:0]  log_entry,
-  output logic [3:0]   done_req,
-  input  logic [3:0]   done_ack,
+  output logic         outcome_req,
+  input  logic         outcome_ack,
+  output logic         outcome_done,
+  output logic         outcome_log,
+  output logic [63:0]  outcome_entry,
   output logic         status_ignored,
   input  logic         status_ignored_ack,
   output logic         table_empty,
@@ -380,11 +380,11 @@ module cre_scheduler (
     .clear_bitmap       (clear_bitmap),
     .clear_row          (clear_row),
     .clear_bit          (clear_bit),
-    .log_req            (log_req),
-    .log_ack            (log_ack),
-    .log_entry          (log_entry),
-    .done_req           (done_req),
-    .done_ack           (done_ack),
+    .outcome_req        (outcome_req),
+    .outcome_ack        (outcome_ack),
+    .outcome_done       (outcome_done),
+    .outcome_log        (outcome_log),
+    .outcome_entry      (outcome_entry),
     .status_ignored     (status_ignored),
     .status_ignored_ack (status_ignored_ack)
   );

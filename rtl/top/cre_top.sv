@@ -163,14 +163,14 @@ module cre_top (
   logic [7:0]   target_map;
   logic [95:0]  next_page;
   logic [3:0]   range_end;
-  logic         log_req;
-  logic         log_ack;
-  logic [63:0]  log_entry;
+  logic         outcome_req;
+  logic         outcome_ack;
+  logic         outcome_done;
+  logic         outcome_log;
+  logic [63:0]  outcome_entry;
   logic [3:0]   alloc_req;
   logic [3:0]   alloc_ack;
   logic [3:0]   alloc_return;
-  logic [3:0]   done_req;
-  logic [3:0]   done_ack;
   logic         status_ignored;
   logic         status_ignored_ack;
   logic         table_empty;
@@ -389,14 +389,14 @@ module cre_top (
     .target_map         (target_map),
     .next_page          (next_page),
     .range_end          (range_end),
-    .log_req            (log_req),
-    .log_ack            (log_ack),
-    .log_entry          (log_entry),
+    .outcome_req        (outcome_req),
+    .outcome_ack        (outcome_ack),
+    .outcome_done       (outcome_done),
+    .outcome_log        (outcome_log),
+    .outcome_entry      (outcome_entry),
     .alloc_req          (alloc_req),
     .alloc_ack          (alloc_ack),
     .alloc_return       (alloc_return),
-    .done_req           (done_req),
-    .done_ack           (done_ack),
     .status_ignored     (status_ignored),
     .status_ignored_ack (status_ignored_ack),
     .bmp_req            (bmp_req),
@@ -608,11 +608,11 @@ module cre_top (
     .target_map            (target_map),
     .bitmap_done_req       (bitmap_done_req),
     .bitmap_done_ack       (bitmap_done_ack),
-    .log_req               (log_req),
-    .log_ack               (log_ack),
-    .log_entry             (log_entry),
-    .done_req              (done_req),
-    .done_ack              (done_ack),
+    .outcome_req           (outcome_req),
+    .outcome_ack           (outcome_ack),
+    .outcome_done          (outcome_done),
+    .outcome_log           (outcome_log),
+    .outcome_entry         (outcome_entry),
     .status_ignored        (status_ignored),
     .status_ignored_ack    (status_ignored_ack),
     .table_empty           (table_empty),
