@@ -28,9 +28,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Test mode is off in operation. scan_en is left free, so that the shift paths
-# are timed and repaired for hold together with the functional ones.
-set_case_analysis 0 [get_ports test_mode]
+# Test mode and scan enable are low in operation. The shift paths are timed in
+# the shift mode, and the flow repairs their hold in that mode after the tree.
+# Timed here at the functional clock, scan_en would have to reach all four
+# partitions within about 1 ns of wire, since each partition's own budget
+# already takes the rest of the cycle.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # -----------------------------------------------------------------------------
 # Derates, drive and load

@@ -225,7 +225,7 @@ takes 183 um under its 848 um partition, and the 148 decoder-link pins take
 124 um across the channel between partitions 1 and 2. The south edge
 therefore holds its pins at less than a quarter of its length.
 
-The north edge carries 123 pins on Metal2 and the west edge 46 pins on Metal3
+The north edge carries 125 pins on Metal2 and the west edge 44 pins on Metal3
 (0.48 um tracks), both far below their capacity.
 
 Traffic between the bands

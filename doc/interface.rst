@@ -116,8 +116,8 @@ Pin order
 The south edge carries, from west to east, channel 0, channel 1, the decoder
 link, channel 2 and channel 3, each in the order of the sequencer's and
 decoder's port lists. The north edge carries the AXI4-Lite ports, ``irq``,
-``vdd_ch_req`` and ``vdd_ch_pgood``. The west edge carries the clocks,
-resets, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+``vdd_ch_req``, ``vdd_ch_pgood`` and both resets. The west edge carries the
+clocks, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
 
 Partition ports
 ===============

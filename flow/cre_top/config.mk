@@ -68,8 +68,9 @@ export ADDITIONAL_GDS += $(CHANNEL_DIR)/6_final.gds
 endif
 
 # Band heights and passages in um, from which outline.tcl sets DIE_AREA and
-# CORE_AREA. The south band is 100 rows.
-export TOP_SOUTH_BAND     = 378.0
+# CORE_AREA. The south band is 120 rows, since at 100 rows its middle placed
+# at 76% density and overflowed in global routing.
+export TOP_SOUTH_BAND     = 453.6
 export TOP_NORTH_BAND     = 329.0
 export TOP_CHANNEL        = 40.0
 export TOP_END_PASSAGE    = 90.0
@@ -110,17 +111,20 @@ export IO_PLACER_V          = Metal2
 
 export PRE_GLOBAL_PLACE_TCL = $(CRE_FLOW)/cre_top/scan.tcl
 
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRE_FLOW)/common/supply_connect.tcl
+export PRE_RESIZE_TCL                    = $(CRE_FLOW)/cre_top/fanout_rebuild.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(CRE_FLOW)/cre_top/clamp_hold.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRE_FLOW)/cre_top/place_cleanup.tcl
 
 # Repair keeps a fifth below Liberty's slew and capacitance limits, since
 # routed wires come out longer than the estimates it works from.
 export CAP_MARGIN          = 20
 export SLEW_MARGIN         = 20
 
-# Timing-driven placement keeps the scheduler's table compact in the north
-# band. Its buffers are kept only from a pass below 30% overflow, because trees
-# built earlier are left with weak buffers on wires that later grow long.
-export PLACE_DENSITY       = 0.65
+# The density is kept low, so that the south band fills its whole width rather
+# than the middle under partitions 1 and 2. Timing-driven placement keeps only
+# buffers from a pass below 30% overflow, because trees built earlier are left
+# with weak buffers on wires that later grow long.
+export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_KEEP_OVERFLOW   = 0.3
 export SKIP_REPORT_METRICS = 1
@@ -136,6 +140,7 @@ export SKIP_REPORT_METRICS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 250 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 150 -no_insertion_delay
+export PRE_CTS_TCL            = $(CRE_FLOW)/cre_top/gate_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CRE_FLOW)/cre_top/post_cts.tcl
 export CRE_SDC                = $(CRE_ROOT)/constraints/cre_top.func.sdc

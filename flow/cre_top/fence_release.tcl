@@ -12,3 +12,5 @@ if {$region ne "NULL"} {
   odb::dbRegion_destroy $region
   utl::info FLW 996 "North band fence removed."
 }
+
+source [file dirname [file normalize [info script]]]/clamp_place.tcl

@@ -107,18 +107,21 @@ foreach group {0 1 decoder 2 3} {
 # -----------------------------------------------------------------------------
 # North edge
 # -----------------------------------------------------------------------------
-# AXI4-Lite, interrupt and the VDD_CH handshake enter between the two bitmap
-# SRAMs, above the registers and the power sequencer.
+# AXI4-Lite, interrupt, the VDD_CH handshake and the two resets enter between
+# the two bitmap SRAMs, above the registers and the power sequencer. The
+# resets come here rather than with the clocks, because rst_core_n closes the
+# clamps through the power sequencer without a synchronizer, and from the west
+# edge its wire alone took 2.5 ns of the cycle.
 set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$die_x / 2 - 80.0}] [expr {$die_x / 2 + 80.0}]] \
-  -pin_names [port_names {s_axi_* irq vdd_ch_req vdd_ch_pgood}] -group -order
+  -pin_names [port_names {s_axi_* irq vdd_ch_req vdd_ch_pgood rst_core_n rst_cfg_n}] -group -order
 
 # -----------------------------------------------------------------------------
 # West edge
 # -----------------------------------------------------------------------------
-# Clocks, resets, test and scan enter at the foot of partition 0, whose own
-# scan pins are on its west edge just above.
+# Clocks, test and scan enter at the foot of partition 0, whose own scan pins
+# are on its west edge just above.
 set row_y [lindex $boxes 0 2]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$row_y - 60.0}] [expr {$row_y + 60.0}]] \
-  -pin_names [port_names {clk_core clk_cfg rst_core_n rst_cfg_n test_mode scan_en scan_in[*] scan_out[*]}] \
+  -pin_names [port_names {clk_core clk_cfg test_mode scan_en scan_in[*] scan_out[*]}] \
   -group -order

@@ -1,0 +1,117 @@
+# =============================================================================
+# clock_balance.tcl
+# Delay stages in front of early clock leaves
+# =============================================================================
+
+# The tree is built without balancing the clock gates' subtrees, which would
+# delay every register to the latest estimate. Here each leaf whose registers
+# come early is delayed instead, by delay cells stacked in front of its driver,
+# until the registers of both clocks end near a common target. The target is
+# the 90th percentile of the register arrivals, so that a few far registers do
+# not set it.
+set block [ord::get_db_block]
+set tolerance 0.08
+set stage_cells {{0.45 sg13g2_dlygate4sd3_1} {0.15 sg13g2_dlygate4sd1_1} {0.0 sg13g2_buf_1}}
+
+proc leaf_arrivals {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    dict lappend leaves [[$clock getNet] getName] $arrival
+  }
+  return $leaves
+}
+
+proc leaf_driver {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          return [list $inst $pin]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# A net counts as a leaf only if it clocks registers alone, since a delay in
+# front of a net that also drives buffers or gates moves their registers too.
+proc pure_leaf {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {_(buf|inv|dly|lgcp|slgcp)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# -----------------------------------------------------------------------------
+# Target
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+set leaves [leaf_arrivals]
+set all {}
+dict for {net values} $leaves {
+  lappend all {*}$values
+}
+set all [lsort -real $all]
+set target [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]]
+utl::info FLW 1030 [format "Clock leaves %d, registers %d at %.3f to %.3f ns, target %.3f ns." \
+  [dict size $leaves] [llength $all] [lindex $all 0] [lindex $all end] $target]
+
+# -----------------------------------------------------------------------------
+# Delay stages
+# -----------------------------------------------------------------------------
+set ::balance_stages 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set added 0
+  dict for {net values} $leaves {
+    set deficit [expr {$target - [mean $values]}]
+    if {$deficit <= $tolerance || ![pure_leaf $net]} continue
+    set driver [leaf_driver $net]
+    if {![llength $driver]} continue
+    lassign $driver inst pin
+    foreach choice $stage_cells {
+      lassign $choice above cell
+      if {$deficit > $above} break
+    }
+    set box [$inst getBBox]
+    set name clock_balance_[incr ::balance_stages]
+    insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
+      -load_pins [get_pins "[$inst getName]/$pin"] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    incr added
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+  utl::info FLW 1031 "Balance pass $pass: $added delay stages."
+}
+
+set all {}
+dict for {net values} $leaves {
+  lappend all {*}$values
+}
+set all [lsort -real $all]
+set ::clock_balance_target $target
+utl::info FLW 1032 [format "Registers now at %.3f to %.3f ns (10%% to 90%%: %.3f to %.3f ns), %d delay stages." \
+  [lindex $all 0] [lindex $all end] [lindex $all [expr {int(0.1 * ([llength $all] - 1))}]] \
+  [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]] $::balance_stages]
