@@ -155,9 +155,16 @@ export SKIP_PIN_SWAP = 1
 # -----------------------------------------------------------------------------
 # About 600 nets run between the bands through the channels and the end
 # passages, on Metal2 and Metal4 alone, so these keep most of their tracks.
-export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/antenna.tcl
-export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.3 Metal4 0.05 Metal5 0.05
+# Metal3 keeps 80% of its tracks, since at 70% 19 overflows stayed in one
+# spot of the south band, beside the re-encoder SRAM.
+export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/scan_tree.tcl
+export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.2 Metal4 0.05 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Repair at global route is left out of this pass, so that the top reaches
+# GDS and a full sign-off run. The setup misses after the tree stand in
+# signoff/pending with their figures.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # -----------------------------------------------------------------------------
 # Detailed route

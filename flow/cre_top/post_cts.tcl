@@ -179,19 +179,6 @@ if {$core_mean - $cfg_mean > 0.1} {
 
 source [file dirname [file normalize [info script]]]/../common/post_cts.tcl
 
-# Repair after the tree leaves rebuffer chains too (3.2 ns of the worst path
-# in one run). They are removed, and setup and then hold repaired once more.
-source [file dirname [file normalize [info script]]]/rebuffer_chains.tcl
-if {[remove_rebuffer_chains 0]} {
-  estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -sequence "unbuffer,sizeup,clone"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
-  detailed_placement
-  estimate_parasitics -placement
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
 # -----------------------------------------------------------------------------
 # Shift mode hold
 # -----------------------------------------------------------------------------
