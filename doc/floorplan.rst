@@ -168,22 +168,25 @@ Outline
 
 The four partitions stand in a row, channel 0 at the west, with plain routing
 channels of at most 40 um between them. The row sets the width, and the
-target of about twice as wide as tall sets the height. The outline is
-derived in the following table.
+target of about twice as wide as tall sets the height. The estimated and the
+built outline are given in the following table.
 
-===============================  ===============  =============================
-Item                             Size             Source
-===============================  ===============  =============================
-Partitions                       4 x 861.6 um     estimate
-Channels                         3 x 40 um        specification
-End margins                      2 x 132 um       estimate
-Width                            3,830 um         estimate
-Partition row                    1,119 um         estimate
-South band                       420 um           estimate
-North band                       381 um           estimate
-Height                           1,920 um         estimate
-Aspect                           1.99             estimate
-===============================  ===============  =============================
+===============================  ===============  ===============  =====================
+Item                             Estimate         Built            Source of the built
+===============================  ===============  ===============  =====================
+Partitions                       4 x 861.6 um     4 x 904.32 um    routed partition
+Channels                         3 x 40 um        3 x 40 um        specification
+End margins                      2 x 132 um       2 x 148.08 um    width less the row
+Width                            3,830 um         4,033.44 um      ``outline.tcl``
+Partition row                    1,119 um         1,175.58 um      routed partition
+South band                       420 um           453.6 um         120 rows
+North band                       381 um           329.0 um         ``config.mk``
+Height                           1,920 um         2,071.44 um      ``outline.tcl``
+Aspect                           1.99             1.947            die
+===============================  ===============  ===============  =====================
+
+The south band was built at 120 rows, because at 100 rows its middle placed
+at 76% density and overflowed in global routing.
 
 The end margins carry the TopMetal1 rails and the traffic between the bands
 at the ends of the row. The south band holds each channel's clamps, port

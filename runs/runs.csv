@@ -15,5 +15,6 @@ top_cts_1,edb895e,cre_top,clock tree,-0.76,,-0.86,,,,49 setup endpoints failing;
 top_grt_1,edb895e,cre_top,global route,,,,1987,,,stopped after 20 extra iterations of the second round (41930 at the start)
 channel_route_5,c1df64d,cre_channel,routed (sign-off),0.277,0.00,0.051,0,0,350780,SIGNOFF PASS; outline from the measured growth 1.34; 904.32 x 1175.58 um; utilization 52.07%; 20427 cells; 54.7 mW
 top_place_2,5eba920,cre_top,repaired placement,-2.36,-177.1,,,,,reset and isolation trees by position; clamps at partition pins; recovery +1.29 ns; ideal clocks
-top_cts_2,HEAD,cre_top,clock tree,-2.15,-477.3,0.12,,,,2256 hold buffers; top registers 2.62 to 3.47 ns (10% to 90%); partition registers 1.06 to 1.51 ns after the top mean
-top_grt_2,HEAD,cre_top,global route,,,,0,,,scan_en and test_mode trees; Metal3 at 80% of its tracks; 19 overflows at 70%; no repair at global route
+top_cts_2,9b36646,cre_top,clock tree,-2.15,-477.3,0.12,,,,2256 hold buffers; top registers 2.62 to 3.47 ns (10% to 90%); partition registers 1.06 to 1.51 ns after the top mean
+top_grt_2,9b36646,cre_top,global route,,,,0,,,scan_en and test_mode trees; Metal3 at 80% of its tracks; 19 overflows at 70%; no repair at global route
+top_synth_3,9ee8c94,cre_top,synthesis,,,,,,767307,outcome as one event (S9); 36817 cells with SRAMs; partitions as black boxes
