@@ -41,7 +41,18 @@ before Metal3 was given more tracks.
            bbox = (1128.3800, 132.1550) - (1128.5800, 132.4450) on Layer Metal2
    [INFO DRT-0199]   Number of violations = 130.
 
+All 158 supply entries lie under a TopMetal1 strap, where the grid joins
+the Metal1 rails to TopMetal1 by a via stack about 9.7 um wide on Metal2 to
+Metal5 at every row (3.78 um apart). The router cannot reach the Metal1 pins
+of cells placed under such a stack without touching it. Of the 88 entries
+without a supply net, 19 lie under a strap as well. The shapes were read from
+the global-route database with a short OpenROAD query, and the entries
+counted from the report after the fifth iteration.
+
+The next run is to keep cells from under the stacks (placement blockages the
+width of each TopMetal1 strap in the bands), or to join the rails to the
+straps with narrower stacks. Neither was tried in this run.
+
 The run was still in its tenth iteration, of at most 64, when this record
-was written, so the top has no routed database, GDS or full sign-off run yet.
-What the shorts touch (the rails' via stacks to the grid, or pins of cells
-under them) was not examined.
+was written, so the top has no routed database, GDS or full sign-off run
+yet.
