@@ -18,4 +18,4 @@ top_place_2,5eba920,cre_top,repaired placement,-2.36,-177.1,,,,,reset and isolat
 top_cts_2,9b36646,cre_top,clock tree,-2.15,-477.3,0.12,,,,2256 hold buffers; top registers 2.62 to 3.47 ns (10% to 90%); partition registers 1.06 to 1.51 ns after the top mean
 top_grt_2,9b36646,cre_top,global route,,,,0,,,scan_en and test_mode trees; Metal3 at 80% of its tracks; 19 overflows at 70%; no repair at global route
 top_synth_3,9ee8c94,cre_top,synthesis,,,,,,767307,outcome as one event (S9); 36817 cells with SRAMs; partitions as black boxes
-top_route_1,80a3e1e,cre_top,detailed route (running),,,,0,130,942951,130 violations after 10 of 64 iterations; 158 of 246 at the rail via stacks under TopMetal1 straps; area is that of global route without fill
+top_route_1,9b36646,cre_top,detailed route (running),,,,0,130,942951,130 violations after 10 of 64 iterations; 158 of 246 at the rail via stacks under TopMetal1 straps; area is that of global route without fill
