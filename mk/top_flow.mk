@@ -79,8 +79,13 @@ $(TOP)/4_cts.odb: | $(TOP)/3_place.odb
 $(TOP)/5_1_grt.odb: | $(TOP)/4_cts.odb
 	$(call orfs,cre_top) do-5_1_grt
 
+# Detailed routing is most of the top's run time, so it has a thread count of
+# its own, pinned like NUM_CORES, since a route repeats exactly only at a
+# fixed count.
+TOP_ROUTE_CORES ?= 12
+
 $(TOP)/5_2_route.odb: | $(TOP)/5_1_grt.odb
-	$(call orfs,cre_top) do-5_2_route
+	$(call orfs,cre_top) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 
 $(TOP)/6_final.gds: | $(TOP)/5_2_route.odb
 	$(call orfs,cre_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -8,6 +8,10 @@ design  = "designs/cre_top.json"
 
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The top's layout is five times the partition's, and its layout checks and
+# decks take longer in proportion: every tool gets four times its time-out.
+patience = 4
+
 [files]
 synth = "build/cre_top/1_2_yosys.v"
 odb   = "build/cre_top/6_final.odb"

@@ -8,7 +8,11 @@
 # come early is delayed instead, by delay cells stacked in front of its driver,
 # until the registers of both clocks end near a common target. The target is
 # the 90th percentile of the register arrivals, so that a few far registers do
-# not set it.
+# not set it, or ::clock_balance_floor where that is later (post_cts.tcl sets
+# it to the partitions' registers). A leaf that also drives buffers, clock gates or a partition is
+# not delayed as a whole, since that would delay their subtrees too: its
+# registers move to a delay stage of their own, which the next pass treats as
+# a leaf like any other.
 set block [ord::get_db_block]
 set tolerance 0.08
 set stage_cells {{0.45 sg13g2_dlygate4sd3_1} {0.15 sg13g2_dlygate4sd1_1} {0.0 sg13g2_buf_1}}
@@ -58,6 +62,19 @@ proc pure_leaf {net_name} {
   return 1
 }
 
+proc register_clock_pins {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {_(buf|inv|dly|lgcp|slgcp)} [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -73,21 +90,62 @@ dict for {net values} $leaves {
 }
 set all [lsort -real $all]
 set target [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]]
+if {[info exists ::clock_balance_floor] && $::clock_balance_floor > $target} {
+  set target $::clock_balance_floor
+}
 utl::info FLW 1030 [format "Clock leaves %d, registers %d at %.3f to %.3f ns, target %.3f ns." \
   [dict size $leaves] [llength $all] [lindex $all 0] [lindex $all end] $target]
 
 # -----------------------------------------------------------------------------
 # Delay stages
 # -----------------------------------------------------------------------------
-set ::balance_stages 0
+if {![info exists ::balance_stages]} {
+  set ::balance_stages 0
+}
+set ::balance_split_leaves 0
+
+# Clock gates first: where every register below a gate is early, the delay
+# goes in front of the gate, so that the gate's own clock comes later with its
+# registers and its enable path keeps the time that a delay below it would
+# take away.
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        return {}
+      }
+      if {[regexp {_(buf|inv|dly|lgcp|slgcp)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $found
+}
+
+set ::balance_gate_stages 0
 for {set pass 1} {$pass <= 8} {incr pass} {
   set added 0
-  dict for {net values} $leaves {
-    set deficit [expr {$target - [mean $values]}]
-    if {$deficit <= $tolerance || ![pure_leaf $net]} continue
-    set driver [leaf_driver $net]
-    if {![llength $driver]} continue
-    lassign $driver inst pin
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    set registers [registers_below [$gclk getNet]]
+    if {![llength $registers]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]]
+    set deficit [expr {$target - $latest}]
+    if {$deficit <= $tolerance} continue
     foreach choice $stage_cells {
       lassign $choice above cell
       if {$deficit > $above} break
@@ -95,8 +153,52 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set box [$inst getBBox]
     set name clock_balance_[incr ::balance_stages]
     insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
-      -load_pins [get_pins "[$inst getName]/$pin"] \
+      -load_pins [get_pins "[$inst getName]/CLK"] \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    incr added
+    incr ::balance_gate_stages
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 1034 "Gate pass $pass: $added delay stages in front of clock gates."
+}
+set leaves [leaf_arrivals]
+
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set added 0
+  dict for {net values} $leaves {
+    set deficit [expr {$target - [mean $values]}]
+    if {$deficit <= $tolerance} continue
+    foreach choice $stage_cells {
+      lassign $choice above cell
+      if {$deficit > $above} break
+    }
+    set name clock_balance_[incr ::balance_stages]
+    if {[pure_leaf $net]} {
+      set driver [leaf_driver $net]
+      if {![llength $driver]} continue
+      lassign $driver inst pin
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
+        -load_pins [get_pins "[$inst getName]/$pin"] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    } else {
+      set registers [register_clock_pins $net]
+      if {![llength $registers]} continue
+      set x 0
+      set y 0
+      foreach iterm $registers {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xMin]}]
+        set y [expr {$y + [$box yMin]}]
+      }
+      set count [llength $registers]
+      insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
+        -load_pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      incr ::balance_split_leaves
+    }
     incr added
   }
   if {!$added} break
@@ -115,3 +217,5 @@ set ::clock_balance_target $target
 utl::info FLW 1032 [format "Registers now at %.3f to %.3f ns (10%% to 90%%: %.3f to %.3f ns), %d delay stages." \
   [lindex $all 0] [lindex $all end] [lindex $all [expr {int(0.1 * ([llength $all] - 1))}]] \
   [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]] $::balance_stages]
+utl::info FLW 1033 "Registers of $::balance_split_leaves mixed leaves moved to delay stages of their own."
+

@@ -120,6 +120,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRE_FLOW)/cre_top/place_cleanup.tcl
 export CAP_MARGIN          = 20
 export SLEW_MARGIN         = 20
 
+# The kit allows 2.5 ns of transition, and within that one o21ai_1 or nand4_1
+# on a long wire took 1.1 to 1.4 ns of a band-crossing path. Repair after
+# placement and after the tree works to 1.2 ns, a sixth of the period, so that
+# such gates get a buffer beside them. Sign-off keeps the kit's limit.
+export TOP_MAX_TRANSITION  = 1.2
+
 # The density is kept low, so that the south band fills its whole width rather
 # than the middle under partitions 1 and 2. Timing-driven placement keeps only
 # buffers from a pass below 30% overflow, because trees built earlier are left

@@ -11,6 +11,11 @@
 # gets a tree of its own instead: one root buffer at the driver, then groups
 # of at most eight loads split by position, each with a buffer at its centre.
 set block [ord::get_db_block]
+
+# The repair that follows this hook works to the flow's tighter transition
+# limit (TOP_MAX_TRANSITION in config.mk).
+set_max_transition $::env(TOP_MAX_TRANSITION) [current_design]
+
 set tree_nets {core_rst_n cfg_rst_n retained_rst_n isolate_n}
 
 proc placed_buffer {iterm} {

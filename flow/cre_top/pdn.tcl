@@ -95,7 +95,12 @@ foreach {net width} $tm2_width {
   set bottom [expr {$bottom + $width + $tm2_space}]
 }
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# The rail-to-TopMetal1 stacks are held to six cuts across. At the strap's
+# full width (9.7 um) they closed Metal2 under every strap at every row, and the
+# cell pins beneath could not be reached: all 158 supply shorts of the first
+# detailed route sat there. Six cuts leave about 7 um of Metal2 under each
+# strap; each stack carries only one row's share of a 59 um pitch.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # -----------------------------------------------------------------------------

@@ -141,6 +141,27 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Top registers against the partitions' registers
+# -----------------------------------------------------------------------------
+# Even with its gate on the root net, a partition's registers see about 1 ns
+# more than the top's balance target, since its pin lies a band's width from
+# the root and its own tree adds its latency. The skew across the levels is
+# limited, so the top's registers are balanced again to the partitions' mean.
+set partition_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cre_channel"} {
+    lappend partition_arrivals [expr {[arrival "[$inst getName]/clk_core"] + $latency}]
+  }
+}
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / double([llength $partition_arrivals])}]
+utl::info FLW 1016 [format "Partition registers at about %.3f ns on average, top balance target %.3f ns." \
+  $partition_mean $::clock_balance_target]
+if {$partition_mean > $::clock_balance_target + $tolerance} {
+  set ::clock_balance_floor $partition_mean
+  source [file dirname [file normalize [info script]]]/clock_balance.tcl
+}
+
+# -----------------------------------------------------------------------------
 # clk_cfg against clk_core
 # -----------------------------------------------------------------------------
 # Paths between the two clocks are timed as synchronous, so both trees must end
@@ -176,6 +197,13 @@ if {$core_mean - $cfg_mean > 0.1} {
   utl::info FLW 1015 [format "clk_cfg root delayed by %d buffers of %.3f ns, now %.3f ns." \
     $::root_delays $step $cfg_mean]
 }
+
+# Weak gates on long wires are buffered to the flow's transition limit
+# (TOP_MAX_TRANSITION in config.mk) before timing repair.
+set_max_transition $::env(TOP_MAX_TRANSITION) [current_design]
+estimate_parasitics -placement
+repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+detailed_placement
 
 source [file dirname [file normalize [info script]]]/../common/post_cts.tcl
 
