@@ -19,3 +19,6 @@ top_cts_2,9b36646,cre_top,clock tree,-2.15,-477.3,0.12,,,,2256 hold buffers; top
 top_grt_2,9b36646,cre_top,global route,,,,0,,,scan_en and test_mode trees; Metal3 at 80% of its tracks; 19 overflows at 70%; no repair at global route
 top_synth_3,9ee8c94,cre_top,synthesis,,,,,,767307,outcome as one event (S9); 36817 cells with SRAMs; partitions as black boxes
 top_route_1,9b36646,cre_top,detailed route (running),,,,0,130,942951,130 violations after 10 of 64 iterations; 158 of 246 at the rail via stacks under TopMetal1 straps; area is that of global route without fill
+top_place_3,5479138,cre_top,repaired placement,-0.59,-12.2,,,,,repair to 1.2 ns transition; narrow rail via stacks; ideal clocks
+top_cts_3,5479138,cre_top,clock tree,-1.61,-160.9,0.04,,,,2090 hold buffers; 2072 delay stages; top registers 3.82 to 3.99 ns (10% to 90%); worst launch on a buf_1 balance stage (4.96 ns)
+top_grt_3,5479138,cre_top,global route,,,,0,,961494,7053336 um of wire; area without taps and fill
