@@ -183,3 +183,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Finishing
 # -----------------------------------------------------------------------------
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(CRE_FLOW)/cre_top/net_names.tcl
+
+# The stock drop analysis of the final report looks for a net named VDD. The
+# top's rails are VDD_AON and VDD_CH, fed from their taps, and their drop is
+# analysed by make ir-maps and by the sign-off, so the stock one is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
