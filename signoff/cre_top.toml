@@ -29,6 +29,27 @@ name = "shift"
 sdc  = ["constraints/cre_top.shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The interface answers every read with OKAY or SLVERR, so the low bit of the
+# read response is always 0; it defines status bits [28:24] as 0 and reads
+# none of them; and it ignores the AXI protection inputs.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rresp[0]"]
+reason = "read responses are OKAY (0) or SLVERR (2) only (interface, Configuration and power ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ch0_sts_data[24]", "ch0_sts_data[25]", "ch0_sts_data[26]", "ch0_sts_data[27]", "ch0_sts_data[28]", "ch1_sts_data[24]", "ch1_sts_data[25]", "ch1_sts_data[26]", "ch1_sts_data[27]", "ch1_sts_data[28]", "ch2_sts_data[24]", "ch2_sts_data[25]", "ch2_sts_data[26]", "ch2_sts_data[27]", "ch2_sts_data[28]", "ch3_sts_data[24]", "ch3_sts_data[25]", "ch3_sts_data[26]", "ch3_sts_data[27]", "ch3_sts_data[28]"]
+reason = "status bits [28:24] are defined as 0 and not read (interface, Command and status)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI protection inputs are ignored (interface, Configuration and power ports)"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 # The SRAMs are simulated with the bench's own model, which behaves as the
@@ -66,6 +87,23 @@ reason = "flops are swapped for scan flops at the floorplan and stitched by loca
 scheme = "synchroniser"
 from   = ["vdd_ch_pgood"]
 reason = "board power-good of VDD_CH, asynchronous to both clocks"
+
+# The specification's exception to the synchronized resets (Resets): the
+# power sequencer's isolation, partition resets and vdd_ch_req take rst_core_n
+# asynchronously, so that the clamps close at once. The raw reset therefore
+# reaches every clamped partition input, and through the output clamps the
+# top registers that take partition outputs. At assertion the partitions and
+# those registers are reset in the same instant; at release the clamp enable
+# stays low through isolate_n_q, which opens only after the synchronized
+# release and the sequencer's power-up steps. The command takes this entry on
+# its reason alone and does not verify it.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["g_partition*", "u_xbar*", "u_scheduler*", "u_declink*", "u_bist_ctrl*",
+          "u_pwrseq.state*", "u_pwrseq.powered"]
+modes  = ["func"]
+reason = "the specification's exception: isolation, partition resets and vdd_ch_req take rst_core_n asynchronously so that the clamps close at once; release is held back by isolate_n_q until after the synchronized release"
 
 [[crossing]]
 scheme = "reset"
