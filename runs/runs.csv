@@ -23,4 +23,4 @@ top_place_3,5479138,cre_top,repaired placement,-0.59,-12.2,,,,,repair to 1.2 ns 
 top_cts_3,5479138,cre_top,clock tree,-1.61,-160.9,0.04,,,,2090 hold buffers; 2072 delay stages; top registers 3.82 to 3.99 ns (10% to 90%); worst launch on a buf_1 balance stage (4.96 ns)
 top_grt_3,5479138,cre_top,global route,,,,0,,961494,7053336 um of wire; area without taps and fill
 top_route_2,5479138,cre_top,detailed route,,,,0,0,962049,no routing or antenna violation after 3 antenna rounds; 1 h 51 min on 12 threads; area without fill from 6_final (53649 cells)
-top_signoff_1,3959a60,cre_top,routed (sign-off),-2.342,-290,-0.328,0,,962049,SIGNOFF FAIL: slack clocks electrical ir fail; structure and crossings pass after config entries; LVS and rtl pass
+top_signoff_1,3959a60,cre_top,routed (sign-off),-2.342,-290,-0.328,0,0,962049,SIGNOFF FAIL: slack clocks electrical ir fail; structure and crossings pass after config entries; DRC LVS and rtl pass; 272 mW

@@ -5,8 +5,10 @@ Top sign-off, first full run
 Run ``top_signoff_1`` is ``signoff run signoff/cre_top.toml -j 8`` on the top
 of ``top_route_2``: synthesis of ``top_synth_3``, final database and GDS from
 the flow of commit ``3959a60``, and the partition of ``channel_route_5``.
-signoff 1.6d. The verdict was SIGNOFF FAIL. Each check's outcome is given in
-the following table.
+signoff 1.6d, 8 jobs, ``patience = 4``. The verdict was SIGNOFF FAIL: 23 checks passed; structure, crossings, ir,
+slack, clocks, electrical and record failed; gatesim is open on its
+'tool:' row; frozen, rebuilt and faults had nothing to judge. Each check's
+outcome is given in the following table.
 
 =============  ========  ================================================
 Check          Result    Figure or cause
@@ -39,7 +41,11 @@ ir             FAIL      VDD_AON 1.17%, VDD_CH 1.22%, VSS 1.58%
 mutants        PASS
 lvs            PASS      12 of 12
 rtl            PASS
-drc            running   not finished when this record was written
+drc            PASS      3 of 3, 95 min; partitions and SRAMs as black
+                         boxes, density not checked
+levels         PASS
+goals          PASS
+record         ERROR     no row for ``cre_top`` in ``runs/signoff.csv``
 =============  ========  ================================================
 
 The worst setup path, from the check's report at the slow corner:
