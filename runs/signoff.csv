@@ -13,3 +13,17 @@ cre_channel,setup_slack_ns,0.276864
 cre_channel,synth_cells,14943
 cre_channel,timed_endpoints,13679
 cre_channel,wire_length_um,1.21348e+06
+cre_top,bench_codeword_cycles,74.2
+cre_top,cell_area_um2,962049
+cre_top,core_area_um2,7.67019e+06
+cre_top,die_area_um2,8.35503e+06
+cre_top,excepted_endpoints,3350
+cre_top,exceptions,9
+cre_top,hold_slack_ns,-0.32803
+cre_top,max_delays_ns,7.518
+cre_top,period_ns,7.518
+cre_top,power_mw,272.009
+cre_top,setup_slack_ns,-2.34179
+cre_top,synth_cells,36810
+cre_top,timed_endpoints,40586
+cre_top,wire_length_um,6.01621e+06

@@ -45,8 +45,15 @@ drc            PASS      3 of 3, 95 min; partitions and SRAMs as black
                          boxes, density not checked
 levels         PASS
 goals          PASS
-record         ERROR     no row for ``cre_top`` in ``runs/signoff.csv``
+record         ERROR     no row for ``cre_top`` in ``runs/signoff.csv``;
+                         written by a later ``--record`` run
 =============  ========  ================================================
+
+The run's main figures: cell area 962,049 um2, core 7.67 mm2, die 8.36 mm2,
+wire 6,016,210 um, power 272.0 mW, 40,586 timed endpoints. They were written
+to ``runs/signoff.csv`` by ``signoff run signoff/cre_top.toml --only
+bench,size,placement,routing,power,slack,exceptions,constrained,record
+--record -j 8`` on the same build, which gave the same figures.
 
 The worst setup path, from the check's report at the slow corner:
 
