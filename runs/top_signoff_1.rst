@@ -105,4 +105,5 @@ scan-sim-top fourstate-routed upf-signoff ir-maps scan-power-top``):
 - UPF check on the routed netlists PASS.
 - IR maps FAIL: VDD_AON 2.38%, VDD_CH 7.82%, VSS 11.22%, six times the
   sign-off figure on VDD_CH and VSS; the cause has not been found.
-- top shift power: still running when this record was written.
+- top shift power: its workload simulation was still running when this
+  record was written, so there is no routed figure.
