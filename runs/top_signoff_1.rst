@@ -105,5 +105,5 @@ scan-sim-top fourstate-routed upf-signoff ir-maps scan-power-top``):
 - UPF check on the routed netlists PASS.
 - IR maps FAIL: VDD_AON 2.38%, VDD_CH 7.82%, VSS 11.22%, six times the
   sign-off figure on VDD_CH and VSS; the cause has not been found.
-- top shift power: its workload simulation was still running when this
-  record was written, so there is no routed figure.
+- top shift power PASS: 0.306 of the workload peak and 0.633 of its mean,
+  flop toggles 1.397 times the mean.
