@@ -318,7 +318,12 @@ allocation acknowledge), the in-flight table (bitmap clear), and the power
 sequencer and BIST controller (``IRQ`` and the AXI read data). With the
 clamps on the synchronized reset, every register group is reset on the edge
 that closes the clamp. The check's failing case puts the clamps back on the
-pin, and the check rejects it.
+pin, and the check rejects it. The ``idle`` outputs later got clamps of their
+own, closed by the sequencer's isolation register, which the core reset clears
+on the edge that resets the sequencer, their only reader. The check judges
+each register against the clamps that reach it, and a second failing case,
+with only the idle clamps on the pin, is rejected on the sequencer's
+registers alone.
 
 The grant given while a stream runs, which lets the streams of a partition
 follow one another at 72 cycles per codeword, was reviewed against the

@@ -198,8 +198,8 @@ North and west edges
 
 The north edge carries the 120 AXI4-Lite pins, ``irq``, ``vdd_ch_req``,
 ``vdd_ch_pgood``, ``rst_core_n`` and ``rst_cfg_n``. The resets enter there,
-next to the power sequencer, because ``rst_core_n`` closes the clamps without
-a synchronizer. The west edge carries ``clk_core``, ``clk_cfg``,
+next to the power sequencer, because ``rst_core_n`` lowers ``vdd_ch_req``
+without a synchronizer. The west edge carries ``clk_core``, ``clk_cfg``,
 ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``.
 
 Port timing

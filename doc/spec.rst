@@ -128,6 +128,32 @@ neither takes nor loses a core event, and an event that the core sent during
 it is taken when it ends. An event whose effect must survive a core reset is
 acknowledged before the core acts on it (see page allocation and outcomes).
 
+The ``clk_cfg`` side reads the core reset as ``core_in_reset``, a ``clk_core``
+register of its own that is set together with the synchronized core reset and
+cleared one ``clk_core`` edge after the reset is released. Its only loads are
+the ``clk_cfg`` units, so it is placed beside them. The start of a core reset
+is seen at the same ``clk_cfg`` edge as the synchronized reset, and its end at
+the same edge or one ``clk_cfg`` edge later. This changes no outcome, for the
+following reasons.
+
+* Every event from the core is a toggle that is compared as a level. While
+  ``core_in_reset`` is set, each acknowledge is held at the reset value, which
+  every toggle of the core also has after a reset. A toggle that the core
+  flips in the extra cycle therefore stays pending and is taken at the next
+  edge. A sender flips a toggle only when it equals its acknowledge, so no
+  event is lost or taken twice.
+* ``bist_start_req`` is held at its reset value for the same edge, and a
+  BIST start or bitmap access that meets it is answered with SLVERR as in
+  reset. The release through the synchronizer already varies by one
+  ``clk_core`` edge, so the host cannot tell the two cases apart.
+* The page allocator takes its SKIPPED accounting on the rising edge of
+  ``core_in_reset`` (``reset_entry``), which comes with the synchronized
+  reset, and the extra cycle of high level adds no edge. Allocation and outcome events are not taken while
+  ``core_in_reset`` is set, so the counts that the SKIPPED entries name do
+  not change in the extra cycle.
+* ``core_in_reset`` is high for at least four ``clk_core`` cycles, so at
+  least two ``clk_cfg`` edges see every core reset.
+
 Modes
 -----
 
@@ -373,27 +399,29 @@ Units
 
 The top holds the units listed in the following table.
 
-=================  ==========  ===============================================
-Unit               Clock       Function
-=================  ==========  ===============================================
-``cre_axi_regs``   clk_cfg     AXI4-Lite slave, registers, window state, page
-                               pointers, completion log, bitmap window,
-                               ``irq``
-``cre_scheduler``  clk_core    bitmap walk, descriptors and read commands,
-                               in-flight table, bitmap clears, outcomes
-``cre_xbar``       clk_core    one arbiter per target channel, page
-                               allocation, program commands and streams
-``cre_declink``    clk_core    round robin over the partitions onto
-                               ``dec_tx``
-``cre_reencoder``  clk_core    returned data buffer, parity, rescrambler,
-                               crossbar request
-``cre_pwrseq``     clk_core    VDD_CH request, isolation, partition resets and
-                               clock gates, test-mode overrides
-``cre_clamp``      none        AND-gate clamp on every signal between a
-                               partition and the top
-``cre_bist_ctrl``  clk_core    start, abort and status of the 11 march
-                               engines
-=================  ==========  ===============================================
+=====================  ==========  ===============================================
+Unit                   Clock       Function
+=====================  ==========  ===============================================
+``cre_axi_regs``       clk_cfg     AXI4-Lite slave, registers, window state, page
+                                   pointers, completion log, bitmap window,
+                                   ``irq``
+``cre_scheduler``      clk_core    bitmap walk, descriptors and read commands,
+                                   in-flight table, bitmap clears, outcomes
+``cre_xbar``           clk_core    one arbiter per target channel, page
+                                   allocation, program commands and streams
+``cre_declink``        clk_core    round robin over the partitions onto
+                                   ``dec_tx``
+``cre_reencoder``      clk_core    returned data buffer, parity, rescrambler,
+                                   crossbar request
+``cre_pwrseq``         clk_core    VDD_CH request, isolation, partition resets and
+                                   clock gates, test-mode overrides
+``cre_clamp``          none        AND-gate clamp on every signal between a
+                                   partition and the top
+``cre_register_copy``  clk_core    copy of a register, kept apart so that it
+                                   is placed beside its readers
+``cre_bist_ctrl``      clk_core    start, abort and status of the 11 march
+                                   engines
+=====================  ==========  ===============================================
 
 Planned size
 ------------
@@ -867,6 +895,21 @@ reset on that edge or takes the 0 one cycle later on a timed path. After a
 core reset the clamps stay closed until the sequencer has powered the
 partitions up again.
 
+The clamp enable and the partition resets come straight from the sequencer's
+registers, which the synchronized core reset clears asynchronously. The
+reset is not gated into them again, because its release would then reach
+every path through the clamps as data.
+
+The ``idle`` outputs are read only by the sequencer and have clamps of their
+own, enabled by ``idle_isolate_n``. This is the sequencer's isolation
+register, forced open in test mode, without the enable tree of the other
+clamps. The core reset clears that register on the edge at which it resets
+the sequencer, so the idle clamps keep the order of the table.
+
+The crossbar reads ``powered`` from a copy of the sequencer's register, with
+the same next value and reset, which is placed beside the crossbar. An
+assertion holds the two equal.
+
 Test
 ====
 
@@ -1030,7 +1073,8 @@ Signal                                                 From                   Me
 ``bist_event_req``, ``_ack``                           bist_ctrl              toggle on every end, refusal or abort
 ``powered``                                            pwrseq                 ``STATUS.POWERED``
 ``power_loss_req``, ``_ack``                           pwrseq                 toggle: ``vdd_ch_pgood`` fell
-``core_in_reset``                                      core                   core synchronized reset asserted
+``core_in_reset``                                      top                    core reset, set with the synchronized reset and
+                                                                              cleared one ``clk_core`` edge after it
 ``cfg_in_reset``                                       axi_regs               ``clk_cfg`` synchronized reset asserted
 =====================================================  =====================  ===============================================
 
@@ -1049,6 +1093,7 @@ Signal                                                           From           
 ``powered``                                                      pwrseq                  partitions running, isolation released
 ``power_loss``                                                   pwrseq                  pulse: VDD_CH lost
 ``isolate_n``                                                    pwrseq                  clamp enable (0 clamps)
+``idle_isolate_n``                                               pwrseq                  enable of the ``idle`` clamps (0 clamps)
 ``partition_rst_n[3:0]``                                         pwrseq                  partition resets
 ``partition_clk_en[3:0]``                                        pwrseq                  partition clock gate enables
 ``read_cmd_valid[3:0]``, ``_ready``, ``read_cmd_data[159:0]``    scheduler               READ command for the channel's command

@@ -31,11 +31,13 @@ fourstate-routed: $(TOP)/6_final.gds $(CHANNEL)/6_final.gds
 # top output that the unknown value reaches, or the partition input that is
 # high with the rail off. A clamp enabled by power-good or by the partition
 # reset must fail the order check, which names the clamp open while its
-# partition is in reset or its clock is stopped.
+# partition is in reset or its clock is stopped. The idle clamps, which have
+# an enable of their own, are checked in the same way.
 FOURSTATE_BAD_CASES := tests/cases/fourstate_unclamped_rd_ready.txt \
                        tests/cases/fourstate_unclamped_src_page.txt \
                        tests/cases/fourstate_clamp_on_pgood.txt \
-                       tests/cases/fourstate_clamp_on_reset.txt
+                       tests/cases/fourstate_clamp_on_reset.txt \
+                       tests/cases/fourstate_idle_clamp_on_pgood.txt
 
 fourstate-bad:
 	@mkdir -p $(FOURSTATE_DIR); \
@@ -58,6 +60,7 @@ UPF_FILE      ?= upf/cre_top.upf
 UPF_TOP       ?= $(TOP)/1_2_yosys.v
 UPF_PARTITION ?= $(CHANNEL)/1_2_yosys.v
 UPF_BAD_CASE  := tests/cases/fourstate_upf_inputs_only.upf
+UPF_IDLE_CASE := tests/cases/fourstate_upf_idle_shared.upf
 
 # $(call upf_check,UPF,TOP_NETLIST,REPORT)
 upf_check = UPF_FILE=$(1) TOP_NETLIST=$(2) PARTITION_NETLIST=$(UPF_PARTITION) \
@@ -69,8 +72,8 @@ upf-check:
 	 status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING ORD-0011' $(FOURSTATE_DIR)/upf_check.rpt; \
 	 [ $$status -eq 0 ] && grep -q '^RESULT PASS' $(FOURSTATE_DIR)/upf_check.rpt
 
-# A UPF without output isolation, and the netlist with a bypassed clamp, must
-# both be rejected.
+# A UPF without output isolation, a UPF that puts the idle outputs under
+# isolate_n, and the netlist with a bypassed clamp must all be rejected.
 upf-check-bad:
 	@mkdir -p $(FOURSTATE_DIR)/upf_bad
 	@$(call upf_check,$(UPF_BAD_CASE),$(UPF_TOP),$(FOURSTATE_DIR)/upf_bad/upf.rpt); \
@@ -79,6 +82,13 @@ upf-check-bad:
 	   echo "upf_check rejected $(UPF_BAD_CASE) as it must"; \
 	 else \
 	   echo "upf_check did not reject $(UPF_BAD_CASE)"; exit 1; \
+	 fi
+	@$(call upf_check,$(UPF_IDLE_CASE),$(UPF_TOP),$(FOURSTATE_DIR)/upf_bad/idle.rpt); \
+	 status=$$?; grep -E '^(FAIL|  no clamp)' $(FOURSTATE_DIR)/upf_bad/idle.rpt | head -6; \
+	 if [ $$status -ne 0 ] && grep -q '^  no clamp: .*u_channel/idle$$' $(FOURSTATE_DIR)/upf_bad/idle.rpt; then \
+	   echo "upf_check rejected $(UPF_IDLE_CASE) as it must"; \
+	 else \
+	   echo "upf_check did not reject $(UPF_IDLE_CASE)"; exit 1; \
 	 fi
 	@python3 scripts/fourstate/netlist_case.py --case $(FOURSTATE_BAD_CASE) --netlist $(UPF_TOP) \
 	   --out $(FOURSTATE_DIR)/upf_bad/cre_top_case.v

@@ -48,6 +48,21 @@ set_isolation iso_ch_outputs \
   -isolation_sense      low \
   -location             parent
 
+# The idle outputs are read only by the power sequencer, and their clamps take
+# its isolation register without the core reset. Named ports take precedence
+# over the strategy for all outputs.
+set_isolation iso_ch_idle \
+  -domain               PD_CH \
+  -applies_to           outputs \
+  -elements             {g_partition[0].u_channel/idle g_partition[1].u_channel/idle
+                         g_partition[2].u_channel/idle g_partition[3].u_channel/idle} \
+  -clamp_value          0 \
+  -isolation_power_net  VDD_AON \
+  -isolation_ground_net VSS \
+  -isolation_signal     u_pwrseq/idle_isolate_n \
+  -isolation_sense      low \
+  -location             parent
+
 # Inputs are clamped as well, so that no input held high forward-biases the
 # antenna diodes of an unpowered partition.
 set_isolation iso_ch_inputs \

@@ -76,8 +76,8 @@ utl::info FLW 1040 "[llength $removed] placement buffers removed from the reset 
 # -----------------------------------------------------------------------------
 set ::tree_buffers 0
 set ::tree_name reset_tree
-# Logic that reads a reset as data (core_in_reset, for one) stays on the root
-# net, so that its paths do not pass through the whole tree.
+# Logic that reads a reset as data stays on the root net, so that its paths do
+# not pass through the whole tree.
 foreach driver $drivers {
   set net [$driver getNet]
   set loads [input_loads $net]

@@ -11,8 +11,11 @@
 # repair, so that buffers and legalization are free. The scheduler's in-flight
 # table, issue and outcome units stay free: with them fenced as well, about
 # 600 nets crossed between the bands and global routing overflowed in the
-# channels. A 40 um strip under the north edge stays outside the fence for the
-# port buffers of the north pins.
+# channels. The page allocator and the window control stay free too, since
+# their clk_cfg registers feed the crossbar and the issue units in clk_core
+# within one clk_core period. Fenced north, those paths crossed the partitions
+# twice and missed by up to 1.9 ns. A 40 um strip under the north edge stays
+# outside the fence for the port buffers of the north pins.
 set block [ord::get_db_block]
 if {[$block findRegion north_band] eq "NULL"} {
   set core [$block getCoreArea]
@@ -32,9 +35,17 @@ if {[$block findRegion north_band] eq "NULL"} {
   set patterns {u_axi_regs/* u_pwrseq/* u_bist_ctrl/* u_cfg_reset_sync/* u_retained_reset_sync/*
                 g_partition*u_clock_gate/* u_scheduler/g_bitmap* u_scheduler/u_walk/*
                 u_scheduler/bmp_rdata* u_scheduler/host_state*}
+  set free_patterns {u_axi_regs/u_page_alloc/* u_axi_regs/u_window_ctrl/*}
   set members 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    set free 0
+    foreach pattern $free_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set free 1
+      }
+    }
+    if {$free} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst

@@ -21,8 +21,10 @@ module cre_pwrseq (
 
   // Partition control
   output logic       powered,
+  output logic       powered_copy,
   output logic       power_loss,
   output logic       isolate_n,
+  output logic       idle_isolate_n,
   output logic [3:0] partition_rst_n,
   output logic [3:0] partition_clk_en,
 
@@ -63,6 +65,7 @@ module cre_pwrseq (
   logic        powered_q;
   logic        loss_q;
   logic        loss_toggle_q;
+  logic        powered_next;
 
   // Power good
   cre_sync #(
@@ -190,14 +193,43 @@ module cre_pwrseq (
   assign powered        = powered_q;
 
   // Outputs to the board and the clamps
-  // The clamps and partition resets close on the synchronized core reset, in
-  // step with every register that they feed, and the reset is ANDed in so
-  // that STA times the closing. Only the request still follows the pin.
-  // Test mode holds them open so that scan data never reaches them.
+  // The synchronized core reset clears isolate_n_q and reset_n_q, so the
+  // clamps and partition resets close in step with every register that they
+  // feed. The reset is not gated in again, because the synchronizer's release
+  // would then reach every path through the clamps as data. Only the request
+  // still follows the pin. Test mode holds them open so that scan data never
+  // reaches them.
   assign vdd_ch_req       = test_mode | (request_q & rst_core_pin_n);
-  assign isolate_n        = test_mode | (isolate_n_q & rst_core_n);
-  assign partition_rst_n  = test_mode ? {4{rst_core_pin_n}} : {4{reset_n_q & rst_core_n}};
+  assign isolate_n        = test_mode | isolate_n_q;
+  assign partition_rst_n  = test_mode ? {4{rst_core_pin_n}} : {4{reset_n_q}};
   assign partition_clk_en = {4{test_mode | clock_en_q}};
+
+  // Copy of powered for the crossbar
+  // The crossbar gates every request with powered, across the partitions from
+  // the sequencer. A copy with the same next value is placed beside it.
+  always_comb begin
+    powered_next = powered_q;
+    if (loss) begin
+      powered_next = 1'b0;
+    end else if (state == CLOCKS_RUNNING && step_end) begin
+      powered_next = 1'b1;
+    end else if (state == ON && may_power_down) begin
+      powered_next = 1'b0;
+    end
+  end
+
+  cre_register_copy u_powered_copy (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (powered_next),
+    .q     (powered_copy)
+  );
+
+  // Idle clamp enable
+  // The reset is left out, since it clears isolate_n_q on the edge that resets
+  // every register reading the idle bits. The isolate_n tree then stays off
+  // the path into the state register.
+  assign idle_isolate_n   = test_mode | isolate_n_q;
 
   // Invariants
   logic in_reset;
@@ -211,5 +243,8 @@ module cre_pwrseq (
 
   powered_is_released: assert property (@(posedge clk_core) disable iff (in_reset)
     (powered_q == isolate_n_q));
+
+  copy_follows_powered: assert property (@(posedge clk_core) disable iff (in_reset)
+    (powered_copy == powered_q));
 
 endmodule

@@ -148,6 +148,7 @@ module cre_top (
   logic         core_rst_n;
   logic         cfg_rst_n;
   logic         retained_rst_n;
+  logic         core_released_q;
   logic         core_in_reset;
   logic         cfg_in_reset;
 
@@ -194,8 +195,10 @@ module cre_top (
   logic         window_done;
   logic         bist_power_request;
   logic         powered;
+  logic         powered_copy;
   logic         power_loss;
   logic         isolate_n;
+  logic         idle_isolate_n;
   logic [3:0]   partition_rst_n;
   logic [3:0]   partition_clk_en;
   logic [3:0]   partition_clk;
@@ -350,7 +353,19 @@ module cre_top (
     .sync_rst_n (retained_rst_n)
   );
 
-  assign core_in_reset = ~core_rst_n;
+  // Core reset as data for clk_cfg
+  // Only the clk_cfg units read this register, so it is placed beside them and
+  // the core reset tree stays off their paths. It asserts with the synchronized
+  // reset and releases one clk_core edge after it, which changes no outcome.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_released_q <= 1'b0;
+    end else begin
+      core_released_q <= 1'b1;
+    end
+  end
+
+  assign core_in_reset = ~core_released_q;
 
   // ===========================================================================
   // Registers
@@ -435,8 +450,10 @@ module cre_top (
     .bist_power_request (bist_power_request),
     .partition_idle     (part_idle),
     .powered            (powered),
+    .powered_copy       (powered_copy),
     .power_loss         (power_loss),
     .isolate_n          (isolate_n),
+    .idle_isolate_n     (idle_isolate_n),
     .partition_rst_n    (partition_rst_n),
     .partition_clk_en   (partition_clk_en),
     .power_loss_req     (power_loss_req),
@@ -555,16 +572,26 @@ module cre_top (
 
     // Outputs clamped before they reach always-on logic
     cre_clamp #(
-      .WIDTH (87)
+      .WIDTH (86)
     ) u_output_clamp (
       .data_in  ({rd_ready_out, desc_ready_out, req_valid_out, req_dest_out, req_tag_out,
-                  ob_data_out, ob_valid_out, ob_last_out, idle_out, bist_done_out,
-                  bist_pass_out, scan_out_out}),
+                  ob_data_out, ob_valid_out, ob_last_out, bist_done_out, bist_pass_out,
+                  scan_out_out}),
       .enable   (isolate_n),
       .data_out ({part_rd_ready[i], part_desc_ready[i], part_req_valid[i],
                   part_req_dest[3*i +: 3], part_req_tag[6*i +: 6], part_ob_data[64*i +: 64],
-                  part_ob_valid[i], part_ob_last[i], part_idle[i], bist_done[2*i +: 2],
+                  part_ob_valid[i], part_ob_last[i], bist_done[2*i +: 2],
                   bist_pass[2*i +: 2], scan_out_clamped})
+    );
+
+    // The idle bit feeds only the power sequencer, whose own isolation
+    // register closes this clamp, so the isolate_n tree stays off its path.
+    cre_clamp #(
+      .WIDTH (1)
+    ) u_idle_clamp (
+      .data_in  (idle_out),
+      .enable   (idle_isolate_n),
+      .data_out (part_idle[i])
     );
 
     // A chain may end on a flop without reset, so its port is held low in
@@ -665,7 +692,7 @@ module cre_top (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .powered         (powered),
+    .powered         (powered_copy),
     .power_loss      (power_loss),
     .window_paused   (window_paused),
     .req_valid       (part_req_valid),

@@ -18,7 +18,7 @@ SRAM_CORE = "i_SRAM_1P_behavioral_bm_bist"
 CLAMP = re.compile(r"^cre_clamp\b")
 CLAMP_INSTANCE = re.compile(r"^g_partition\[(\d+)\]\.(u_\w+_clamp)$")
 CLAMP_CELL = re.compile(r"^g_partition\[(\d+)\]\.(u_\w+_clamp)/")
-ISOLATE_NET = "isolate_n"
+ISOLATE_NETS = ("isolate_n", "idle_isolate_n")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 KEYWORDS = {
@@ -167,11 +167,12 @@ def net_reference(raw):
 
 
 # A flattened netlist keeps no clamp port, so each clamping gate's enable is
-# found by following buffers and inverters back to the sequencer's output.
+# found by following buffers and inverters back to one of the sequencer's
+# isolation outputs.
 def trace_to_isolation(net, drivers):
     inverted = False
     for _ in range(64):
-        if net == ISOLATE_NET:
+        if net in ISOLATE_NETS:
             return inverted
         cell, pins = drivers.get(net, (None, None))
         if cell is None or not PASS_CELL.match(cell) or "A" not in pins:
@@ -215,7 +216,7 @@ def clamp_enables(path, found, outputs):
                 seen.add((number, match.group(2), net))
                 enables.append((number, match.group(2), net_reference(net), inverted))
         if not traced:
-            raise Failure(f"clamp cell {name} ({cell}) has no input driven from {ISOLATE_NET}")
+            raise Failure(f"clamp cell {name} ({cell}) has no input driven from {' or '.join(ISOLATE_NETS)}")
     return enables
 
 

@@ -161,32 +161,60 @@ foreach {domain power} {PD_AON VDD_AON PD_CH VDD_CH} {
 # -----------------------------------------------------------------------------
 # Isolation strategies
 # -----------------------------------------------------------------------------
-set strategies {}
+# One strategy covers all outputs and one all inputs. A strategy that names
+# ports takes precedence for them, and each port it names must be a partition
+# pin of its direction.
+set general {}
+set named {}
 foreach isolation [$block getIsolations] {
-  dict set strategies [$isolation getAppliesTo] $isolation
-}
-set isolation_net ""
-foreach applies {outputs inputs} {
-  if {![dict exists $strategies $applies]} {
-    result isolation 0 "no isolation strategy applies to PD_CH $applies"
-    continue
-  }
-  set isolation [dict get $strategies $applies]
   set name [$isolation getName]
+  set applies [$isolation getAppliesTo]
   set signal [$isolation getIsolationSignal]
   set settings "[[$isolation getPowerDomain] getName] clamp [$isolation getClampValue]\
     sense [$isolation getIsolationSense] location [$isolation getLocation]\
     supply $supply(iso,$name,-isolation_power_net)"
   set ok [expr {$settings eq "PD_CH clamp 0 sense low location parent supply VDD_AON"}]
   set pins [get_pins -quiet [pattern $signal]]
+  set net ""
   if {[llength $pins] != 1 || [get_property $pins direction] ne "output"} {
     set ok 0
     append settings ", signal $signal is no output pin of the netlist"
   } else {
-    set isolation_net [get_full_name [get_nets -of_objects $pins]]
-    append settings ", signal $signal on net $isolation_net"
+    set net [get_full_name [get_nets -of_objects $pins]]
+    append settings ", signal $signal on net $net"
+  }
+
+  set elements {}
+  if {[info exists supply(iso,$name,-elements)]} {
+    set elements $supply(iso,$name,-elements)
+  }
+  set direction [string trimright $applies s]
+  if {[llength $elements]} {
+    foreach element $elements {
+      set pin [get_pins -quiet [pattern $element]]
+      if {[lsearch -exact $partitions [file dirname $element]] < 0 || [llength $pin] != 1
+          || [get_property $pin direction] ne $direction} {
+        set ok 0
+        append settings ", $element is no partition $direction"
+      } elseif {[dict exists $named $element]} {
+        set ok 0
+        append settings ", $element is named twice"
+      }
+      dict set named $element $net
+    }
+    append settings ", [llength $elements] ports named"
+  } elseif {[dict exists $general $applies]} {
+    set ok 0
+    append settings ", a second strategy for all $applies"
+  } else {
+    dict set general $applies $net
   }
   result isolation $ok "$name on $applies: $settings"
+}
+foreach applies {outputs inputs} {
+  if {![dict exists $general $applies]} {
+    result isolation 0 "no isolation strategy applies to all PD_CH $applies"
+  }
 }
 
 set exempt_expected {}
@@ -212,7 +240,8 @@ result level_shift [expr {[llength $shifters] == 1 && $no_shift == 1}] \
 # Every partition output must load only a clamp input, and every partition
 # input except the clock and reset must come from a clamp output. Inside the
 # clamp the bit meets, through buffers and inverters, a gate of which another
-# input is on the clamp enable, and that enable is the UPF isolation signal.
+# input is on the clamp enable, and that enable is the isolation signal of the
+# strategy that applies to the pin.
 proc leaf_pins {net} {
   set result {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -310,37 +339,51 @@ proc clamp_backward {net enables depth} {
   return 0
 }
 
-# Both ends of bit k of one clamp instance
+# Both ends of one bit of a clamp instance, whose bit is "[k]", or "" for a
+# clamp of one bit
 proc clamp_bit {clamp bit enables} {
-  set inside [get_nets -quiet [pattern "$clamp/data_in\[$bit\]"]]
-  set outside [get_nets -quiet [pattern "$clamp/data_out\[$bit\]"]]
+  set inside [get_nets -quiet [pattern "$clamp/data_in$bit"]]
+  set outside [get_nets -quiet [pattern "$clamp/data_out$bit"]]
   if {[llength $inside] == 0 || [llength $outside] == 0} {
     return 0
   }
   return [expr {[clamp_forward $inside $enables 0] && [clamp_backward $outside $enables 0]}]
 }
 
+# Enable net and enable tree of each clamp instance
 set clamp_enables {}
 proc clamp_bit_of {pin} {
   set name [get_full_name $pin]
   set clamp [file dirname $name]
-  if {![regexp {^data_(in|out)\[(\d+)\]$} [file tail $name] -> side bit] || ![get_property $pin is_hierarchical]} {
+  if {![regexp {^data_(in|out)(\[\d+\])?$} [file tail $name] -> side bit] || ![get_property $pin is_hierarchical]} {
     return ""
   }
   if {![dict exists $::clamp_enables $clamp]} {
     set enable [get_nets -quiet -of_objects [get_pins -quiet [pattern $clamp/enable]]]
-    if {[llength $enable] == 0 || [get_full_name $enable] ne $::isolation_net} {
-      dict set ::clamp_enables $clamp ""
+    if {[llength $enable] == 0} {
+      dict set ::clamp_enables $clamp [list "" {}]
     } else {
-      dict set ::clamp_enables $clamp [enable_nets $clamp]
+      dict set ::clamp_enables $clamp [list [get_full_name $enable] [enable_nets $clamp]]
     }
   }
   return [list $clamp $bit]
 }
 
+proc expected_net {name direction} {
+  if {[dict exists $::named $name]} {
+    return [dict get $::named $name]
+  }
+  set applies ${direction}s
+  if {[dict exists $::general $applies]} {
+    return [dict get $::general $applies]
+  }
+  return ""
+}
+
 set checked 0
 set open 0
 set bad {}
+set clamped {}
 foreach partition $partitions {
   foreach pin [get_pins -of_objects [get_cells [pattern $partition]]] {
     set name [get_full_name $pin]
@@ -354,7 +397,8 @@ foreach partition $partitions {
       continue
     }
     set direction [get_property $pin direction]
-    set ok 1
+    set expected [expected_net $name $direction]
+    set ok [expr {$expected ne ""}]
     set partners 0
     foreach other [get_pins -of_objects $net] {
       if {[get_full_name $other] eq $name} {
@@ -369,11 +413,16 @@ foreach partition $partitions {
       }
       incr partners
       set found [clamp_bit_of $other]
-      if {$found eq "" || [dict get $clamp_enables [lindex $found 0]] eq ""} {
+      if {$found eq ""} {
+        set ok 0
+        continue
+      }
+      lassign $found clamp bit
+      lassign [dict get $clamp_enables $clamp] enable enables
+      if {$enable eq "" || $enable ne $expected} {
         set ok 0
       } else {
-        lassign $found clamp bit
-        set ok [expr {$ok && [clamp_bit $clamp $bit [dict get $clamp_enables $clamp]]}]
+        set ok [expr {$ok && [clamp_bit $clamp $bit $enables]}]
       }
     }
     if {[llength [get_ports -quiet -of_objects $net]] > 0} {
@@ -385,12 +434,18 @@ foreach partition $partitions {
       incr checked
       if {!$ok} {
         lappend bad $name
+      } else {
+        dict incr clamped $expected
       }
     }
   }
 }
+set enabled {}
+dict for {net count} $clamped {
+  lappend enabled "$count by $net"
+}
 result clamps [expr {[llength $bad] == 0 && $checked > 0}] \
-  "$checked partition pins clamped by $isolation_net, $open open, [llength $bad] without a clamp"
+  "$checked partition pins ([join $enabled {, }]), $open open, [llength $bad] without their clamp"
 foreach name [lrange $bad 0 19] {
   puts "  no clamp: $name"
 }

@@ -36,6 +36,9 @@ CLOCK_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "clk_core"}
 # a clk_cfg register meets only registers that are already held in reset.
 WINDOW_EDGES = 2
 
+# An input, an output and an idle clamp for each partition
+CLAMP_INSTANCES = 12
+
 
 def fail(message):
     print(f"clamp_fanout: {message}")
@@ -184,7 +187,7 @@ class Netlist:
         return endpoints
 
     # Combinational cone backwards, to registers and input ports
-    def backward(self, bits):
+    def backward(self, bits, cells=False):
         seen = set()
         pending = list(bits)
         sources = set()
@@ -210,7 +213,7 @@ class Netlist:
                 pending.append(cell["connections"]["data_in"][index])
                 pending.extend(cell["connections"]["enable"])
             else:
-                sources.add((kind, self.register_name(name)))
+                sources.add((kind, name if cells else self.register_name(name)))
         return sources
 
     def output_bits(self, name):
@@ -306,31 +309,48 @@ def main():
     netlist = Netlist(args.json or build_netlist(args.out, args.patch))
 
     clamps = [name for name in netlist.cells if netlist.kind(name) == "clamp"]
-    if len(clamps) != 8:
-        fail(f"{len(clamps)} clamp instances found, expected 8")
+    if len(clamps) != CLAMP_INSTANCES:
+        fail(f"{len(clamps)} clamp instances found, expected {CLAMP_INSTANCES}")
 
-    # Clamp enables
-    enable_sources = set()
+    # Clamp enables. A clamp closes when a register before its enable changes
+    # on a clock edge, or when the reset of such a register clears it, which is
+    # not a timed path.
+    closing = {}
     for name in clamps:
-        enable_sources |= netlist.backward(netlist.cells[name]["connections"]["enable"])
-    enable_ports = sorted(label for kind, label in enable_sources if kind == "port")
-    enable_registers = {label for kind, label in enable_sources if kind == "register"}
-    for label in sorted(enable_ports):
-        print(f"enable source  port      {label}")
-    for label in sorted(enable_registers):
-        print(f"enable source  register  {label}")
-    if not enable_sources:
-        fail("no source found for the clamp enables")
+        sources = netlist.backward(netlist.cells[name]["connections"]["enable"], cells=True)
+        ports = {label for kind, label in sources if kind == "port"}
+        registers = {netlist.register_name(label) for kind, label in sources if kind == "register"}
+        cleared = set()
+        for kind, label in sources:
+            if kind == "register":
+                reset_kind, reset_sources = reset_of(netlist, label)
+                if reset_kind == "async":
+                    cleared |= reset_sources
+        ports |= {label for kind, label in cleared if kind == "port"}
+        cleared = {label for kind, label in cleared if kind == "register"}
+        if not ports and not registers:
+            fail(f"no source found for the enable of {netlist.register_name(name)}")
+        closing[name] = (ports, registers | cleared, cleared <= registers)
+
+    signatures = collections.defaultdict(list)
+    for name, (ports, registers, timed) in closing.items():
+        signatures[(tuple(sorted(ports)), tuple(sorted(registers)), timed)].append(name)
+    for (ports, registers, timed), names in sorted(signatures.items()):
+        instances = sorted({re.sub(r"\[\d+\]", "[*]", netlist.register_name(name)) for name in names})
+        print(f"enable of {','.join(instances)} ({len(names)}): ports {','.join(ports) or '-'}, "
+              f"registers {','.join(registers) or '-'}, {'clocked' if timed else 'cleared by reset'}")
 
     # Fan-out of every clamp output bit
     reached = collections.defaultdict(set)
+    reached_from = collections.defaultdict(set)
     for name in clamps:
         for bit in netlist.cells[name]["connections"]["data_out"]:
             if not isinstance(bit, int):
                 continue
             for endpoint in netlist.forward([bit]):
-                reached[endpoint[0] if endpoint[0] != "port" else "port " + endpoint[1]].add(
-                    source_label(netlist, bit))
+                key = endpoint[0] if endpoint[0] != "port" else "port " + endpoint[1]
+                reached[key].add(source_label(netlist, bit))
+                reached_from[key].add(name)
     if not reached:
         fail("the clamp outputs reach nothing")
 
@@ -355,15 +375,19 @@ def main():
         reset_text = reset_kind if reset_kind == "none" else \
             f"{reset_kind} {','.join(sorted(reset_registers | reset_ports))}"
 
+        # Judged against the clamps that reach this endpoint only
+        feeding = [closing[name] for member in members for name in reached_from[member]]
+        enable_ports = set().union(*(ports for ports, _, _ in feeding))
         if not enable_ports and reset_kind == "async" and not reset_ports \
-                and reset_registers & enable_registers:
+                and all(reset_registers & registers for _, registers, _ in feeding):
             verdict = "pass"
             reason = "reset on the edge that closes the clamp"
-        elif not enable_ports and clock in ("clk_core", "clk_cfg"):
+        elif not enable_ports and all(timed for _, _, timed in feeding) \
+                and clock in ("clk_core", "clk_cfg"):
             verdict = "pass"
             reason = "clamp closes on a clk_core edge, timed path"
         elif kind in ("sram", "partition", "clock_gate", "cell"):
-            if kind == "partition" and reset_ports and set(enable_ports) <= reset_ports:
+            if kind == "partition" and reset_ports and enable_ports <= reset_ports:
                 verdict = "pass"
                 reason = "reset by the same pin as the clamp"
             elif is_target(netlist, members[0]):

@@ -37,6 +37,10 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top cre_top \
 setattr -unset init
 hierarchy -top cre_top
 yosys proc
+
+# Register copies are kept apart for placement only, and their flops must be
+# seen as registers here.
+setattr -mod -unset keep_hierarchy cre_register_copy*
 yosys flatten
 opt_clean
 

@@ -222,15 +222,17 @@ def find_net(module, name):
 
 
 def clamp_enables(module):
-    """Each clamp gate's pin on the isolate_n tree, with its level in test mode."""
+    """Each clamp gate's pin on the isolate_n or idle_isolate_n tree, with its
+    level in test mode."""
     tree = follow_tree(module, find_net(module, "isolate_n"), 1)
+    tree.update(follow_tree(module, find_net(module, "idle_isolate_n"), 1))
     pins = []
     for inst in module.instances.values():
         if "_clamp/" not in inst.name or INVERTER.match(inst.cell) or BUFFER.match(inst.cell):
             continue
         enables = [(pin, net) for pin, net in inst.pins.items() if pin not in OUTPUT_PINS and net in tree]
         if len(enables) != 1:
-            raise Failure(f"clamp gate {inst.name} has {len(enables)} inputs from isolate_n, not 1")
+            raise Failure(f"clamp gate {inst.name} has {len(enables)} inputs from the isolation enables, not 1")
         pin, net = enables[0]
         name = reference("\\" + inst.name)
         pins.append((f"{name}.{pin}", tree[net]))

@@ -381,14 +381,14 @@ if {$level eq "cre_top"} {
   # Output clamps
   # ---------------------------------------------------------------------------
   # A load counts as a clamp when it is a gate of two or more inputs inside the
-  # output clamp of the same partition. A buffer there would be an always-on
-  # cell driven from VDD_CH.
+  # output or idle clamp of the same partition. A buffer there would be an
+  # always-on cell driven from VDD_CH.
   check "clamp on partition outputs" "every output, clamp only" $top {
     need $top
     set outputs 0
     set open 0
     foreach inst [partitions] {
-      set prefix [regsub {u_channel$} [plain [$inst getName]] {}]u_output_clamp/
+      set prefix [regsub {u_channel$} [plain [$inst getName]] {}]
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
         set pin "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
@@ -411,7 +411,9 @@ if {$level eq "cre_top"} {
               incr inputs
             }
           }
-          if {[string first $prefix $name] != 0 || $inputs < 2} {
+          set clamped [expr {[string first ${prefix}u_output_clamp/ $name] == 0
+                             || [string first ${prefix}u_idle_clamp/ $name] == 0}]
+          if {!$clamped || $inputs < 2} {
             lappend problems "$pin drives $name ([[$cell getMaster] getName])"
           }
         }
