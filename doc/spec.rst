@@ -906,9 +906,10 @@ register, forced open in test mode, without the enable tree of the other
 clamps. The core reset clears that register on the edge at which it resets
 the sequencer, so the idle clamps keep the order of the table.
 
-The crossbar reads ``powered`` from a copy of the sequencer's register, with
-the same next value and reset, which is placed beside the crossbar. An
-assertion holds the two equal.
+The clamp enable and the crossbar's ``powered`` come from two copies of the
+sequencer's isolation register, with the same next value and reset, so that
+each is placed among its own loads. An assertion holds the copies equal to
+the register.
 
 Test
 ====

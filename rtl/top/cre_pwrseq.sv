@@ -66,6 +66,7 @@ module cre_pwrseq (
   logic        loss_q;
   logic        loss_toggle_q;
   logic        powered_next;
+  logic        isolate_copy;
 
   // Power good
   cre_sync #(
@@ -193,20 +194,21 @@ module cre_pwrseq (
   assign powered        = powered_q;
 
   // Outputs to the board and the clamps
-  // The synchronized core reset clears isolate_n_q and reset_n_q, so the
-  // clamps and partition resets close in step with every register that they
-  // feed. The reset is not gated in again, because the synchronizer's release
-  // would then reach every path through the clamps as data. Only the request
-  // still follows the pin. Test mode holds them open so that scan data never
-  // reaches them.
+  // The synchronized core reset clears the isolation and reset registers and
+  // the copies, so the clamps and partition resets close in step with every
+  // register that they feed. The reset is not gated in again, because the
+  // synchronizer's release would then reach every path through the clamps as
+  // data. Only the request still follows the pin. Test mode holds them open so
+  // that scan data never reaches them.
   assign vdd_ch_req       = test_mode | (request_q & rst_core_pin_n);
-  assign isolate_n        = test_mode | isolate_n_q;
+  assign isolate_n        = test_mode | isolate_copy;
   assign partition_rst_n  = test_mode ? {4{rst_core_pin_n}} : {4{reset_n_q}};
   assign partition_clk_en = {4{test_mode | clock_en_q}};
 
-  // Copy of powered for the crossbar
+  // Copies of the isolation register
   // The crossbar gates every request with powered, across the partitions from
-  // the sequencer. A copy with the same next value is placed beside it.
+  // the sequencer, and the clamp enable reaches 868 clamps along the die. Each
+  // gets a copy with the same next value and reset, placed among its loads.
   always_comb begin
     powered_next = powered_q;
     if (loss) begin
@@ -223,6 +225,13 @@ module cre_pwrseq (
     .rst_n (rst_core_n),
     .d     (powered_next),
     .q     (powered_copy)
+  );
+
+  cre_register_copy u_isolate_copy (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (powered_next),
+    .q     (isolate_copy)
   );
 
   // Idle clamp enable
@@ -244,7 +253,7 @@ module cre_pwrseq (
   powered_is_released: assert property (@(posedge clk_core) disable iff (in_reset)
     (powered_q == isolate_n_q));
 
-  copy_follows_powered: assert property (@(posedge clk_core) disable iff (in_reset)
-    (powered_copy == powered_q));
+  copies_follow_powered: assert property (@(posedge clk_core) disable iff (in_reset)
+    ((powered_copy == powered_q) && (isolate_copy == powered_q)));
 
 endmodule
