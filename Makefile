@@ -12,7 +12,7 @@ export FLOW_HOME
 
 .PHONY: all channel channel-synth channel-floorplan channel-place channel-cts \
         channel-grt channel-route channel-final channel-views channel-picture top-synth \
-        ci-place check-floorplan check-floorplan-bad early-channel early-top \
+        ci-place ci-place-bad check-floorplan check-floorplan-bad early-channel early-top \
         clean-channel clean-top FORCE
 
 all: channel-place top-synth
@@ -179,6 +179,21 @@ ci-place: $(CHANNEL)/3_place.odb
 	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/check_place.tcl
 	@grep -q '^RESULT PASS' $(CHANNEL)/reports/ci_place.rpt
 	$(MAKE) --no-print-directory check-floorplan
+
+# The gate must reject constraints with an unmatched name and unconstrained
+# endpoints.
+ci-place-bad: $(CHANNEL)/3_place.odb
+	@LEVEL=cre_channel ODB=$(CHANNEL)/3_place.odb REPORT=$(CHANNEL)/reports/ci_place_bad.rpt \
+	  SDC_FILES="tests/cases/ci_place_bad.sdc" \
+	  LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  $(OPENROAD) -no_splash -exit -threads $(NUM_CORES) flow/common/check_place.tcl > $(CHANNEL)/reports/ci_place_bad.txt 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|RESULT)' $(CHANNEL)/reports/ci_place_bad.rpt; \
+	 if [ $$status -ne 0 ] && grep -q '^FAIL ci_place_bad: every name in the SDC matches' $(CHANNEL)/reports/ci_place_bad.rpt \
+	    && grep -q '^FAIL ci_place_bad: every endpoint constrained' $(CHANNEL)/reports/ci_place_bad.rpt; then \
+	   echo "placement gate rejected tests/cases/ci_place_bad.sdc as it must"; \
+	 else \
+	   echo "placement gate did not reject tests/cases/ci_place_bad.sdc"; exit 1; \
+	 fi
 
 check-floorplan: $(CHANNEL)/3_place.odb
 	CONFIG=flow/cre_channel/config.mk ODB=$(CHANNEL)/3_place.odb \

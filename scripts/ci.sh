@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 # Threads
 # -----------------------------------------------------------------------------
 # Pinned for 15 cores: 8 for the top's function, 2 each for the partition's
-# function, the top bench's failing case and the partition flow, and 1 for the
+# function, the top bench's failing cases and the partition flow, and 1 for the
 # top netlist. An early sign-off run adds a second timing session for a minute.
 top_jobs=${CI_TOP_JOBS:-8}
 channel_jobs=${CI_CHANNEL_JOBS:-2}
@@ -75,17 +75,23 @@ step quick_top "$top_jobs" signoff_partial make --no-print-directory signoff-qui
   step quick_channel "$channel_jobs" signoff_partial make --no-print-directory signoff-quick-channel \
     SIGNOFF_QUICK=$quick SIGNOFF_JOBS="$channel_jobs"
   step bench_cases_bad "$channel_jobs" env BENCH_JOBS="$channel_jobs" make --no-print-directory bench-cases-bad
+  step bench_channel_bad "$channel_jobs" make --no-print-directory bench-channel-bad BENCH_JOBS="$channel_jobs"
+  step bench_sequencer_bad "$channel_jobs" make --no-print-directory bench-sequencer-bad BENCH_JOBS="$channel_jobs"
   step documents 1 make --no-print-directory docs-check
 } &
 
 # The top bench's failing case builds a bench of its own.
-step bench_top_bad "$bench_jobs" env BENCH_JOBS="$bench_jobs" make --no-print-directory bench-top-bad &
+{
+  step bench_top_bad "$bench_jobs" env BENCH_JOBS="$bench_jobs" make --no-print-directory bench-top-bad
+  step bench_top_cases_bad "$bench_jobs" make --no-print-directory bench-top-cases-bad BENCH_JOBS="$bench_jobs"
+} &
 
 # Partition flow through placement and its checks, then the failing
 # four-state cases on both netlists
 {
   step channel_synth "$place_cores" make --no-print-directory channel-synth NUM_CORES="$place_cores"
   step channel_place "$place_cores" make --no-print-directory ci-place NUM_CORES="$place_cores"
+  step ci_place_bad 1 make --no-print-directory ci-place-bad NUM_CORES=1
   step floorplan_bad 1 make --no-print-directory check-floorplan-bad
   step early_channel 2 signoff_partial make --no-print-directory early-channel
   await top_synth
@@ -100,6 +106,8 @@ step bench_top_bad "$bench_jobs" env BENCH_JOBS="$bench_jobs" make --no-print-di
   step upf_check 1 make --no-print-directory upf-check
   step upf_check_bad 1 make --no-print-directory upf-check-bad
   step fourstate_sim 1 make --no-print-directory fourstate-sim
+  step clamp_fanout 1 make --no-print-directory clamp-fanout
+  step clamp_fanout_bad 1 make --no-print-directory clamp-fanout-bad
 } &
 
 wait
@@ -107,9 +115,10 @@ wait
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
-steps=(quick_top quick_channel bench_cases_bad documents bench_top_bad
-       channel_synth channel_place floorplan_bad early_channel fourstate_bad
-       top_synth early_top upf_check upf_check_bad fourstate_sim)
+steps=(quick_top quick_channel bench_cases_bad bench_channel_bad bench_sequencer_bad
+       documents bench_top_bad bench_top_cases_bad channel_synth channel_place
+       ci_place_bad floorplan_bad early_channel fourstate_bad top_synth early_top
+       upf_check upf_check_bad fourstate_sim clamp_fanout clamp_fanout_bad)
 
 failures=()
 {
