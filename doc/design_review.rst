@@ -249,8 +249,8 @@ way. Their findings are listed in the following table.
      - The clamps and the partition resets follow the synchronized core
        reset and close on the edge that resets every register behind them.
        Only ``vdd_ch_req`` still falls with the pin.
-     - clamp fan-out check on the RTL. The bench run with ``rst_core_n`` at
-       random phases during outcome traffic is not yet in the top bench.
+     - clamp fan-out check on the RTL, top core_reset (eight core resets
+       at random phases during outcome traffic)
    * - S11
      - A VDD_CH loss cuts a partition stream on a target channel (page P,
        PROGRAM accepted, some words sent) and the grant waiting behind it
@@ -262,18 +262,14 @@ way. Their findings are listed in the following table.
        specification sends no command for a cut grant whose PROGRAM was not
        sent, and the interface has the next PROGRAM after two cancellations
        name the first page, so a sequencer built to it, like the bench's
-       model, rejects PROGRAM P + 1. The relocation model sends a PROGRAM in
-       one step and never reaches this order. Pages are still accounted for.
+       model, rejects PROGRAM P + 1. The relocation model sent a PROGRAM in
+       one step and never reached this order. Pages are still accounted for.
      - medium
-     - Not yet fixed. The crossbar holds the abort word of a cut grant while
-       the PROGRAM of a later cut grant waits on ``cmd``, so that both
-       PROGRAMs come before both abort words. Otherwise the specification and
-       the interface count a PROGRAM offered on ``cmd`` as sent and allow this
-       order, and the sequencer model accepts it. The relocation model gets a
-       one-place command register.
-     - not yet covered. Top bench case: hold ``ch*_cmd_ready`` low once the
-       waiting grant's PROGRAM is offered, cut VDD_CH, release after 40
-       cycles. The review run failed it in 3 of 3 losses.
+     - A PROGRAM offered on ``cmd`` counts as sent, and no abort word of a
+       channel leaves while a PROGRAM waits on its ``cmd`` port, so both
+       PROGRAMs come before both abort words (commit ``e1984e8``). The
+       relocation model has a one-place command register with this rule.
+     - top power_loss, Murphi relocation (variant program_offered)
    * - S12
      - ``LAST_PAGE1`` leaves two pages, and partition 0 holds both grants of
        channel 1 (pages P and P + 1). ``IRQ.RANGE_END`` is set while the
@@ -290,14 +286,11 @@ way. Their findings are listed in the following table.
        second page and can hold its give-back back behind a re-encoder stream
        or a held ``cmd`` port.
      - high
-     - Not yet fixed. The ``clk_cfg`` side drops a give-back for a page
-       allocated before the last host write of that channel's ``NEXT_PAGE``
-       and logs the page as SKIPPED, and the ordering rules gain the row.
-       Otherwise a status bit shows the open grants of each channel, and the
-       host writes a range only while it is clear.
-     - not yet covered. The review run reads ``NEXT_PAGE1`` as 09FFFE after
-       the loss, with the host's range at 0A0000, and page 09FFFE is then
-       programmed.
+     - The ``clk_cfg`` side drops a give-back for a page allocated before
+       the last host write of that channel's ``NEXT_PAGE`` and logs the page
+       as a SKIPPED entry of one page, and the ordering rules have the row
+       (commit ``e1984e8``).
+     - top range_end
 
 R4 is covered by the scan shift simulation through every chain.
 
@@ -319,6 +312,51 @@ sequencer and BIST controller (``IRQ`` and the AXI read data). With the
 clamps on the synchronized reset, every register group is reset on the edge
 that closes the clamp. The check's failing case puts the clamps back on the
 pin, and the check rejects it.
+
+The top bench's core_reset run (seed 3) ends with a window of 96 pages on
+bitmap 1, with bitmap 0 left to the host and full of ones, in which
+``rst_core_n`` falls eight times at random phases of both clocks, 0 to 24
+cycles after a status has been taken. The run checks that the host-owned
+bitmap is unchanged, that every page ends, and that no more log entries are
+repeated than there were resets. It passes on the current RTL. On the
+RTL with the clamps back on the pin, the same run stops at the second core
+reset of its first window on the crossbar's own assertion
+``tag_in_range``, before the random-phase window starts, so the bench's
+port checks were not seen to reject that RTL.
+
+S11 is covered by the top bench's power_loss run. After its three cuts
+behind running streams, the second window holds ``ch*_cmd_ready`` low on a
+channel from word 1 to 16 of a partition stream that is its only open
+PROGRAM, so that the next command waits. A READ that comes first is let go
+and the search starts again. When a PROGRAM is offered and the stream is at
+word 56 or earlier, VDD_CH is cut for 3 cycles, and ``cmd_ready`` is
+released 40 cycles later. The bench's sequencer model rejects a PROGRAM
+that follows an abort word and does not name the aborted page, and the run
+checks that the stream and the held PROGRAM each end with an abort word.
+The loss fell at word 6 of page 08002D on channel 0 with PROGRAM 08002E
+held, and the run passes. With the rule removed (``tests/cases``, case
+top_abort_before_offered_program), PROGRAM 08002E followed the abort word
+of 08002D and the run failed. The relocation model now passes every
+command through a one-place register on ``cmd``, and its variant without
+the rule fails on a PROGRAM that names another page than the first one
+aborted.
+
+S12 is covered by the second window of the top bench's range_end run.
+``LAST_PAGE1`` leaves two pages (0A0004 and 0A0005), channel 1 takes 8 of
+32 clean pages, and its program port is ready in about one cycle in five,
+so that a stream lasts about 360 cycles. At ``IRQ.RANGE_END`` of channel 1
+the bench checks that the stream of 0A0004 is open and that ``NEXT_PAGE1``
+reads 0A0006, writes ``NEXT_PAGE1`` = 0B0000 and ``LAST_PAGE1`` = 0B00FF,
+and cuts VDD_CH. The loss fell at word 17 of the first stream with both
+PROGRAMs taken. The run checks that no PROGRAM names a page from 0A0006 to
+0AFFFF, that 0A0004 and 0A0005 are never programmed and each lie in exactly
+one SKIPPED entry of one page, and that ``IRQ_STATUS`` holds WINDOW_DONE,
+SKIPPED and POWER_LOSS alone. It passes, and ``NEXT_PAGE1`` ends at 0B0008.
+With every give-back applied after a host write, as before the fix
+(``tests/cases``, case top_giveback_below_host_range), pages 0AFFFE and
+0AFFFF were programmed, no SKIPPED entry was logged, and the run failed.
+The relocation model has no host write of ``NEXT_PAGE`` and does not cover
+S12.
 
 The grant given while a stream runs, which lets the streams of a partition
 follow one another at 72 cycles per codeword, was reviewed against the

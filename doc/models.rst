@@ -49,7 +49,10 @@ at any time but its last word only once the previous codeword has gone to
 the re-encoder, so ``dec_tx_ready`` can be low in mid-codeword. The
 re-encoder has one buffer, which is the tightest case. Each target channel
 starts with ``LAST_PAGE`` = 1 and the host raises it once after
-``IRQ.RANGE_END``. A sequencer executes its commands in order, takes program
+``IRQ.RANGE_END``. Each channel's command port is a one-place register. A
+READ or PROGRAM is offered there and stays until the sequencer takes it,
+which it may put off for any time, so a loss can find a PROGRAM offered and
+not yet taken. A sequencer executes its commands in order, takes program
 words only while a PROGRAM heads its queue, and takes the next PROGRAM only
 when the previous status has been taken.
 
@@ -87,6 +90,9 @@ No target page lost                     the statuses of a channel name
                                         consecutive pages, and when nothing is
                                         in flight every allocated page has a
                                         status or lies in a SKIPPED entry
+Order after aborts                      the first PROGRAM that the sequencer
+                                        takes after abort words names the first
+                                        page aborted
 One codeword per stream                 word 0 of a program opens the PROGRAM
                                         at the head of the queue and word 71
                                         closes the same one, and the decoder
@@ -183,20 +189,22 @@ bitmap and a free target channel for every page.
 ================  ====================================================  ============  ========
 Run               Size and faults                                       States        Time
 ================  ====================================================  ============  ========
-faults            crossing, 4 pages, 1 program and 1 decoder failure    6,815,657     83 s
-power             crossing, 3 pages, 1 VDD_CH loss, 2 program failures  10,885,980    130 s
-core_reset        crossing, 3 pages, 1 core reset, 1 decoder failure    5,116,010     57 s
-cfg_reset         crossing, 3 pages, 1 ``rst_cfg_n`` alone, 1 program   2,761,908     30 s
+faults            crossing, 4 pages, 1 program and 1 decoder failure    9,763,748     81 s
+power             crossing, 3 pages, 1 VDD_CH loss, 2 program failures  21,467,205    181 s
+core_reset        crossing, 3 pages, 1 core reset, 1 decoder failure    6,766,580     53 s
+cfg_reset         crossing, 3 pages, 1 ``rst_cfg_n`` alone, 1 program   3,762,983     28 s
                   failure
-grant_faults      grant, 3 pages, 1 program and 1 decoder failure       645,119       8 s
-grant_power       grant, 4 pages, 1 VDD_CH loss                         2,319,747     29 s
-grant_core_reset  grant, 3 pages, 1 core reset                          4,263,812     53 s
-pipeline          2 bitmaps of 2 x 2 bits, 1 core reset                 138,624       60 s
+grant_faults      grant, 3 pages, 1 program and 1 decoder failure       834,551       6 s
+grant_power       grant, 4 pages, 1 VDD_CH loss                         3,545,061     27 s
+grant_core_reset  grant, 3 pages, 1 core reset                          5,478,776     38 s
+pipeline          2 bitmaps of 2 x 2 bits, 1 core reset                 138,624       30 s
 ================  ====================================================  ============  ========
 
 Every run passes with the rules of section Decisions. The full set took
-9 minutes 31 seconds, of which the compilation of the generated C took
-about 2 minutes. A single relocation run with four pages, both loads and
+8 minutes 28 seconds. The one-place command register makes every command
+two steps, which raised the state counts by 28% to 97%, most in the power
+run (10,885,980 states and 94 s before it on the same machine). The power
+run is the one closest to the 300 s limit. A single relocation run with four pages, both loads and
 every fault budget at one did not finish in 7 minutes (85 million states),
 so the faults were split over four runs and three of them cut to three
 pages. With
@@ -234,12 +242,15 @@ strict_once          second ending allowed after a core    page ended twice
 link_then_channel    no channel grant behind a             deadlock through the decoder and
                      decoder-link stream of its source,    re-encoder
                      and none while the re-encoder asks    (model_link_then_channel)
-encoder_behind       re-encoder granted only by a channel  page given back under a later
-                     that holds no grant                   page after a VDD_CH loss
-                                                           (model_encoder_behind)
+encoder_behind       re-encoder granted only by a channel  PROGRAM after an abort word
+                     that holds no grant                   names a later page than the one
+                                                           aborted (model_encoder_behind)
 grant_over_cut       no grant while a cut grant holds its  page given back under a later
                      page                                  page after a VDD_CH loss
                                                            (model_grant_over_cut)
+program_offered      no abort word while a PROGRAM waits   PROGRAM between two abort words
+                     on ``cmd``                            of one loss
+                                                           (model_program_offered)
 one_route            words routed by the order of the      two codewords mixed on one stream
                      source's grants                       (model_one_route)
 early_restart        pass restart waits for its clears     page issued again after its
@@ -301,10 +312,25 @@ channel 0.
    entry, and the next grant of channel 0 takes page P + 1 again. The same
    happens with an abort word when the PROGRAM was sent before the loss.
 
+The run stops at the shorter second form, since the sequencer checks the
+first PROGRAM after an abort word: the re-encoder's PROGRAM P + 1 follows
+the abort word of P.
+
 The grant_over_cut trace differs only in its start. Page 0 is granted page
 P and VDD_CH is lost before its PROGRAM is sent. Before the cut grant has
 given P back, VDD_CH returns and page 1 is granted P + 1 behind it. The
 give-back then drops ``NEXT_PAGE0`` to P + 1 while page 1 holds that page.
+
+The program_offered trace, shortened, is as follows.
+
+#. Two clean pages of channel 0 are granted channel 0 pages P and P + 1.
+   PROGRAM P is taken and word 0 of P is sent.
+#. PROGRAM P + 1 is offered on ``cmd``, and the sequencer does not take it
+   yet.
+#. VDD_CH is lost. Both grants are cut with their PROGRAMs sent, and the
+   abort word of P leaves at once.
+#. The sequencer takes PROGRAM P + 1, which names another page than P, the
+   first page aborted.
 
 Decisions
 =========
@@ -368,6 +394,12 @@ The models needed the following rules, which the specification must state.
    because a later page given out before the give-back would be allocated
    again. On the decoder link, a cut grant that has sent a word ends with
    ``dec_tx_abort``, and one that has not sends nothing.
+#. **Offered PROGRAMs.** A PROGRAM counts as sent once it is offered on
+   ``cmd``, because the offer is never withdrawn. No abort word of a channel
+   leaves while a PROGRAM waits on its ``cmd`` port, so the sequencer sees
+   both PROGRAMs of two cut grants before either abort word, and the next
+   PROGRAM names the first aborted page. Without the rule, a loss that finds
+   the waiting grant's PROGRAM offered puts it between the two abort words.
 #. **Serial walks.** The queued bitmap is walked only after the active one
    has gone back, because the active walk needs another pass whenever a loss
    or reset drops one of its entries.

@@ -81,7 +81,9 @@ bench-channel-bad:
 	 done
 
 # The sequencer model must reject mixed, early, skipped and surplus program
-# streams, and take two aborts followed by the first aborted page.
+# streams, a PROGRAM between two abort words and a page below the host's new
+# range, and take two aborts followed by the first aborted page or by the
+# host's page.
 bench-sequencer-bad:
 	@mkdir -p $(BENCH_CASES)
 	@verilator --binary --timing -Wno-fatal -j 4 --Mdir $(BENCH_CASES)/sequencer \
@@ -101,7 +103,9 @@ bench-sequencer-bad:
 # appear in its log. Each case builds its own copy of the top bench.
 TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.SKIPPED \
              top_clear_wrong_bitmap:core_reset:host-owned.BITMAP0.row \
-             top_channel_behind_decoder:failures:oldest.grant,.on.the.decoder.link
+             top_channel_behind_decoder:failures:oldest.grant,.on.the.decoder.link \
+             top_abort_before_offered_program:power_loss:follows.the.abort.word.of.page \
+             top_giveback_below_host_range:range_end:below.the.range.that.the.host.wrote
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:

@@ -42,6 +42,7 @@ BAD := \
   link_then_channel:relocation:$(ONE_SOURCE),PAGES=4,GRANT_AFTER_LINK=false,ENCODER_FIRST=false \
   encoder_behind:relocation:$(ONE_SOURCE),PAGES=3,POWER_LOSSES=1,ENCODER_ALONE=false \
   grant_over_cut:relocation:$(ONE_SOURCE),PAGES=3,POWER_LOSSES=1,GRANT_AFTER_CUT=false \
+  program_offered:relocation:$(ONE_SOURCE),PAGES=3,POWER_LOSSES=1,ABORT_AFTER_OFFER=false \
   one_route:relocation:$(ONE_SOURCE),PAGES=3,ROUTE_IN_ORDER=false \
   early_restart:bitmap_pipeline:RESTART_AFTER_CLEARS=false \
   async_reset:bitmap_pipeline:SYNC_RESET=false

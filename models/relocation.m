@@ -40,6 +40,7 @@ const
   ENCODER_ALONE    : true;  -- re-encoder only on an arbiter with no grant
   ENCODER_FIRST    : true;  -- no partition grant while the re-encoder asks
   GRANT_AFTER_CUT  : true;  -- no grant while a cut grant holds its page
+  ABORT_AFTER_OFFER: true;  -- no abort word while a PROGRAM waits on cmd
 
 type
   channel_t    : 0..CHANNELS-1;
@@ -157,6 +158,11 @@ var
   encoder_page  : page_t;
   encoder_started : boolean;
 
+  -- command ports: one command offered on cmd until the sequencer takes it
+  offered_valid : array[channel_t] of boolean;
+  offered       : array[channel_t] of command_t;
+  offered_tpage : array[channel_t] of tpage_t;
+
   -- sequencers and the top's owed-word counters
   command       : array[channel_t] of array[queue_t] of command_t;
   command_count : array[channel_t] of queue_count_t;
@@ -165,6 +171,8 @@ var
   status_page   : array[channel_t] of page_t;
   status_tpage  : array[channel_t] of tpage_t;
   program_open  : array[channel_t] of boolean;   -- word 0 of the head PROGRAM taken
+  resume_valid  : array[channel_t] of boolean;   -- abort words seen since the last PROGRAM
+  resume_page   : array[channel_t] of tpage_t;   -- first page aborted, named next
 
   -- observers
   in_load       : array[bitmap_t] of array[page_t] of boolean;
@@ -284,6 +292,25 @@ begin
   end;
   command_count[c] := command_count[c] - 1;
   undefine command[c][command_count[c]];
+end;
+
+procedure offer_command(c: channel_t; x: command_t);
+begin
+  offered_valid[c] := true;
+  offered[c] := x;
+end;
+
+procedure clear_offer(c: channel_t);
+begin
+  offered_valid[c] := false;
+  undefine offered[c];
+  undefine offered_tpage[c];
+end;
+
+procedure clear_resume(c: channel_t);
+begin
+  resume_valid[c] := false;
+  undefine resume_page[c];
 end;
 
 procedure push_slot(c: channel_t; k: page_t);
@@ -474,6 +501,7 @@ function channel_takes_first(t: channel_t; s: source_t): boolean;
 begin
   return arbiter_count[t] > 0 & arbiter[t][0].phase = G_STREAM
        & arbiter[t][0].source = s & arbiter[t][0].command_sent
+       & !(offered_valid[t] & offered[t] = PAGES + arbiter[t][0].page)
        & program_ready(t) & !program_open[t];
 end;
 
@@ -553,6 +581,9 @@ begin
         endif;
       endif;
     end;
+    if offered_valid[c] & offered[c] < PAGES then
+      discard[c] := discard[c] + 1;
+    endif;
     while fifo_count[c] > 0 do
       pop_slot(c);
     end;
@@ -697,6 +728,8 @@ begin
     command_count[c] := 0;
     discard[c] := 0;
     clear_status(c);
+    clear_offer(c);
+    clear_resume(c);
   end;
   clear_link();
   decoder_valid := false;
@@ -881,6 +914,8 @@ begin
     command_count[c] := 0;
     discard[c] := 0;
     clear_status(c);
+    clear_offer(c);
+    clear_resume(c);
     clear_arbiter(c);
     alloc_req[c] := false;
     alloc_ack[c] := false;
@@ -1081,13 +1116,13 @@ ruleset k: page_t do
     accept_descriptor(k);
   end;
 
-  rule "READ command sent"
+  rule "READ command offered"
     !core_reset & entry[k].state = WAIT_READ & !paused
-    & command_count[channel_of(k)] < QUEUE
+    & !offered_valid[channel_of(k)]
     & (!READ_IN_ORDER | unsent_slot(channel_of(k)) = k)
   ==>
   begin
-    push_command(channel_of(k), k);
+    offer_command(channel_of(k), k);
     entry[k].read_sent := true;
     entry[k].state := READING;
   end;
@@ -1165,16 +1200,34 @@ ruleset t: channel_t; s: source_t do
 end;
 
 ruleset t: channel_t; i: grant_index_t do
-  rule "PROGRAM command sent"
+  rule "PROGRAM command offered"
     !core_reset & i < arbiter_count[t] & arbiter[t][i].phase = G_STREAM
     & !arbiter[t][i].command_sent
     & (i = 0 | arbiter[t][0].phase != G_STREAM | arbiter[t][0].command_sent)
-    & command_count[t] < QUEUE & (!LAST_AFTER_ACK | !alloc_busy(t))
+    & !offered_valid[t] & (!LAST_AFTER_ACK | !alloc_busy(t))
   ==>
   begin
-    push_command(t, PAGES + arbiter[t][i].page);
+    offer_command(t, PAGES + arbiter[t][i].page);
+    offered_tpage[t] := arbiter[t][i].target_page;
     arbiter[t][i].command_sent := true;
     entry[arbiter[t][i].page].state := PROGRAM_SENT;
+  end;
+end;
+
+-- The sequencer takes the offered command when its queue has room. After
+-- abort words it expects the first aborted page again.
+ruleset c: channel_t do
+  rule "sequencer takes the command on cmd"
+    !core_reset & offered_valid[c] & command_count[c] < QUEUE
+  ==>
+  begin
+    if offered[c] >= PAGES & resume_valid[c] then
+      assert offered_tpage[c] = resume_page[c]
+        "PROGRAM after an abort word names another page than the first one aborted";
+      clear_resume(c);
+    endif;
+    push_command(c, offered[c]);
+    clear_offer(c);
   end;
 end;
 
@@ -1182,9 +1235,14 @@ ruleset t: channel_t do
   rule "crossbar sends an abort word"
     !core_reset & arbiter_count[t] > 0 & arbiter[t][0].phase = G_ABORT
     & command_count[t] > 0 & command[t][0] >= PAGES
+    & (ABORT_AFTER_OFFER -> !(offered_valid[t] & offered[t] >= PAGES))
   ==>
   begin
     assert command[t][0] = PAGES + arbiter[t][0].page "abort word for another PROGRAM";
+    if !resume_valid[t] then
+      resume_valid[t] := true;
+      resume_page[t] := arbiter[t][0].target_page;
+    endif;
     pop_command(t);
     program_open[t] := false;
     arbiter[t][0].phase := G_RETURN;
@@ -1408,7 +1466,7 @@ rule "engine idle after its last window"
   & !decoder_valid & !encoder_valid & !log_busy() & !done_busy()
   & link_count = 0 & !decoder_open
   & forall t: channel_t do
-      command_count[t] = 0 & status[t] = NO_STATUS
+      command_count[t] = 0 & status[t] = NO_STATUS & !offered_valid[t]
       & arbiter_count[t] = 0 & !alloc_busy(t)
     end
 ==>

@@ -111,12 +111,18 @@ module cre_top_sequencer (
         // After aborts the next PROGRAM names the first aborted page again.
         // It may be sent before the abort words have arrived, so a page of a
         // PROGRAM still waiting for its words is taken here, and the streams
-        // must then show that it was aborted.
+        // must then show that it was aborted. After a host write of
+        // NEXT_PAGE, pages cut from the old range are not named again.
         rewind = abort_first[ch] >= 0 && page == abort_first[ch];
         foreach (program_queue[i]) begin
           rewind |= page == program_queue[i].page;
         end
-        if (page_resync[ch]) begin
+        if (host_next_page[ch] >= 0 && page == host_next_page[ch]) begin
+          host_next_page[ch]   = -1;
+          range_first_page[ch] = page;
+          abort_first[ch]      = -1;
+          page_resync[ch]      = 0;
+        end else if (page_resync[ch]) begin
           if (page < expected_next_page[ch]) begin
             bench_error($sformatf("ch%0d PROGRAM page %06h after a core reset reuses a page below %06h",
                                   ch, page, expected_next_page[ch]));
@@ -125,6 +131,13 @@ module cre_top_sequencer (
             unseen_pages.push_back(source_key(ch, p));
           end
           page_resync[ch] = 0;
+        end else if (host_next_page[ch] >= 0 && page < host_next_page[ch]
+                     && (page != expected_next_page[ch] || abort_first[ch] >= 0)) begin
+          bench_error($sformatf("ch%0d PROGRAM page %06h below the range that the host wrote from %06h",
+                                ch, page, host_next_page[ch]));
+        end else if (abort_first[ch] >= 0 && program_queue.size() == 0 && page != abort_first[ch]) begin
+          bench_error($sformatf("ch%0d PROGRAM %06h follows the abort word of page %06h and does not name that page again",
+                                ch, page, abort_first[ch]));
         end else if (page != expected_next_page[ch] && !rewind) begin
           bench_error($sformatf("ch%0d PROGRAM page %06h out of grant order, expected %06h",
                                 ch, page, expected_next_page[ch]));
@@ -207,9 +220,12 @@ module cre_top_sequencer (
     // Pages are programmed in grant order, without a gap or a page used twice
     if (floor_resync[ch]) begin
       floor_resync[ch] = 0;
-    end else if (head.page != program_floor[ch]) begin
+    end else if (head.page != program_floor[ch] && head.page != range_first_page[ch]) begin
       bench_error($sformatf("ch%0d page %06h programmed after page %06h, out of grant order",
                             ch, head.page, program_floor[ch] - 1));
+    end
+    if (head.page == range_first_page[ch]) begin
+      range_first_page[ch] = -1;
     end
     program_floor[ch] = head.page + 1;
     abort_first[ch] = -1;

@@ -1054,6 +1054,9 @@ module cre_top_tb;
       program_floor[t] = next_page_base[t];
       floor_resync[t] = 0;
       abort_first[t] = -1;
+      host_next_page[t] = -1;
+      range_first_page[t] = -1;
+      next_page_replaced[t] = -1;
       host_write(next_page_register(t), next_page_base[t]);
       host_write(last_page_register(t), 32'h00FF_FFFF);
     end
@@ -1367,16 +1370,26 @@ module cre_top_tb;
       end
     end
 
-    // a SKIPPED page was cut or never programmed
+    // A SKIPPED page was cut by a reset or never programmed, or it was
+    // allocated before a host write of NEXT_PAGE and cut after it
     foreach (skipped_ranges[i]) begin
       for (int p = skipped_ranges[i].first; p < skipped_ranges[i].first + skipped_ranges[i].count; p++) begin
         bit known;
+        bit written;
         known = 0;
+        written = 0;
         foreach (programs[j]) begin
           if (programs[j].channel == skipped_ranges[i].channel && programs[j].page == p
               && (programs[j].outcome == PROGRAM_CUT || programs[j].outcome == PROGRAM_PASSED)) begin
             known = 1;
           end
+          if (programs[j].channel == skipped_ranges[i].channel && programs[j].page == p
+              && (programs[j].outcome == PROGRAM_PASSED || programs[j].outcome == PROGRAM_FAILED)) begin
+            written = 1;
+          end
+        end
+        if (!written && p < next_page_replaced[skipped_ranges[i].channel]) begin
+          known = 1;
         end
         foreach (unseen_pages[j]) begin
           if (unseen_pages[j] == source_key(skipped_ranges[i].channel, p)) begin
@@ -2124,6 +2137,7 @@ module cre_top_tb;
     cut_behind(1, losses);
     cut_behind(0, losses);
     cut_behind(2, losses);
+    cut_offered(losses);
     wait_window_done(80000, "power_loss second window");
     wait_power_off(3000, "power_loss second window");
     expect_idle(losses > 0 ? 32'h11 : 32'h1, "power_loss second window");
@@ -2208,6 +2222,93 @@ module cre_top_tb;
     if (kind == 2 && decoder_aborted - aborts_before != 1) begin
       bench_error($sformatf("power_loss: %0d dec_tx abort words for the cut decoder stream, expected 1",
                             decoder_aborted - aborts_before));
+    end
+  endtask
+
+  // VDD_CH lost while the PROGRAM of a channel's waiting grant is offered on
+  // cmd and held there, behind a partition stream under way. cmd_ready of the
+  // channel is held low from the start of such a stream, so that the next
+  // command waits, and a READ that comes first is let go and the search
+  // starts again. The hold is changed between edges, since the sequencer
+  // registers cmd_ready. The held PROGRAM is taken OFFER_HOLD_CYCLES after
+  // the loss, and the sequencer must see it before either abort word.
+  localparam int OFFER_HOLD_CYCLES = 40;
+
+  task automatic cut_offered(inout int losses);
+    int     held;
+    int     found;
+    int     offered_page;
+    int     open_record;
+    int     offered_record;
+    int     aborts_before;
+    longint start;
+    held = -1;
+    found = -1;
+    start = core_cycle;
+    while (found < 0 && core_cycle - start < 12000) begin
+      @(negedge clk_core);
+      if (held < 0) begin
+        for (int t = 0; t < 4 && held < 0; t++) begin
+          if (!cmd_valid[t] && sequencer_open_programs[t] == 1 && sequencer_program_words[t] >= 1
+              && sequencer_program_words[t] <= 16 && sequencer_stream_source[t] >= 0
+              && !bad_source.exists(sequencer_stream_source[t])) begin
+            held = t;
+            command_hold[t] = 1;
+          end
+        end
+      end else if (cmd_valid[held] && cmd_data[held][39:36] == 4'h2 && sequencer_open_programs[held] == 1
+                   && sequencer_program_words[held] >= 1 && sequencer_program_words[held] <= 56) begin
+        found = held;
+      end else if (cmd_valid[held] || sequencer_open_programs[held] != 1 || sequencer_program_words[held] > 56) begin
+        command_hold[held] = 0;
+        held = -1;
+      end
+    end
+    if (found < 0) begin
+      if (held >= 0) begin
+        command_hold[held] = 0;
+      end
+      bench_error("power_loss: no loss with the PROGRAM of a waiting grant held on cmd");
+      return;
+    end
+
+    offered_page = int'(cmd_data[found][23:0]);
+    open_record = -1;
+    foreach (programs[i]) begin
+      if (programs[i].channel == found && !programs[i].ended) begin
+        open_record = i;
+      end
+    end
+    aborts_before = pg_aborts[found];
+    $display("NOTE power_loss: loss at cycle %0d with ch%0d PROGRAM %06h held on cmd behind the stream of page %06h at word %0d",
+             core_cycle, found, offered_page, open_record >= 0 ? programs[open_record].page : -1,
+             sequencer_program_words[found]);
+    u_power.cut(3);
+    losses++;
+    wait_core(OFFER_HOLD_CYCLES);
+    @(negedge clk_core);
+    command_hold[found] = 0;
+    wait_status_bit(STATUS_POWERED, 1, 4000, "power_loss second window");
+    wait_core(200);
+
+    offered_record = -1;
+    for (int i = open_record + 1; i < programs.size(); i++) begin
+      if (programs[i].channel == found && programs[i].page == offered_page && offered_record < 0) begin
+        offered_record = i;
+      end
+    end
+    if (offered_record < 0) begin
+      bench_error($sformatf("power_loss: ch%0d PROGRAM %06h, offered at the loss, was never taken", found, offered_page));
+    end else if (programs[offered_record].outcome != PROGRAM_ABORTED) begin
+      bench_error($sformatf("power_loss: ch%0d PROGRAM %06h, offered at the loss, has outcome %0d, expected an abort word",
+                            found, offered_page, programs[offered_record].outcome));
+    end
+    if (open_record < 0 || programs[open_record].outcome != PROGRAM_ABORTED) begin
+      bench_error($sformatf("power_loss: ch%0d stream cut with a PROGRAM held behind it did not end with an abort word", found));
+    end
+    if (pg_aborts[found] - aborts_before != 2) begin
+      bench_error($sformatf("power_loss: ch%0d sent %0d abort words for a cut stream and the PROGRAM held behind it, expected 2",
+                            found, pg_aborts[found] - aborts_before));
     end
   endtask
 
@@ -2811,6 +2912,97 @@ module cre_top_tb;
     scoreboard(1, 1, "range_end");
     expect_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0F01, "range_end IRQ_STATUS at the end");
     expect_register(next_page_register(1), 32'h0A_0004, 32'hFFFF_FFFF, "range_end NEXT_PAGE1");
+
+    range_end_cut();
+  endtask
+
+  // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
+  // channel 1 when RANGE_END is raised. The host writes the next range while
+  // the first stream runs, and a VDD_CH loss then cuts both grants. Their
+  // pages were allocated before the write, so they are logged as SKIPPED and
+  // never given back, and no page below the host's range is programmed. The
+  // program port of channel 1 is slowed so that the stream outlasts the
+  // host's writes.
+  localparam int RANGE_CUT_PAGE = 32'h0B_0000;
+
+  task automatic range_end_cut();
+    logic [31:0] next_page;
+    int          first;
+    int          open_first;
+    int          aborts_before;
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    host_read(next_page_register(1), next_page);
+    first = int'(next_page);
+    host_write(last_page_register(1), first + 1);
+    bitmap_image[0] = '{default: 32'h0};
+    for (int index = 32; index < 64; index++) begin
+      add_page(0, index, 0);
+    end
+    pg_stall_percent[1] = 80;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_irq_cause(IRQ_RANGE_END + 1, 30000, "range_end cut");
+
+    // both grants open, the first stream under way
+    open_first = -1;
+    foreach (programs[i]) begin
+      if (programs[i].channel == 1 && programs[i].page == first && !programs[i].ended) begin
+        open_first = i;
+      end
+    end
+    if (open_first < 0) begin
+      bench_error($sformatf("range_end cut: the stream of ch1 page %06h was not open at RANGE_END", first));
+    end
+    next_page_replaced[1] = first + 2;
+    expect_register(next_page_register(1), first + 2, 32'hFFFF_FFFF, "range_end cut NEXT_PAGE1 at RANGE_END");
+    host_next_page[1] = RANGE_CUT_PAGE;
+    host_write(next_page_register(1), RANGE_CUT_PAGE);
+    host_write(last_page_register(1), RANGE_CUT_PAGE + 255);
+    host_write(REG_IRQ_STATUS, 32'h1 << (IRQ_RANGE_END + 1));
+    if (open_first >= 0 && programs[open_first].ended) begin
+      bench_error($sformatf("range_end cut: the stream of ch1 page %06h ended before the loss", first));
+    end
+    aborts_before = pg_aborts[1];
+    $display("NOTE range_end cut: loss at cycle %0d, ch1 pages %06h and %06h granted, %0d PROGRAMs open, word %0d",
+             core_cycle, first, first + 1, sequencer_open_programs[1], sequencer_program_words[1]);
+    u_power.cut(3);
+    wait_core(8);
+    pg_stall_percent[1] = 0;
+
+    wait_window_done(60000, "range_end cut");
+    wait_power_off(3000, "range_end cut");
+    expect_idle(32'h19, "range_end cut");
+    scoreboard(1, 0, "range_end cut");
+
+    // cut pages logged as SKIPPED, one page each, and never programmed
+    for (int page = first; page < first + 2; page++) begin
+      int entries;
+      entries = 0;
+      foreach (log_entries[i]) begin
+        if (log_entries[i].data1[30:28] == 3'(KIND_SKIPPED) && log_entries[i].data1[17:16] == 2'd1
+            && log_entries[i].data0 == {8'd1, 24'(page)}) begin
+          entries++;
+        end
+      end
+      if (entries != 1) begin
+        bench_error($sformatf("range_end cut: ch1 page %06h, cut after the host wrote NEXT_PAGE1, is named by %0d SKIPPED entries of one page, expected 1",
+                              page, entries));
+      end
+    end
+    foreach (programs[i]) begin
+      if (programs[i].channel == 1 && programs[i].page >= first && programs[i].page < RANGE_CUT_PAGE
+          && (programs[i].page >= first + 2 || programs[i].outcome != PROGRAM_ABORTED)) begin
+        bench_error($sformatf("range_end cut: ch1 page %06h below the range that the host wrote from %06h was programmed (outcome %0d)",
+                              programs[i].page, RANGE_CUT_PAGE, programs[i].outcome));
+      end
+    end
+    if (open_first >= 0 && programs[open_first].outcome != PROGRAM_ABORTED) begin
+      bench_error($sformatf("range_end cut: the cut stream of ch1 page %06h has outcome %0d, expected an abort word",
+                            first, programs[open_first].outcome));
+    end
+    $display("NOTE range_end cut: %0d abort words on ch1, NEXT_PAGE1 %06h expected", pg_aborts[1] - aborts_before,
+             expected_next_page[1]);
   endtask
 
   // ===========================================================================
@@ -3330,6 +3522,9 @@ module cre_top_tb;
     program_floor = '{0, 0, 0, 0};
     floor_resync = '{1, 1, 1, 1};
     abort_first = '{-1, -1, -1, -1};
+    host_next_page = '{-1, -1, -1, -1};
+    range_first_page = '{-1, -1, -1, -1};
+    next_page_replaced = '{-1, -1, -1, -1};
     pages_contiguous = 1;
     program_delay = '{40, 40, 40, 40};
     read_latency = '{4, 4, 4, 4};

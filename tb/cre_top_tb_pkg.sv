@@ -216,6 +216,17 @@ package cre_top_tb_pkg;
   bit  floor_resync [4];
   int  abort_first [4];
 
+  // A host write of NEXT_PAGE while grants of the old range are open. The
+  // next PROGRAM after it names host_next_page, or a page of the old range
+  // that is still owed its PROGRAM. A page of the old range that is cut
+  // after the write is never named again but logged as SKIPPED, so a
+  // SKIPPED entry may name an unprogrammed page below next_page_replaced,
+  // the value that the write replaced. range_first_page is the first page
+  // of the new range until it is programmed. Each is -1 when unused.
+  int  host_next_page [4];
+  int  range_first_page [4];
+  int  next_page_replaced [4];
+
   // Sequencer and decoder knobs
   int          program_delay [4]     = '{40, 40, 40, 40};
   int          read_latency [4]      = '{4, 4, 4, 4};

@@ -97,6 +97,9 @@ module sequencer_stream_cases_tb;
     program_floor[0]      = FIRST_PAGE;
     floor_resync[0]       = 0;
     abort_first[0]        = -1;
+    host_next_page[0]     = -1;
+    range_first_page[0]   = -1;
+    next_page_replaced[0] = -1;
     flash_data.delete();
     flash_state.delete();
     repeat (3) @(posedge clk);
@@ -177,6 +180,35 @@ module sequencer_stream_cases_tb;
     send_program(FIRST_PAGE + 1);
     send_stream(FIRST_PAGE + 1, 0, 72);
     end_case("second page after two aborts", 1);
+
+    // a PROGRAM between the abort words of one loss
+    begin_case();
+    send_program(FIRST_PAGE);
+    send_word('0, 1, 1);
+    send_program(FIRST_PAGE + 1);
+    send_word('0, 1, 1);
+    end_case("PROGRAM between two abort words", 1);
+
+    // two aborts after the host wrote a new range, then the host's page
+    begin_case();
+    send_program(FIRST_PAGE);
+    send_program(FIRST_PAGE + 1);
+    host_next_page[0] = FIRST_PAGE + 256;
+    send_word('0, 1, 1);
+    send_word('0, 1, 1);
+    send_program(FIRST_PAGE + 256);
+    send_stream(FIRST_PAGE + 256, 0, 72);
+    end_case("host range after two aborts", 0);
+
+    // two aborts after the host wrote a new range, then a page below it
+    begin_case();
+    send_program(FIRST_PAGE);
+    send_program(FIRST_PAGE + 1);
+    host_next_page[0] = FIRST_PAGE + 256;
+    send_word('0, 1, 1);
+    send_word('0, 1, 1);
+    send_program(FIRST_PAGE + 254);
+    end_case("page below the host range after two aborts", 1);
 
     if (failed_cases == 0) begin
       $display("SEQUENCER CASES PASS");
