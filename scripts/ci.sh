@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 # Threads
 # -----------------------------------------------------------------------------
 # Pinned for 15 cores: 8 for the top's function, 2 each for the partition's
-# function, the top bench's failing cases and the partition flow, and 1 for the
+# function, the top bench's failing case and the partition flow, and 1 for the
 # top netlist. An early sign-off run adds a second timing session for a minute.
 top_jobs=${CI_TOP_JOBS:-8}
 channel_jobs=${CI_CHANNEL_JOBS:-2}
@@ -75,16 +75,15 @@ step quick_top "$top_jobs" signoff_partial make --no-print-directory signoff-qui
   step quick_channel "$channel_jobs" signoff_partial make --no-print-directory signoff-quick-channel \
     SIGNOFF_QUICK=$quick SIGNOFF_JOBS="$channel_jobs"
   step bench_cases_bad "$channel_jobs" env BENCH_JOBS="$channel_jobs" make --no-print-directory bench-cases-bad
-  step bench_channel_bad "$channel_jobs" make --no-print-directory bench-channel-bad BENCH_JOBS="$channel_jobs"
   step bench_sequencer_bad "$channel_jobs" make --no-print-directory bench-sequencer-bad BENCH_JOBS="$channel_jobs"
   step documents 1 make --no-print-directory docs-check
 } &
 
 # The top bench's failing case builds a bench of its own.
-{
-  step bench_top_bad "$bench_jobs" env BENCH_JOBS="$bench_jobs" make --no-print-directory bench-top-bad
-  step bench_top_cases_bad "$bench_jobs" make --no-print-directory bench-top-cases-bad BENCH_JOBS="$bench_jobs"
-} &
+# The other failing cases of both benches build a bench copy each and take
+# about half an hour, so they are run by hand (bench-channel-bad,
+# bench-top-cases-bad) and their results are kept in the README.
+step bench_top_bad "$bench_jobs" env BENCH_JOBS="$bench_jobs" make --no-print-directory bench-top-bad &
 
 # Partition flow through placement and its checks, then the failing
 # four-state cases on both netlists
@@ -115,8 +114,8 @@ wait
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
-steps=(quick_top quick_channel bench_cases_bad bench_channel_bad bench_sequencer_bad
-       documents bench_top_bad bench_top_cases_bad channel_synth channel_place
+steps=(quick_top quick_channel bench_cases_bad bench_sequencer_bad
+       documents bench_top_bad channel_synth channel_place
        ci_place_bad floorplan_bad early_channel fourstate_bad top_synth early_top
        upf_check upf_check_bad fourstate_sim clamp_fanout clamp_fanout_bad)
 
