@@ -128,13 +128,15 @@ neither takes nor loses a core event, and an event that the core sent during
 it is taken when it ends. An event whose effect must survive a core reset is
 acknowledged before the core acts on it (see page allocation and outcomes).
 
-The ``clk_cfg`` side reads the core reset as ``core_in_reset``, a ``clk_core``
+The ``clk_cfg`` side reads the core reset as ``core_in_reset``, a ``clk_cfg``
 register of its own that is set together with the synchronized core reset and
-cleared one ``clk_core`` edge after the reset is released. Its only loads are
-the ``clk_cfg`` units, so it is placed beside them. The start of a core reset
-is seen at the same ``clk_cfg`` edge as the synchronized reset, and its end at
-the same edge or one ``clk_cfg`` edge later. This changes no outcome, for the
-following reasons.
+cleared at the first ``clk_cfg`` edge that finds the reset released. Its only
+loads are the ``clk_cfg`` units, so it is placed beside them, and their paths
+from it have a ``clk_cfg`` period. The release of the synchronized reset
+reaches it as a recovery path of one ``clk_core`` period. The start of a core
+reset is seen at the same ``clk_cfg`` edge as the synchronized reset, and its
+end one ``clk_cfg`` edge later. This changes no outcome, for the following
+reasons.
 
 * Every event from the core is a toggle that is compared as a level. While
   ``core_in_reset`` is set, each acknowledge is held at the reset value, which
@@ -1075,7 +1077,7 @@ Signal                                                 From                   Me
 ``powered``                                            pwrseq                 ``STATUS.POWERED``
 ``power_loss_req``, ``_ack``                           pwrseq                 toggle: ``vdd_ch_pgood`` fell
 ``core_in_reset``                                      top                    core reset, set with the synchronized reset and
-                                                                              cleared one ``clk_core`` edge after it
+                                                                              cleared at the next ``clk_cfg`` edge
 ``cfg_in_reset``                                       axi_regs               ``clk_cfg`` synchronized reset asserted
 =====================================================  =====================  ===============================================
 

@@ -54,6 +54,7 @@ module cre_page_alloc (
   logic        reset_entry;
   logic [3:0]  alloc_event;
   logic [3:0]  over;
+  logic [3:0]  range_end_q;
   logic [3:0]  skip_take;
   logic [3:0]  drop_take;
   logic        reset_skip;
@@ -225,6 +226,45 @@ module cre_page_alloc (
       end
     end
 
+    // Range end for the crossbar
+    // The crossbar reads it within one clk_core period of a clk_cfg edge, so it
+    // is registered from the pointers' next values. The comparison is made for
+    // each step that an allocation can take, and the late allocation event
+    // only selects the result.
+    logic [23:0] base_page;
+    logic [23:0] limit_page;
+    logic        base_above;
+    logic        base_equal;
+    logic        base_just_above;
+    logic        over_step_up;
+    logic        over_step_down;
+    logic        stepping;
+    logic        range_end_next;
+
+    assign base_page       = host_write_next[t] ? host_wdata : next_page_q;
+    assign limit_page      = host_write_last[t] ? host_wdata : last_q[t];
+    assign base_above      = base_page > limit_page;
+    assign base_equal      = base_page == limit_page;
+    assign base_just_above = base_page == limit_page + 24'd1;
+
+    // NEXT_PAGE wraps at both ends of its range
+    assign over_step_up   = (base_page != 24'hFF_FFFF) & (base_above | base_equal);
+    assign over_step_down = (base_page == 24'd0) ? (limit_page != 24'hFF_FFFF)
+                                                 : (base_above & ~base_just_above);
+
+    assign stepping       = alloc_event[t] & ~dropped & ~host_write_next[t];
+    assign range_end_next = !stepping       ? base_above
+                          : alloc_return[t] ? over_step_down
+                          :                   over_step_up;
+
+    always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
+      if (!rst_retained_n) begin
+        range_end_q[t] <= 1'b0;
+      end else begin
+        range_end_q[t] <= range_end_next;
+      end
+    end
+
     assign over[t]               = (next_q[t] > last_q[t]);
     assign next_page[24*t +: 24] = next_q[t];
     assign last_page[24*t +: 24] = last_q[t];
@@ -239,7 +279,7 @@ module cre_page_alloc (
     end
   end
 
-  assign range_end     = over;
+  assign range_end     = range_end_q;
   assign range_end_set = over & ~over_q;
 
   // Entries after a core reset first, then dropped give-backs, each from
@@ -286,6 +326,9 @@ module cre_page_alloc (
   fresh_pages_open: assert property (@(posedge clk_cfg) disable iff (in_reset)
     ((fresh_q[0] <= outstanding_q[0]) && (fresh_q[1] <= outstanding_q[1])
      && (fresh_q[2] <= outstanding_q[2]) && (fresh_q[3] <= outstanding_q[3])));
+
+  range_end_follows_pointers: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    (range_end_q == over));
 
   two_drops_per_base: assert property (@(posedge clk_cfg) disable iff (in_reset)
     (!skip_valid || reset_skip || (stale_offset_q[skip_channel] inside {3'b001, 3'b000, 3'b111, 3'b110})));

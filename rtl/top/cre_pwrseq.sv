@@ -23,6 +23,7 @@ module cre_pwrseq (
   output logic       powered,
   output logic       powered_copy,
   output logic       power_loss,
+  output logic       power_loss_copy,
   output logic       isolate_n,
   output logic       idle_isolate_n,
   output logic [3:0] partition_rst_n,
@@ -206,9 +207,10 @@ module cre_pwrseq (
   assign partition_clk_en = {4{test_mode | clock_en_q}};
 
   // Copies of the isolation register
-  // The crossbar gates every request with powered, across the partitions from
-  // the sequencer, and the clamp enable reaches 868 clamps along the die. Each
-  // gets a copy with the same next value and reset, placed among its loads.
+  // The crossbar gates every request with powered and the loss, across the
+  // partitions from the sequencer, and the clamp enable reaches 868 clamps
+  // along the die. Each gets a copy with the same next value and reset, placed
+  // among its loads.
   always_comb begin
     powered_next = powered_q;
     if (loss) begin
@@ -225,6 +227,13 @@ module cre_pwrseq (
     .rst_n (rst_core_n),
     .d     (powered_next),
     .q     (powered_copy)
+  );
+
+  cre_register_copy u_loss_copy (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (loss),
+    .q     (power_loss_copy)
   );
 
   cre_register_copy u_isolate_copy (
@@ -254,6 +263,6 @@ module cre_pwrseq (
     (powered_q == isolate_n_q));
 
   copies_follow_powered: assert property (@(posedge clk_core) disable iff (in_reset)
-    ((powered_copy == powered_q) && (isolate_copy == powered_q)));
+    ((powered_copy == powered_q) && (isolate_copy == powered_q) && (power_loss_copy == loss_q)));
 
 endmodule

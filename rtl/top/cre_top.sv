@@ -197,6 +197,7 @@ module cre_top (
   logic         powered;
   logic         powered_copy;
   logic         power_loss;
+  logic         power_loss_copy;
   logic         isolate_n;
   logic         idle_isolate_n;
   logic [3:0]   partition_rst_n;
@@ -355,9 +356,10 @@ module cre_top (
 
   // Core reset as data for clk_cfg
   // Only the clk_cfg units read this register, so it is placed beside them and
-  // the core reset tree stays off their paths. It asserts with the synchronized
-  // reset and releases one clk_core edge after it, which changes no outcome.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // their paths from it take a clk_cfg period, with the core reset tree off
+  // them. It asserts with the synchronized reset and releases at the next
+  // clk_cfg edge.
+  always_ff @(posedge clk_cfg or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_released_q <= 1'b0;
     end else begin
@@ -452,6 +454,7 @@ module cre_top (
     .powered            (powered),
     .powered_copy       (powered_copy),
     .power_loss         (power_loss),
+    .power_loss_copy    (power_loss_copy),
     .isolate_n          (isolate_n),
     .idle_isolate_n     (idle_isolate_n),
     .partition_rst_n    (partition_rst_n),
@@ -693,7 +696,7 @@ module cre_top (
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .powered         (powered_copy),
-    .power_loss      (power_loss),
+    .power_loss      (power_loss_copy),
     .window_paused   (window_paused),
     .req_valid       (part_req_valid),
     .req_dest        (part_req_dest),
