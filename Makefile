@@ -244,7 +244,7 @@ model-bad:
 	$(MAKE) -C models bad
 
 docs-check:
-	@for f in doc/*.rst; do python3 -m docutils --halt=warning $$f /dev/null || exit 1; done
+	@for f in README.rst doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning $$f /dev/null || exit 1; done
 	@echo "documents parse"
 
 # The CI gate, called by .ci/run

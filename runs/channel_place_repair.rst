@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Timing repair at placement of the partition
-==========================================
+===========================================
 
 The first placement of the partition stopped at detailed placement, as the
 stock flow's ``place`` target does, and was judged with the functional SDC

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 Partition trial synthesis and the choice of N
-==========================================
+=============================================
 
 The partition was synthesized at both values of the sizing parameter
 ``ROTATORS`` to choose the one that comes nearest the planned 14,000 cells.

@@ -67,22 +67,22 @@ Figures
 
 The table compares the two runs.
 
-=======================================  ====================  ====================
-Figure                                   ``top_cts_3``         ``top_cts_4``
-=======================================  ====================  ====================
-Setup after placement (ideal clocks)     -0.594 ns (TNS -12.2) -0.661 ns (TNS -10.4)
-Setup after the tree                     -1.61 ns (TNS -160.9) -1.12 ns (TNS -43.0)
-Hold after the tree (flow)               +0.04 ns              +0.09 ns
-Hold buffers                             2,090                 1,234
-Clock delay stages                       2,072                 2,188
-Top registers, 10% to 90%                3.82 to 3.99 ns       3.69 to 3.82 ns
-Partition clock pins                     2.15 to 3.03 ns       2.22 to 2.27 ns
-Clock pins over 150 ps (typical)         418 of 6,075          1 of 6,075
-Global route overflow                    0                     0
-Global route wire length                 7,053,336 um          7,088,716 um
-Setup at global route                    not read              -1.16 ns (TNS -212)
-Hold at global route                     not read              +0.199 ns
-=======================================  ====================  ====================
+=======================================  ======================  ======================
+Figure                                   ``top_cts_3``           ``top_cts_4``
+=======================================  ======================  ======================
+Setup after placement (ideal clocks)     -0.594 ns (TNS -12.2)   -0.661 ns (TNS -10.4)
+Setup after the tree                     -1.61 ns (TNS -160.9)   -1.12 ns (TNS -43.0)
+Hold after the tree (flow)               +0.04 ns                +0.09 ns
+Hold buffers                             2,090                   1,234
+Clock delay stages                       2,072                   2,188
+Top registers, 10% to 90%                3.82 to 3.99 ns         3.69 to 3.82 ns
+Partition clock pins                     2.15 to 3.03 ns         2.22 to 2.27 ns
+Clock pins over 150 ps (typical)         418 of 6,075            1 of 6,075
+Global route overflow                    0                       0
+Global route wire length                 7,053,336 um            7,088,716 um
+Setup at global route                    not read                -1.16 ns (TNS -212)
+Hold at global route                     not read                +0.199 ns
+=======================================  ======================  ======================
 
 What remains at global route, worst first:
 
