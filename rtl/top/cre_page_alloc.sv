@@ -89,6 +89,11 @@ module cre_page_alloc (
 
   for (genvar t = 0; t < 4; t++) begin : g_channel
     logic [8:0]  count_after;
+    logic [23:0] next_page_up;
+    logic [23:0] next_page_down;
+    logic [8:0]  count_up;
+    logic [8:0]  count_down;
+    logic [8:0]  count_down_two;
     logic        next_clk;
     logic [23:0] next_page_q;
     logic        allocation;
@@ -125,7 +130,7 @@ module cre_page_alloc (
       end else if (host_write_next[t]) begin
         next_page_q <= host_wdata;
       end else begin
-        next_page_q <= next_page_q + {{23{alloc_return[t]}}, 1'b1};
+        next_page_q <= alloc_return[t] ? next_page_down : next_page_up;
       end
     end
 
@@ -141,15 +146,26 @@ module cre_page_alloc (
 
     assign next_q[t] = next_page_q;
 
+    // Steps of the pointer and the count
+    // The allocation and status events arrive late from clk_core, so every
+    // step is formed from the registers alone and the events only select one.
+    // Each decrement is written as an inverted increment, so that synthesis
+    // does not share it with the increment behind the select.
+    assign next_page_up   = next_page_q + 24'd1;
+    assign next_page_down = ~(~next_page_q + 24'd1);
+    assign count_up       = {1'b0, outstanding_q[t]} + 9'd1;
+    assign count_down     = ~(~{1'b0, outstanding_q[t]} + 9'd1);
+    assign count_down_two = {~(~{1'b0, outstanding_q[t][7:1]} + 8'd1), outstanding_q[t][0]};
+
     // Pages allocated and not yet reported by a status or given back. A
     // status that no allocation accounts for leaves the count at 0.
     always_comb begin
       case ({alloc_event[t], alloc_return[t], done_taken[t]})
-        3'b100:  count_after = {1'b0, outstanding_q[t]} + 9'd1;
+        3'b100:  count_after = count_up;
         3'b110,
         3'b001,
-        3'b011:  count_after = {1'b0, outstanding_q[t]} - 9'd1;
-        3'b111:  count_after = {1'b0, outstanding_q[t]} - 9'd2;
+        3'b011:  count_after = count_down;
+        3'b111:  count_after = count_down_two;
         default: count_after = {1'b0, outstanding_q[t]};
       endcase
     end
