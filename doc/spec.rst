@@ -908,8 +908,8 @@ register, forced open in test mode, without the enable tree of the other
 clamps. The core reset clears that register on the edge at which it resets
 the sequencer, so the idle clamps keep the order of the table.
 
-The clamp enable and the crossbar's ``powered`` come from two copies of the
-sequencer's isolation register, with the same next value and reset, so that
+The clamp enable and the ``powered`` of the crossbar and the scheduler come
+from copies of the sequencer's isolation register, with the same next value and reset, so that
 each is placed among its own loads. An assertion holds the copies equal to
 the register.
 

@@ -40,7 +40,7 @@ $(TOP)/2_floorplan.odb: | $(TOP)/2_3_floorplan_tapcell.odb
 # -----------------------------------------------------------------------------
 $(eval $(call stage,cre_top,3_1_place_gp_skip_io,2_4_floorplan_pdn,Placement,$(TOP_FLOW)/fence.tcl,$(TOP)/3_1_place_gp_skip_io.odb))
 $(eval $(call stage,cre_top,3_2_place_iop,3_1_place_gp_skip_io,Placement,$(TOP_FLOW)/pins.tcl,$(TOP)/3_2_place_iop.odb))
-$(eval $(call stage,cre_top,3_3_place_gp,3_2_place_iop,Placement,$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fence_release.tcl $(TOP_FLOW)/clamp_place.tcl,$(TOP)/3_3_place_gp.odb))
+$(eval $(call stage,cre_top,3_3_place_gp,3_2_place_iop,Placement,$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fence_release.tcl $(TOP_FLOW)/clamp_place.tcl $(TOP_FLOW)/copy_place.tcl,$(TOP)/3_3_place_gp.odb))
 $(eval $(call stage,cre_top,3_4_place_resized,3_3_place_gp,Placement,$(TOP_FLOW)/fanout_rebuild.tcl $(TOP_FLOW)/buffer_tree.tcl,$(TOP)/3_4_place_resized.odb))
 $(eval $(call stage,cre_top,3_5_place_dp,3_4_place_resized,Placement,,$(TOP)/3_5_place_dp.odb))
 $(eval $(call stage,cre_top,3_6_place_repair_timing,3_5_place_dp,Placement,$(TOP_FLOW)/clamp_hold.tcl $(TOP_FLOW)/place_cleanup.tcl $(TOP_FLOW)/rebuffer_chains.tcl $(TOP_FLOW)/clamp_release.tcl flow/common/supply_connect.tcl,$(TOP)/3_place.odb))

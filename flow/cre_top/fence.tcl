@@ -14,7 +14,8 @@
 # channels. The page allocator and the window control stay free too, since
 # their clk_cfg registers feed the crossbar and the issue units in clk_core
 # within one clk_core period. Fenced north, those paths crossed the partitions
-# twice and missed by up to 1.9 ns. A 40 um strip under the north edge stays
+# twice and missed by up to 1.9 ns. The sequencer's register copies are free
+# as well, since they exist to sit among their loads. A 40 um strip under the north edge stays
 # outside the fence for the port buffers of the north pins.
 set block [ord::get_db_block]
 if {[$block findRegion north_band] eq "NULL"} {
@@ -35,7 +36,7 @@ if {[$block findRegion north_band] eq "NULL"} {
   set patterns {u_axi_regs/* u_pwrseq/* u_bist_ctrl/* u_cfg_reset_sync/* u_retained_reset_sync/*
                 g_partition*u_clock_gate/* u_scheduler/g_bitmap* u_scheduler/u_walk/*
                 u_scheduler/bmp_rdata* u_scheduler/host_state*}
-  set free_patterns {u_axi_regs/u_page_alloc/* u_axi_regs/u_window_ctrl/*}
+  set free_patterns {u_axi_regs/u_page_alloc/* u_axi_regs/u_window_ctrl/* u_pwrseq/u_*_copy/*}
   set members 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue

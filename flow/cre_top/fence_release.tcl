@@ -14,3 +14,4 @@ if {$region ne "NULL"} {
 }
 
 source [file dirname [file normalize [info script]]]/clamp_place.tcl
+source [file dirname [file normalize [info script]]]/copy_place.tcl

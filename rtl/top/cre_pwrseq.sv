@@ -207,10 +207,10 @@ module cre_pwrseq (
   assign partition_clk_en = {4{test_mode | clock_en_q}};
 
   // Copies of the isolation register
-  // The crossbar gates every request with powered and the loss, across the
-  // partitions from the sequencer, and the clamp enable reaches 868 clamps
-  // along the die. Each gets a copy with the same next value and reset, placed
-  // among its loads.
+  // The crossbar and the scheduler gate every request with powered and the
+  // loss, across the partitions from the sequencer, and the clamp enable
+  // reaches 868 clamps along the die. Each gets a copy with the same next value
+  // and reset, placed among its loads.
   always_comb begin
     powered_next = powered_q;
     if (loss) begin

@@ -656,7 +656,7 @@ module cre_top (
     .bmp_rdata             (bmp_rdata),
     .power_request         (power_request),
     .window_done           (window_done),
-    .powered               (powered),
+    .powered               (powered_copy),
     .power_loss            (power_loss),
     .owed_clear            (owed_clear),
     .desc_valid            (desc_valid),
