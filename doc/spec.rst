@@ -37,7 +37,7 @@ Partition input rate           one word per cycle, 72 cycles per codeword
 Verdict latency                5 cycles, 6 at most
 Slots per partition            7, in two 256x64 SRAMs
 SRAMs                          11 (8 in the partitions, 3 in the top)
-Planned size                   14,000 cells per partition, 38,843 in the top
+Planned size                   14,000 cells per partition, 40,983 in the top
 =============================  =================================================
 
 Clocks, resets and modes
@@ -437,21 +437,21 @@ standard-cell area of each unit at the slow corner, as printed by
 ======================================  ======  =====  ========  =====
 Unit                                    Cells   Flops  Area um2  SRAMs
 ======================================  ======  =====  ========  =====
-In-flight table                          8,223  1,153   120,349      0
-Issue and outcome                        4,078    519    57,629      0
-Crossbar and port FIFOs                  8,877  1,771   147,587      0
+In-flight table                          8,194  1,153   118,587      0
+Issue and outcome                        4,074    519    57,803      0
+Crossbar and port FIFOs                  8,997  1,779   148,724      0
 of which program port FIFOs              2,148    816    50,999      0
 Decoder link                             1,344    268    22,480      0
 Re-encoder                               6,020  1,196   104,896      1
 of which rotate-and-accumulate units     2,688    512    46,986      0
-Registers (AXI)                          6,425  1,191   105,361      0
-of which completion log, page pointers   4,902    939    81,787      0
+Registers (AXI)                          8,479  1,339   128,496      0
+of which completion log, page pointers   6,956  1,087   104,922      0
 Bitmap ports                               418     68     6,844      2
-Power sequencer                            157     22     2,186      0
-Clamps                                   1,844      0    16,467      0
+Power sequencer                            162     25     2,355      0
+Clamps                                   1,844      0    16,794      0
 BIST                                     1,050    109    13,221      0
-Rest                                       407     46     5,692      0
-Top                                     38,843  6,343   602,712      3
+Rest                                       401     47     5,717      0
+Top                                     40,983  6,503   625,918      3
 ======================================  ======  =====  ========  =====
 
 The three SRAM macros add 192,158 um2, and the four partition instances are
@@ -464,7 +464,7 @@ The first estimate counted the scheduler's bitmap walk, the crossbar, the
 decoder link, the re-encoder, the registers and the power sequencer. It left
 out the in-flight table, the completion log and page pointers, the clamps,
 the BIST engines and their controller, and the owed-word counters. These hold
-16,347 cells, about 72% of the difference between the table and the estimate.
+18,372 cells, about 74% of the difference between the table and the estimate.
 
 The figures come from the run given in the following table.
 
