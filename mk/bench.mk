@@ -62,7 +62,8 @@ bench-top-bad:
 # Each patch is applied to a copy of the RTL and must make its check fire:
 # case name, the run that must fail, and the message that must appear.
 CHANNEL_CASES := channel_request_while_waiting:test=workload,seed=1:while.granted.tag.*waits.to.stream \
-                 channel_stream_after_end:test=workload,seed=1:ob.idle.before.tag
+                 channel_stream_after_end:test=workload,seed=1:ob.idle.before.tag \
+                 channel_march_history_stuck:test=bist,seed=7:desc_ready.high.[0-9].cycles.after.bist_run.fell
 
 .PHONY: bench-channel-bad bench-sequencer-bad
 bench-channel-bad:
@@ -100,12 +101,14 @@ bench-sequencer-bad:
 	 fi
 
 # Top cases: case name, the run that must fail, and the message that must
-# appear in its log. Each case builds its own copy of the top bench.
+# appear in its log. Each case builds its own copy of the top bench. A check
+# in an SRAM model stops the run with a simulator error instead of BENCH FAIL.
 TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.SKIPPED \
              top_clear_wrong_bitmap:core_reset:host-owned.BITMAP0.row \
              top_channel_behind_decoder:failures:oldest.grant,.on.the.decoder.link \
              top_abort_before_offered_program:power_loss:follows.the.abort.word.of.page \
-             top_giveback_below_host_range:range_end:below.the.range.that.the.host.wrote
+             top_giveback_below_host_range:range_end:below.the.range.that.the.host.wrote \
+             top_bitmap_open_in_march_exit:bist:g_bitmap.*access.in.the.cycle.after.the.fall.of.A_BIST_EN
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:
@@ -115,8 +118,9 @@ bench-top-cases-bad:
 	   rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb designs $$copy/; \
 	   patch -s -d $$copy -p1 < tests/cases/$$name.patch || { echo "tests/cases/$$name.patch no longer applies"; exit 1; }; \
 	   ( cd $$copy && BENCH_JOBS=4 tb/run_top_bench.sh $$run > $$run.log 2>&1 ) || true; \
-	   log=$$(ls $$copy/build/tb_top/obj/test=$$run*.log 2>/dev/null | head -1); \
-	   if [ -n "$$log" ] && grep -q 'BENCH FAIL' $$log && grep -Eq "$$message" $$log; then \
+	   log=$$copy/build/tb_top/obj/test=$$run.log; \
+	   [ -f $$log ] || log=$$(ls $$copy/build/tb_top/obj/test=$$run*.log 2>/dev/null | head -1); \
+	   if [ -n "$$log" ] && grep -Eq 'BENCH FAIL|%Error' $$log && grep -Eq "$$message" $$log; then \
 	     echo "top bench rejected tests/cases/$$name.patch as it must"; \
 	   else \
 	     echo "top bench did not reject tests/cases/$$name.patch"; exit 1; \

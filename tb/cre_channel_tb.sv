@@ -22,6 +22,7 @@ module cre_channel_tb;
   localparam int FIRST_WORD_PLANNED = 5;
   localparam int READY_AFTER_RESET  = 4;
   localparam int READY_AFTER_MARCH  = 8;
+  localparam int CLOSED_AFTER_MARCH = 3;
   localparam int STALL_LIMIT        = 5000;
   localparam int ERROR_LIMIT        = 20;
   localparam int RUN_EDGE_LIMIT     = 400000;
@@ -484,6 +485,14 @@ module cre_channel_tb;
       fail($sformatf("desc_ready low with %0d slots reserved", occupancy));
     if (occupancy >= SLOTS && desc_valid)
       full_refusals++;
+
+    // Closed for three cycles after the march, seen one cycle late
+    if (!bist_run && at - bist_fall_edge >= 1 && at - bist_fall_edge <= CLOSED_AFTER_MARCH) begin
+      if (desc_ready)
+        fail($sformatf("desc_ready high %0d cycles after bist_run fell", at - bist_fall_edge));
+      if (rd_ready)
+        fail($sformatf("rd_ready high %0d cycles after bist_run fell", at - bist_fall_edge));
+    end
 
     // -------------------------------------------------------------------------
     // Read port

@@ -71,6 +71,7 @@ module cre_top_tb;
   localparam int POWER_SETTLE_CYCLES = 1024;
   localparam int MARCH_ACCESSES      = 2560;
   localparam int READ_WAIT_LIMIT     = 16;
+  localparam int ABORT_PHASES        = 8;
 
   // ===========================================================================
   // Clocks, resets and ports
@@ -2411,6 +2412,26 @@ module cre_top_tb;
     end
   endtask
 
+  // A bitmap read answered with SLVERR while BUSY is set, and taken once it
+  // has fallen. Its data is not checked, since an aborted march leaves the
+  // rows undefined.
+  task automatic read_through_abort(input int bitmap);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint start;
+    start = core_cycle;
+    do begin
+      u_host.read(bitmap_register(bitmap, 5), data, response);
+      if (response != OKAY && response != SLVERR) begin
+        bench_error($sformatf("bist: BITMAP%0d read answered %0d during the abort", bitmap, response));
+      end
+      if (core_cycle - start > 2000) begin
+        bench_error($sformatf("bist: BITMAP%0d read still refused 2000 cycles after VDD_CH loss", bitmap));
+        break;
+      end
+    end while (response != OKAY);
+  endtask
+
   // BIST refused in a window, a passing run, a run aborted by VDD_CH
   task automatic run_bist();
     logic [31:0] status;
@@ -2476,30 +2497,44 @@ module cre_top_tb;
       return;
     end
 
-    // VDD_CH lost during the march
-    host_write(REG_IRQ_STATUS, IRQ_ALL);
-    host_write(REG_BIST_CTRL, 32'h1);
-    start = core_cycle;
-    while (!vdd_ch_pgood && core_cycle - start < 2000) begin
-      wait_core(8);
+    // VDD_CH lost during the march. A bitmap read is repeated through the
+    // end of the march, and each pass moves the loss by one cycle against
+    // it, so that the first read after BUSY falls meets every cycle of the
+    // engines' exit from the BIST port. A refused read takes four clk_cfg
+    // cycles, so eight passes for each bitmap cover every phase.
+    for (int pass = 0; pass < 2 * ABORT_PHASES; pass++) begin
+      host_write(REG_IRQ_STATUS, IRQ_ALL);
+      host_write(REG_BIST_CTRL, 32'h1);
+      start = core_cycle;
+      while (!vdd_ch_pgood && core_cycle - start < 2000) begin
+        wait_core(8);
+      end
+      wait_core(POWER_SETTLE_CYCLES + 64);
+      host_read(REG_BIST_STATUS, status);
+      if (!status[BIST_BUSY]) begin
+        bench_error($sformatf("bist: BIST_STATUS %08h not busy in mid-march", status));
+      end
+      fork
+        read_through_abort(pass / ABORT_PHASES);
+        begin
+          wait_core(pass % ABORT_PHASES);
+          u_power.cut(4);
+        end
+      join
+      wait_irq_cause(IRQ_BIST, 400, "bist aborted");
+      host_read(REG_BIST_STATUS, status);
+      if (pass == 0) begin
+        $display("NOTE bist: BIST_STATUS %08h after the loss", status);
+      end
+      if (!status[BIST_ABORTED] || status[BIST_BUSY] || status[BIST_REFUSED]) begin
+        bench_error($sformatf("bist: BIST_STATUS %08h after VDD_CH loss, expected ABORTED alone", status));
+      end
+      if (status[10:0] == BIST_ALL) begin
+        bench_error($sformatf("bist: BIST_STATUS %08h reports every march done after the loss", status));
+      end
+      expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0030, "bist IRQ after abort");
+      wait_power_off(3000, "bist aborted");
     end
-    wait_core(1500);
-    host_read(REG_BIST_STATUS, status);
-    if (!status[BIST_BUSY]) begin
-      bench_error($sformatf("bist: BIST_STATUS %08h not busy in mid-march", status));
-    end
-    u_power.cut(4);
-    wait_irq_cause(IRQ_BIST, 400, "bist aborted");
-    host_read(REG_BIST_STATUS, status);
-    $display("NOTE bist: BIST_STATUS %08h after the loss", status);
-    if (!status[BIST_ABORTED] || status[BIST_BUSY] || status[BIST_REFUSED]) begin
-      bench_error($sformatf("bist: BIST_STATUS %08h after VDD_CH loss, expected ABORTED alone", status));
-    end
-    if (status[10:0] == BIST_ALL) begin
-      bench_error($sformatf("bist: BIST_STATUS %08h reports every march done after the loss", status));
-    end
-    expect_register(REG_IRQ_STATUS, 32'h0000_0030, 32'h0000_0030, "bist IRQ after abort");
-    wait_power_off(3000, "bist aborted");
 
     // a window after the marches, through slots and re-encoder
     host_write(REG_IRQ_STATUS, IRQ_ALL);
