@@ -35,3 +35,15 @@ top_place_5,5202710,cre_top,repaired placement,-0.775,,,,,,83 endpoints; worst c
 top_cts_5,5202710,cre_top,clock tree,-1.20,-141.7,0.11,,,,1024 hold buffers; 1644 delay stages; root chains of 8 buffers on clk_core and clk_cfg; partition views of channel_route_6
 top_grt_5,5202710,cre_top,global route,-1.17,-264,0.065,0,,,grid of 20a57c9; 7213147 um of wire; not routed (setup short)
 channel_route_7,f119d3c,cre_channel,routed (sign-off),0.280,0.00,0.062,0,0,340580,SIGNOFF PASS (after the two stale pending rows were removed); 200 um buffer distance; SRAM clock pins off their delay chains; setup margin 0.15; 54.85 mW
+channel_route_7b,af1d812,cre_channel,routed (sign-off),0.280,0.00,0.062,0,0,340580,rebuilt from an empty build folder; SIGNOFF PASS with the figures of channel_route_7
+channel_signoff_8,5d322e4,cre_channel,sign-off,0.280,0.00,0.062,0,0,340580,SIGNOFF PASS with the bench of 5d322e4 (ports held after bist_run); mutant survivor 93 argued equivalent
+top_place_5b,af1d812,cre_top,repaired placement,-1.91,-417.6,,,,,S11 and S12 RTL with channel_route_7 views; synchronized core reset through the clamp enable and core_in_reset
+top_place_x1,af1d812,cre_top,repaired placement,-1.38,-36.0,,,,,experiment: page allocator and window control unfenced
+top_place_6,5c142d9,cre_top,repaired placement,-0.72,-5.2,,,,,clamp enable from the sequencer's registers; copies of powered and the isolation register; units unfenced
+top_cts_6,5c142d9,cre_top,clock tree,-1.47,,0.11,,,,worst: page allocator range end into the crossbar grant (-2.46 ns by unit)
+top_grt_6,5c142d9,cre_top,global route,,,,0,,,8512509 um of wire; timing not read
+top_place_7,89f0b66,cre_top,repaired placement,-1.92,-21.0,,,,,give-back flag through the 24-bit pointer adder; stopped for run 8
+top_place_8,8d518d3,cre_top,repaired placement,-0.84,-48.4,,,,,register copies fenced beside the sequencer; stopped for run 9
+top_place_9,a79559f,cre_top,repaired placement,-0.45,-38.0,,,,,register copies at the centre of their loads
+top_cts_9,a79559f,cre_top,clock tree,-0.79,,0.11,,,,worst: window control (clk_cfg) into the in-flight table (261 paths) and the powered copy into the crossbar arbiters (-0.82 ns by unit)
+top_grt_9,a79559f,cre_top,global route,,,,39,,,8696066 um of wire; 30 of the 39 overflows on Metal5; not routed (setup short)
