@@ -291,6 +291,22 @@ way. Their findings are listed in the following table.
        as a SKIPPED entry of one page, and the ordering rules have the row
        (commit ``e1984e8``).
      - top range_end
+   * - S13
+     - VDD_CH falls in mid-march. ``BIST_STATUS.BUSY`` fell with
+       ``bist_run``, while each bitmap SRAM's functional port stayed closed
+       for three more cycles as its march engine left the BIST port. A host
+       bitmap write taken in those cycles was answered OKAY and never
+       written, and a read returned the previous ``dout``. Writes repeated
+       through the abort were lost at 4 of 16 phases of the loss. The end of
+       a complete march has no such cycles, because every engine waits idle
+       in its done state, and a core reset returns the engines to idle on
+       the edge that resets the BIST controller.
+     - medium
+     - BUSY stays set for three cycles after ``bist_run`` falls, until every
+       engine has left its BIST port, so a bitmap access in those cycles is
+       refused with SLVERR.
+     - top bist (ten losses, each followed by a write and its read-back,
+       and a write through the end of a complete march)
 
 R4 is covered by the scan shift simulation through every chain.
 
@@ -362,6 +378,20 @@ With every give-back applied after a host write, as before the fix
 0AFFFF were programmed, no SKIPPED entry was logged, and the run failed.
 The relocation model has no host write of ``NEXT_PAGE`` and does not cover
 S12.
+
+S13 is covered by the top bench's bist run. Each of ten aborted marches
+repeats a bitmap write, alternating between the bitmaps, from before the loss
+until it is answered OKAY, and reads the row back. The loss moves by one
+cycle from pass to pass, and a refused write takes ten ``clk_core`` cycles,
+so the first write taken meets every phase of the engines' exit. In the
+complete march before them, a write is repeated from the start until it is
+taken and is read back in the same way. The run passes. With BUSY falling with
+``bist_run`` again (``tests/cases``, case top_bitmap_write_after_abort),
+three of the ten rows read 00000000 after an OKAY write and the run fails.
+The wrapper still closes the functional port during the exit, but no host
+access reaches that cycle any more. The case top_bitmap_open_in_march_exit,
+which removes the closing, therefore also lets BUSY fall with ``bist_run``,
+and a mutant that removes the closing alone survives the bench.
 
 The grant given while a stream runs, which lets the streams of a partition
 follow one another at 72 cycles per codeword, was reviewed against the

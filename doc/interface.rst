@@ -360,7 +360,7 @@ Bits     Name              Meaning
 =======  ================  ========================================================
 10:0     DONE              march ended, per SRAM
 26:16    PASS              march passed, per SRAM, valid with DONE
-28       BUSY              BIST running
+28       BUSY              BIST running, or an engine still on its BIST port
 29       REFUSED           the last start was refused
 30       ABORTED           VDD_CH fell during the last run
 =======  ================  ========================================================

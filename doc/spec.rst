@@ -942,12 +942,23 @@ over all 256 rows with all-zero and all-one words. An engine reports done and
 pass. The engines start together from ``BIST_CTRL.START`` and run in
 parallel.
 
-A start is accepted only when no window is active and the in-flight table is
-empty. Otherwise it sets ``BIST_STATUS.REFUSED`` and ``IRQ.BIST``. BIST holds
-VDD_CH on while it runs. Each engine leaves one cycle without access on each
-side of every change of ``A_BIST_EN``. If VDD_CH falls during BIST, the run
-ends with ``BIST_STATUS.ABORTED``. A march leaves every word 0, so the
-bitmaps must be loaded again after BIST.
+A start is accepted only when ``BIST_STATUS.BUSY`` is clear, no window is
+active and the in-flight table is empty. Otherwise it sets
+``BIST_STATUS.REFUSED`` and ``IRQ.BIST``. BIST holds VDD_CH on while it runs.
+Each engine leaves one cycle without access on each side of every change of
+``A_BIST_EN``. If VDD_CH falls during BIST, the run ends with
+``BIST_STATUS.ABORTED``. A march leaves every word 0, so the bitmaps must be
+loaded again after BIST.
+
+``BIST_STATUS.BUSY`` is set from the accepted start until every engine has
+left its SRAM's BIST port. An engine that an abort stops in mid-march makes
+its last access, holds ``A_BIST_EN`` for one idle cycle and keeps the
+functional port closed for one more cycle after ``A_BIST_EN`` falls. BUSY
+therefore falls three ``clk_core`` cycles after ``bist_run``, at a normal end
+as well as after an abort. Bitmap accesses are refused while BUSY is set
+(interface specification, section Bitmap window), and one that finds it
+clear always reaches the SRAM. A core reset returns the engines and the BIST
+controller to idle on the same edge.
 
 Floorplan
 =========

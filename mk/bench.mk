@@ -108,7 +108,8 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_channel_behind_decoder:failures:oldest.grant,.on.the.decoder.link \
              top_abort_before_offered_program:power_loss:follows.the.abort.word.of.page \
              top_giveback_below_host_range:range_end:below.the.range.that.the.host.wrote \
-             top_bitmap_open_in_march_exit:bist:g_bitmap.*access.in.the.cycle.after.the.fall.of.A_BIST_EN
+             top_bitmap_open_in_march_exit:bist:g_bitmap.*access.in.the.cycle.after.the.fall.of.A_BIST_EN \
+             top_bitmap_write_after_abort:bist:after.the.write.of.[0-9a-f]+.that.followed.the.abort
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:

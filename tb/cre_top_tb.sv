@@ -71,7 +71,8 @@ module cre_top_tb;
   localparam int POWER_SETTLE_CYCLES = 1024;
   localparam int MARCH_ACCESSES      = 2560;
   localparam int READ_WAIT_LIMIT     = 16;
-  localparam int ABORT_PHASES        = 8;
+  localparam int ABORT_PHASES        = 10;
+  localparam logic [31:0] MARCH_END_VALUE = 32'h5A3C_0009;
 
   // ===========================================================================
   // Clocks, resets and ports
@@ -2412,24 +2413,30 @@ module cre_top_tb;
     end
   endtask
 
-  // A bitmap read answered with SLVERR while BUSY is set, and taken once it
-  // has fallen. Its data is not checked, since an aborted march leaves the
-  // rows undefined.
-  task automatic read_through_abort(input int bitmap);
+  // A bitmap write answered with SLVERR while BUSY is set, taken once it has
+  // fallen, and read back. The row must hold the written value whatever the
+  // aborted march left in it, since a write that meets the closed functional
+  // port would be answered OKAY and lost.
+  task automatic write_through_abort(input int bitmap, input int row, input logic [31:0] value);
     logic [31:0] data;
     logic [1:0] response;
     longint start;
     start = core_cycle;
     do begin
-      u_host.read(bitmap_register(bitmap, 5), data, response);
+      u_host.write(bitmap_register(bitmap, row), value, 4'hF, response);
       if (response != OKAY && response != SLVERR) begin
-        bench_error($sformatf("bist: BITMAP%0d read answered %0d during the abort", bitmap, response));
+        bench_error($sformatf("bist: BITMAP%0d write answered %0d during the abort", bitmap, response));
       end
       if (core_cycle - start > 2000) begin
-        bench_error($sformatf("bist: BITMAP%0d read still refused 2000 cycles after VDD_CH loss", bitmap));
+        bench_error($sformatf("bist: BITMAP%0d write still refused 2000 cycles after VDD_CH loss", bitmap));
         break;
       end
     end while (response != OKAY);
+    u_host.read(bitmap_register(bitmap, row), data, response);
+    if (response != OKAY || data != value) begin
+      bench_error($sformatf("bist: BITMAP%0d row %0d reads %08h (response %0d) after the write of %08h that followed the abort",
+                            bitmap, row, data, response, value));
+    end
   endtask
 
   // BIST refused in a window, a passing run, a run aborted by VDD_CH
@@ -2438,6 +2445,7 @@ module cre_top_tb;
     longint start;
     longint first_done;
     int requests_before;
+    logic [1:0] end_response;
     reset_both();
     setup_run(8'hE4);
 
@@ -2466,8 +2474,16 @@ module cre_top_tb;
     host_write(REG_BIST_CTRL, 32'h1);
     start = core_cycle;
     first_done = 0;
+
+    // A bitmap write is repeated through the march, so that the first one
+    // taken follows the fall of BUSY closely
+    end_response = SLVERR;
     do begin
-      wait_core(16);
+      if (end_response == OKAY) begin
+        wait_core(16);
+      end else begin
+        u_host.write(bitmap_register(0, 9), MARCH_END_VALUE, 4'hF, end_response);
+      end
       host_read(REG_BIST_STATUS, status);
       if (first_done == 0 && status[10:0] != 0) begin
         first_done = core_cycle;
@@ -2492,17 +2508,22 @@ module cre_top_tb;
     end
     expect_register(bitmap_register(1, 3), 32'h0, 32'hFFFF_FFFF, "bist BITMAP1 row 3 after march");
     expect_register(bitmap_register(0, 7), 32'h0, 32'hFFFF_FFFF, "bist BITMAP0 row 7 after march");
+    if (end_response != OKAY) begin
+      host_write(bitmap_register(0, 9), MARCH_END_VALUE);
+    end
+    expect_register(bitmap_register(0, 9), MARCH_END_VALUE, 32'hFFFF_FFFF, "bist BITMAP0 row 9 written as the march ended");
     wait_power_off(3000, "bist");
     if (bist_fail_mask != 0) begin
       return;
     end
 
-    // VDD_CH lost during the march. A bitmap read is repeated through the
+    // VDD_CH lost during the march. A bitmap write is repeated through the
     // end of the march, and each pass moves the loss by one cycle against
-    // it, so that the first read after BUSY falls meets every cycle of the
-    // engines' exit from the BIST port. A refused read takes four clk_cfg
-    // cycles, so eight passes for each bitmap cover every phase.
-    for (int pass = 0; pass < 2 * ABORT_PHASES; pass++) begin
+    // it, so that the first write after BUSY falls meets every cycle of the
+    // engines' exit from the BIST port. A refused write takes five clk_cfg
+    // cycles, so ten passes, alternating between the bitmaps, cover every
+    // phase.
+    for (int pass = 0; pass < ABORT_PHASES; pass++) begin
       host_write(REG_IRQ_STATUS, IRQ_ALL);
       host_write(REG_BIST_CTRL, 32'h1);
       start = core_cycle;
@@ -2515,9 +2536,9 @@ module cre_top_tb;
         bench_error($sformatf("bist: BIST_STATUS %08h not busy in mid-march", status));
       end
       fork
-        read_through_abort(pass / ABORT_PHASES);
+        write_through_abort(pass % 2, 8 + pass, 32'hA5C3_0000 | 32'(pass));
         begin
-          wait_core(pass % ABORT_PHASES);
+          wait_core(pass);
           u_power.cut(4);
         end
       join

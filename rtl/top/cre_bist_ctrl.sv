@@ -37,6 +37,7 @@ module cre_bist_ctrl (
   } state_t;
 
   state_t      state;
+  logic [2:0]  run_history_q;
   logic        start_ack_q;
   logic        event_q;
   logic [10:0] done_q;
@@ -45,6 +46,7 @@ module cre_bist_ctrl (
   logic        aborted_q;
   logic        start;
   logic        accept;
+  logic        running;
   logic        busy;
   logic        finished;
   logic        abort;
@@ -52,10 +54,22 @@ module cre_bist_ctrl (
   // A start is taken only while clk_cfg is out of reset. Its copy is realigned
   // to the reset value meanwhile, as the sender's toggle was reset too.
   assign start    = (bist_start_req != start_ack_q) & ~cfg_in_reset;
-  assign busy     = (state != IDLE);
+  assign running  = (state != IDLE);
+  assign busy     = running | (|run_history_q);
   assign accept   = start & ~busy & ~window_active & table_empty;
   assign finished = (state == RUN) & (&done_q);
-  assign abort    = busy & power_loss;
+  assign abort    = running & power_loss;
+
+  // BUSY stays set for three cycles after bist_run falls. An aborted engine
+  // needs them to leave its BIST port, and its SRAM's functional port stays
+  // closed until then, so a bitmap access let through earlier would be lost.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_history_q <= '0;
+    end else begin
+      run_history_q <= {run_history_q[1:0], bist_run};
+    end
+  end
 
   // Start handshake
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -128,7 +142,7 @@ module cre_bist_ctrl (
 
   assign bist_start_ack     = start_ack_q;
   assign bist_event_req     = event_q;
-  assign bist_power_request = busy;
+  assign bist_power_request = running;
   assign bist_run           = (state == RUN);
 
   assign bist_status = {1'b0, aborted_q, refused_q, busy, 1'b0, pass_q, 5'd0, done_q};
