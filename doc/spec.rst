@@ -37,7 +37,7 @@ Partition input rate           one word per cycle, 72 cycles per codeword
 Verdict latency                5 cycles, 6 at most
 Slots per partition            7, in two 256x64 SRAMs
 SRAMs                          11 (8 in the partitions, 3 in the top)
-Planned size                   14,000 cells per partition, 40,983 in the top
+Planned size                   14,000 cells per partition, 40,984 in the top
 =============================  =================================================
 
 Clocks, resets and modes
@@ -449,9 +449,9 @@ of which completion log, page pointers   6,956  1,087   104,922      0
 Bitmap ports                               418     68     6,844      2
 Power sequencer                            162     25     2,355      0
 Clamps                                   1,844      0    16,794      0
-BIST                                     1,050    109    13,221      0
+BIST                                     1,051    112    13,409      0
 Rest                                       401     47     5,717      0
-Top                                     40,983  6,503   625,918      3
+Top                                     40,984  6,506   626,106      3
 ======================================  ======  =====  ========  =====
 
 The three SRAM macros add 192,158 um2, and the four partition instances are
@@ -464,7 +464,7 @@ The first estimate counted the scheduler's bitmap walk, the crossbar, the
 decoder link, the re-encoder, the registers and the power sequencer. It left
 out the in-flight table, the completion log and page pointers, the clamps,
 the BIST engines and their controller, and the owed-word counters. These hold
-18,372 cells, about 74% of the difference between the table and the estimate.
+18,373 cells, about 74% of the difference between the table and the estimate.
 
 The figures come from the run given in the following table.
 

@@ -79,7 +79,7 @@ Setup after the tree                     -1.20 ns           -1.47 ns           n
 Hold after the tree                      +0.11 ns           +0.11 ns           not run            not run            +0.11 ns
 Global route overflow                    0                  0                  not run            not run            39
 Global route wire length                 7,213,147 um       8,512,509 um       not run            not run            8,696,066 um
-Setup at global route                    -1.17 ns           not read           not run            not run            being read
+Setup at global route                    -1.17 ns           not read           not run            not run            not read
 =======================================  =================  =================  =================  =================  =================
 
 Run 6 after the tree had its worst groups in the page allocator's range end
@@ -106,6 +106,13 @@ window control (clk_cfg) to two split clock gates                2     -0.74
 crossbar to the page allocator (clk_core to clk_cfg)            17     -0.40
 isolation copy through the clamps                               37     -0.31
 ===========================================================  =====  =========
+
+Global route of run 9 left 39 overflows, 30 of them on Metal5, where the
+clock nets run. Its setup was not read. The flow's global route stage
+reports no timing, and a second global route in a session of its own,
+outside the flow, gave -20.7 ns on buffers driving up to 1.44 pF (about
+8 mm of wire each). That route was not compared with the flow's, so the
+figure is not used and setup at global route is unknown.
 
 The window control's paths are clk_cfg to clk_core, with half the clk_cfg
 period and 0.35 ns of uncertainty between the clocks. The ``powered`` copy
