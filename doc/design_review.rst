@@ -423,3 +423,37 @@ core_reset, failures and workload pass, and so does the partition bench
 (72.00 cycles, verdict 5). The replay run fails in scenario log_then_clear,
 where no reset now falls before a status is counted. That scenario lies
 outside the grant path and was not investigated here.
+
+Surviving mutants
+=================
+
+The mutant check of ``signoff run`` passes at both levels and names the
+mutants that survive its draw. Each survivor seen so far is listed in the
+following table with what was done about it. A mutant is called unreachable
+only where no sequence at the ports can tell it from the RTL.
+
+=====  ===========  ==============================================  ==========================================
+No.    Level        Mutant                                          Outcome
+=====  ===========  ==============================================  ==========================================
+13     cre_channel  ``bist_history_q[1]`` stuck at 0                killed: the bench checks that
+                                                                    ``desc_ready`` and ``rd_ready`` stay low
+                                                                    three cycles after ``bist_run`` falls
+93     cre_channel  ``held_address_q[0] == write_address[0]``       unreachable: it only moves a buffered
+                    stuck at 1 in ``write_new``                     slot word by one cycle, and reads
+                                                                    alternate the SRAMs every cycle, so no
+                                                                    read meets the late word
+3      cre_top      ``waiting_source[1]`` stuck at 0 in             unreachable: the source code is 0 to 4,
+                    ``waiting_source != REENCODER``                 and bit 1 at 0 leaves each on its side
+16     cre_top      bit 7 of ``outstanding_q`` stuck at 0 in the    unreachable: the count stays below about
+                    test against 0                                  66 (64 table entries, one page each)
+17     cre_top      reset of ``run_history_q`` removed              unreachable: the required reset of four
+                                                                    edges shifts in zeros
+26     cre_top      bitmap port left open in the march's exit       killed: the ``bist`` run accesses the
+                                                                    bitmaps at every phase of an abort
+27     cre_top      ``port_blocked`` stuck at 0                     unreachable in operation: ``BUSY`` keeps
+                                                                    host accesses out of those cycles
+30     cre_top      ``clear_valid`` stuck at 1 in bitmap 1's        not analysed
+                    enable
+103    cre_top      give-back branch of ``range_end_next`` for      not analysed
+                    channel 3 (also 107)
+=====  ===========  ==============================================  ==========================================

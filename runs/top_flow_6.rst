@@ -92,6 +92,11 @@ Run 8 removed those, and showed the register copies placed beside the
 sequencer, inside the north fence (``powered`` to the crossbar, -0.84 ns).
 Runs 7 and 8 were stopped after placement for the next run.
 
+The picture ``runs/cre_top_4_cts.png`` is run 9 after the tree. The
+register unit (green) holds the north band. Its cells in the south band, by
+the crossbar (orange) and the re-encoder (red), can only be those left out of
+the fence. The scheduler is blue.
+
 Run 9 has no path left from the page allocator's arithmetic or the reset.
 After the tree its groups are the following.
 
