@@ -161,17 +161,20 @@ export SKIP_PIN_SWAP = 1
 # -----------------------------------------------------------------------------
 # About 600 nets run between the bands through the channels and the end
 # passages, on Metal2 and Metal4 alone, so these keep most of their tracks.
-# Metal3 keeps 80% of its tracks, since at 70% 19 overflows stayed in one
-# spot of the south band, beside the re-encoder SRAM.
+# Metal3 keeps 90% of its tracks. The middle of the south band above the
+# re-encoder SRAM carries the crossbar's east-west traffic, and under each
+# VDD_AON strap there the rail stacks take part of every GCell's horizontal
+# tracks: at 70% 19 overflows stayed there, and at 80% 15 (run 11).
 export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/scan_tree.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/grt_report.tcl
-export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.2 Metal4 0.05 Metal5 0.05
+export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Repair at global route is left out of this pass, so that the top reaches
-# GDS and a full sign-off run. The setup misses after the tree stand in
-# signoff/pending with their figures.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Nets between the bands detour through the channels, which the placement
+# estimate draws straight across the partitions (run 11: -0.40 ns after the
+# tree, -1.71 ns at global route). Repair therefore runs again on the global
+# route's own parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # -----------------------------------------------------------------------------
 # Detailed route

@@ -33,7 +33,7 @@ module cre_axi_regs (
   output logic        walk_valid,
   output logic        walk_bitmap,
   output logic        window_stop,
-  output logic        window_paused,
+  output logic [2:0]  window_paused,
   output logic        window_active,
   input  logic        bitmap_done_req,
   output logic        bitmap_done_ack,

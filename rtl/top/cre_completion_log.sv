@@ -57,6 +57,7 @@ module cre_completion_log
   logic [3:0] write_ptr_q;
   logic [3:0] read_ptr_q;
   logic [4:0] count_q;
+  logic       outcome_req_q;
   logic       outcome_ack_q;
 
   entry_t     head;
@@ -77,7 +78,7 @@ module cre_completion_log
   // SKIPPED entries go first, as their pages were cut before any outcome that
   // is still waiting. An outcome's status mark and log entry are taken in one
   // cycle, and a mark without an entry needs no free place.
-  assign outcome_event = (outcome_req != outcome_ack_q) & ~core_in_reset;
+  assign outcome_event = (outcome_req_q != outcome_ack_q) & ~core_in_reset;
   assign outcome_take  = outcome_event & ~skip_valid & ~(outcome_log & full);
   assign push_skip     = skip_valid & ~full;
   assign push_outcome  = outcome_take & outcome_log;
@@ -98,14 +99,21 @@ module cre_completion_log
     end
   end
 
-  // Handshake, realigned while the core is in reset
+  // Handshake, realigned while the core is in reset. The request toggle is
+  // registered on clk_cfg before it is compared, so that done_taken into the
+  // page allocator's counts starts at this unit and not at the scheduler.
   always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
     if (!rst_retained_n) begin
+      outcome_req_q <= 1'b0;
       outcome_ack_q <= 1'b0;
     end else if (core_in_reset) begin
+      outcome_req_q <= 1'b0;
       outcome_ack_q <= 1'b0;
-    end else if (outcome_take) begin
-      outcome_ack_q <= ~outcome_ack_q;
+    end else begin
+      outcome_req_q <= outcome_req;
+      if (outcome_take) begin
+        outcome_ack_q <= ~outcome_ack_q;
+      end
     end
   end
 
@@ -180,6 +188,9 @@ module cre_completion_log
 
   outcome_has_content: assert property (@(posedge clk_cfg) disable iff (in_reset)
     (!outcome_take || outcome_done || outcome_log));
+
+  request_sampled: assert property (@(posedge clk_cfg) disable iff (in_reset || core_in_reset)
+    (outcome_req_q == $past(outcome_req)));
 
   pointers_follow_count: assert property (@(posedge clk_cfg) disable iff (in_reset)
     ((write_ptr_q - read_ptr_q) == count_q[3:0]));

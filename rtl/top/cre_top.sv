@@ -156,7 +156,7 @@ module cre_top (
   logic         walk_valid;
   logic         walk_bitmap;
   logic         window_stop;
-  logic         window_paused;
+  logic [2:0]   window_paused;
   logic         window_active;
   logic         bitmap_done_req;
   logic         bitmap_done_ack;
@@ -637,7 +637,7 @@ module cre_top (
     .walk_valid            (walk_valid),
     .walk_bitmap           (walk_bitmap),
     .window_stop           (window_stop),
-    .window_paused         (window_paused),
+    .window_paused         (window_paused[0]),
     .window_active         (window_active),
     .src_base              (src_base),
     .target_map            (target_map),
@@ -702,7 +702,7 @@ module cre_top (
     .open_next       (open_next),
     .powered         (powered_copy),
     .power_loss      (power_loss_copy),
-    .window_paused   (window_paused),
+    .window_paused   (window_paused[1]),
     .req_valid       (part_req_valid),
     .req_dest        (part_req_dest),
     .req_tag         (part_req_tag),
@@ -758,7 +758,7 @@ module cre_top (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .window_paused (window_paused),
+    .window_paused (window_paused[2]),
     .power_loss    (power_loss),
     .request       (dec_request),
     .request_tag   (dec_request_tag),

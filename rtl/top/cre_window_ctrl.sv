@@ -25,7 +25,7 @@ module cre_window_ctrl (
   output logic       walk_valid,
   output logic       walk_bitmap,
   output logic       window_stop,
-  output logic       window_paused,
+  output logic [2:0] window_paused,
   output logic       status_paused,
   output logic       window_active,
   output logic [1:0] owner,
@@ -158,14 +158,30 @@ module cre_window_ctrl (
   assign window_stop     = stopping_q;
   assign status_paused   = paused_q;
 
-  // The clk_core units read the pause from a copy with the same next value
-  // and reset, placed among them, while STATUS reads the register here.
-  cre_register_copy u_paused_copy (
+  // The clk_core units read the pause from copies with the same next value
+  // and reset, one placed among each unit's loads (scheduler, crossbar,
+  // decoder link), while STATUS reads the register here.
+  cre_register_copy u_paused_sched_copy (
     .clk   (clk_cfg),
     .rst_n (rst_retained_n),
     .d     (paused_n),
-    .q     (window_paused)
+    .q     (window_paused[0])
   );
+
+  cre_register_copy u_paused_xbar_copy (
+    .clk   (clk_cfg),
+    .rst_n (rst_retained_n),
+    .d     (paused_n),
+    .q     (window_paused[1])
+  );
+
+  cre_register_copy u_paused_link_copy (
+    .clk   (clk_cfg),
+    .rst_n (rst_retained_n),
+    .d     (paused_n),
+    .q     (window_paused[2])
+  );
+
   assign owner           = owner_q;
   assign queued          = queued_q;
   assign queued_bitmap   = queued_bitmap_q;
@@ -181,7 +197,7 @@ module cre_window_ctrl (
     (!queued_q || ((owner_q == 2'b11) && (queued_bitmap_q != active_bitmap_q))));
 
   paused_copy_follows: assert property (@(posedge clk_cfg) disable iff (in_reset)
-    (window_paused == paused_q));
+    (window_paused == {3{paused_q}}));
 
   stop_only_in_window: assert property (@(posedge clk_cfg) disable iff (in_reset)
     (!stopping_q || (owner_q != 2'b00)));
