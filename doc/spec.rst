@@ -559,8 +559,10 @@ PROGRAM_FAILED      the second program of the page failed
 
 The outcome of a page is taken in two steps. One toggle event carries the
 program status mark (``done``) of the target channel and the log entry to the
-``clk_cfg`` side, which applies both in the same cycle or neither. The bit is
-cleared after the event has been acknowledged. A core reset before the
+``clk_cfg`` side, which applies both in the same cycle or neither. That side
+registers the toggle before it compares it with its acknowledge, so an event
+is taken in the second ``clk_cfg`` cycle after it is sent at the earliest. The
+bit is cleared after the event has been acknowledged. A core reset before the
 acknowledge drops the whole event, so the target page falls in the channel's
 SKIPPED entry and the page is relocated again. A core reset between the
 acknowledge and the clear leaves the bit set, so the page is relocated again
