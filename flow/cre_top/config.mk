@@ -166,7 +166,7 @@ export SKIP_PIN_SWAP = 1
 # VDD_AON strap there the rail stacks take part of every GCell's horizontal
 # tracks: at 70% 19 overflows stayed there, and at 80% 15 (run 11).
 export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/scan_tree.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/grt_repair.tcl
 export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -3,10 +3,9 @@
 # Timing at global route, from the router's own parasitics
 # =============================================================================
 
-# The stage repairs nothing at global route (SKIP_INCREMENTAL_REPAIR) and the
-# stock metrics are skipped, so this prints the figures that decide whether
-# the top goes on to detailed routing. The parasitics are those that the
-# stage estimated from its global route just before this hook.
+# The stock metrics are skipped, so this prints the figures that decide
+# whether the top goes on to detailed routing, from the parasitics of the last
+# incremental route of grt_repair.tcl.
 foreach {kind flag} {setup -max hold -min} {
   set worst [sta::worst_slack_cmd [string trimleft $flag -]]
   set total [sta::total_negative_slack_cmd [string trimleft $flag -]]
