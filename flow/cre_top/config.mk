@@ -127,10 +127,14 @@ export SLEW_MARGIN         = 20
 export TOP_MAX_TRANSITION  = 1.2
 
 # The density is kept low, so that the south band fills its whole width rather
-# than the middle under partitions 1 and 2. Timing-driven placement keeps only
-# buffers from a pass below 30% overflow, because trees built earlier are left
-# with weak buffers on wires that later grow long.
-export PLACE_DENSITY       = 0.55
+# than the middle under partitions 1 and 2. The tree adds about 35 points of
+# density where the completion log's gated entries sit, in the north band above
+# the channel between partitions 1 and 2 (59% after global placement, 93 to
+# 100% after the tree in run 16), and hold buffers at global route then moved
+# cells up to 586 um. Timing-driven placement keeps only buffers from a pass
+# below 30% overflow, because trees built earlier are left with weak buffers
+# on wires that later grow long.
+export PLACE_DENSITY       = 0.45
 export GPL_TIMING_DRIVEN   = 1
 export GPL_KEEP_OVERFLOW   = 0.3
 export SKIP_REPORT_METRICS = 1

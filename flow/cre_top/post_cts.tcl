@@ -20,6 +20,15 @@ proc driver_of {net} {
   return NULL
 }
 
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc loads_of {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -75,6 +84,16 @@ utl::info FLW 1011 [format "Partition tree %.3f ns, mean clk_core arrival at the
 set block [ord::get_db_block]
 set moved [dict create]
 set ::partition_branches 0
+
+# The root buffer's own net is passed over, since the chain that delays the
+# top's registers below goes in front of that buffer, and a gate on its net
+# is delayed with them (partitions 1 and 2 in run 16, 0.67 ns after the other
+# two).
+set root_net NULL
+set root [$block findInst clkbuf_0_clk_core]
+if {$root ne "NULL"} {
+  set root_net [[driver_of_inst $root] getNet]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "cre_channel"} continue
   set clock_pin [$inst findITerm clk_core]
@@ -104,6 +123,7 @@ foreach inst [$block getInsts] {
   set chosen [lindex $candidates end 0]
   foreach candidate $candidates {
     lassign $candidate net time
+    if {$net eq $root_net} continue
     if {$time <= $target && ($net eq [$gate_clk getNet] || [loads_of $net] < 8)} {
       set chosen $net
       break
