@@ -433,7 +433,12 @@ mutants that survive its draw. Each survivor seen so far is listed in the
 following table with what was done about it. The draw numbers its mutants in
 the order of the RTL, so a number can move when the RTL changes. On commit
 ``ea8c8d0`` the top's survivors were 3, 16, 17, 29 (listed as 27 below),
-103 and 107. A mutant is called unreachable
+103 and 107. On commit ``89db68b`` they were 16, 17, 29, 90, 104 and 108
+(104 and 108 are the former 103 and 107). Survivor 90 is new to the draw:
+``half_any[266]`` of the outcome unit's pick of the lowest failed entry stuck
+at 0, most likely the flag of in-flight entries 40 to 43, whose decode
+failures the ``failures`` run does not reach. It stays open until that run
+gives failures on every in-flight tag. A mutant is called unreachable
 only where no sequence at the ports can tell it from the RTL.
 
 =====  ===========  ==============================================  ==========================================

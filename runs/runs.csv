@@ -59,3 +59,12 @@ top_place_13,0722a2a,cre_top,repaired placement,-0.61,-11.0,,,,,outcome pick as 
 top_cts_13,0722a2a,cre_top,clock tree,-1.06,,0.12,,,,rebuffer chains removed after repair (-1.00 to -1.06 ns); taken back with the completion log fence
 top_place_14,17b12cb,cre_top,repaired placement,-0.65,-7.0,,,,,run 11's flow with the outcome tree pick and the balance split by side; worst outcome through the completion log into the page allocator
 top_cts_14,17b12cb,cre_top,clock tree,-6.55,,0.12,,,,repair after the tree strung about 11 ns of rebuffer cells on the completion log's outcome acknowledge; chain removal put back
+top_grt_15x,83e97ca,cre_top,global route,-0.576,,,0,,,run 11's tree database with repair at global route (436 endpoints from -2.678 ns to 21); Metal3 at 90%; stopped in hold repair
+top_place_16,83e97ca,cre_top,repaired placement,0.03,0,,,,,global placement 3 min 24 s; 9 endpoints at -0.79 ns before repair
+top_cts_16,85bf925,cre_top,clock tree,-0.24,,0.10,,,,partition clock pins 2.17 to 2.84 ns (partitions 1 and 2 behind the root delay); registers 3.62 to 3.89 ns
+top_grt_16,85bf925,cre_top,global route,-3.720,-62.8,-0.496,0,,,the stage's repair reached -0.056 ns (2 endpoints); hold buffers and rerouting left nets at 2.4 to 3.0 ns slew
+top_cts_17,89db68b,cre_top,clock tree,-0.27,,0.11,,,,run 16's placement; partition clock pins 2.33 to 2.37 ns; 7 threads
+top_grt_17,d3a000f,cre_top,global route,-4.402,-46.5,-0.762,0,,,second repair round reached -0.109 ns before hold repair; legalization moved cells up to 586 um in the full north band; 7 threads
+top_place_18,89db68b,cre_top,repaired placement,-0.07,,,,,,density 0.45; north band middle 60 to 64%
+top_cts_18,89db68b,cre_top,clock tree,-0.39,,0.12,,,,partition clock pins 2.21 to 2.28 ns; registers 3.69 to 4.21 ns
+top_grt_18,89db68b,cre_top,global route,-0.551,-2.7,0.113,0,,,second repair round; worst the pause copies from the walk's done toggle and request_live from powered
