@@ -907,10 +907,12 @@ reset is not gated into them again, because its release would then reach
 every path through the clamps as data.
 
 The ``idle`` outputs are read only by the sequencer and have clamps of their
-own, enabled by ``idle_isolate_n``. This is the sequencer's isolation
-register, forced open in test mode, without the enable tree of the other
-clamps. The core reset clears that register on the edge at which it resets
-the sequencer, so the idle clamps keep the order of the table.
+own, enabled by ``idle_isolate_n[3:0]``. Each bit is a copy of the
+sequencer's isolation register placed beside its clamp, forced open in test
+mode, without the enable tree of the other clamps. The idle bits then cross
+the die once in a cycle on their way into the sequencer's state. The core
+reset clears the copies on the edge at which it resets the sequencer, so the
+idle clamps keep the order of the table.
 
 The clamp enable and the ``powered`` of the crossbar and the scheduler come
 from copies of the sequencer's isolation register, with the same next value and reset, so that
@@ -1111,7 +1113,7 @@ Signal                                                           From           
 ``powered``                                                      pwrseq                  partitions running, isolation released
 ``power_loss``                                                   pwrseq                  pulse: VDD_CH lost
 ``isolate_n``                                                    pwrseq                  clamp enable (0 clamps)
-``idle_isolate_n``                                               pwrseq                  enable of the ``idle`` clamps (0 clamps)
+``idle_isolate_n[3:0]``                                          pwrseq                  enable of each ``idle`` clamp (0 clamps)
 ``partition_rst_n[3:0]``                                         pwrseq                  partition resets
 ``partition_clk_en[3:0]``                                        pwrseq                  partition clock gate enables
 ``read_cmd_valid[3:0]``, ``_ready``, ``read_cmd_data[159:0]``    scheduler               READ command for the channel's command

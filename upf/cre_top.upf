@@ -48,18 +48,50 @@ set_isolation iso_ch_outputs \
   -isolation_sense      low \
   -location             parent
 
-# The idle outputs are read only by the power sequencer, and their clamps take
-# its isolation register without the core reset. Named ports take precedence
-# over the strategy for all outputs.
-set_isolation iso_ch_idle \
+# The idle outputs are read only by the power sequencer, and each clamp takes
+# its own copy of the sequencer's isolation register, without the core reset.
+# Named ports take precedence over the strategy for all outputs.
+set_isolation iso_ch_idle_0 \
   -domain               PD_CH \
   -applies_to           outputs \
-  -elements             {g_partition[0].u_channel/idle g_partition[1].u_channel/idle
-                         g_partition[2].u_channel/idle g_partition[3].u_channel/idle} \
+  -elements             {g_partition[0].u_channel/idle} \
   -clamp_value          0 \
   -isolation_power_net  VDD_AON \
   -isolation_ground_net VSS \
-  -isolation_signal     u_pwrseq/idle_isolate_n \
+  -isolation_signal     u_pwrseq/idle_isolate_n[0] \
+  -isolation_sense      low \
+  -location             parent
+
+set_isolation iso_ch_idle_1 \
+  -domain               PD_CH \
+  -applies_to           outputs \
+  -elements             {g_partition[1].u_channel/idle} \
+  -clamp_value          0 \
+  -isolation_power_net  VDD_AON \
+  -isolation_ground_net VSS \
+  -isolation_signal     u_pwrseq/idle_isolate_n[1] \
+  -isolation_sense      low \
+  -location             parent
+
+set_isolation iso_ch_idle_2 \
+  -domain               PD_CH \
+  -applies_to           outputs \
+  -elements             {g_partition[2].u_channel/idle} \
+  -clamp_value          0 \
+  -isolation_power_net  VDD_AON \
+  -isolation_ground_net VSS \
+  -isolation_signal     u_pwrseq/idle_isolate_n[2] \
+  -isolation_sense      low \
+  -location             parent
+
+set_isolation iso_ch_idle_3 \
+  -domain               PD_CH \
+  -applies_to           outputs \
+  -elements             {g_partition[3].u_channel/idle} \
+  -clamp_value          0 \
+  -isolation_power_net  VDD_AON \
+  -isolation_ground_net VSS \
+  -isolation_signal     u_pwrseq/idle_isolate_n[3] \
   -isolation_sense      low \
   -location             parent
 

@@ -79,3 +79,46 @@ foreach inst [$block getInsts] {
 if {$moved == 0} {
   utl::error FLW 1053 "No register copy of the sequencer was found to place."
 }
+
+# Idle clamp enables
+# Each copy and the test-mode gate behind it go to the idle clamp that they
+# close, which clamp_place.tcl has put at its partition pin.
+set idle_moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_pwrseq/g_idle*u_idle_copy/* [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set cone [list $inst]
+  set clamp ""
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 4 && $clamp eq "" && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+          set gate [$load getInst]
+          if {[string match *u_idle_clamp/* [$gate getName]]} {
+            set clamp $gate
+          } elseif {![[$gate getMaster] isSequential] && ![[$gate getMaster] isBlock]} {
+            lappend next $gate
+          }
+        }
+      }
+    }
+    lappend cone {*}$next
+    set frontier $next
+  }
+  if {$clamp eq ""} {
+    utl::error FLW 1055 "[$inst getName] reaches no idle clamp."
+  }
+  set box [$clamp getBBox]
+  foreach cell $cone {
+    $cell setLocation [$box xMin] [$box yMin]
+  }
+  incr idle_moved
+  utl::info FLW 1056 "[$inst getName] and [expr {[llength $cone] - 1}] gates moved to [$clamp getName]."
+}
+if {$idle_moved != 4} {
+  utl::error FLW 1057 "$idle_moved idle clamp enable copies placed, not 4."
+}

@@ -27,7 +27,7 @@ module cre_pwrseq (
   output logic       power_loss_sched,
   output logic       open_next,
   output logic       isolate_n,
-  output logic       idle_isolate_n,
+  output logic [3:0] idle_isolate_n,
   output logic [3:0] partition_rst_n,
   output logic [3:0] partition_clk_en,
 
@@ -70,6 +70,7 @@ module cre_pwrseq (
   logic        loss_toggle_q;
   logic        powered_next;
   logic        isolate_copy;
+  logic [3:0]  idle_copy;
 
   // Power good
   cre_sync #(
@@ -257,11 +258,22 @@ module cre_pwrseq (
     .q     (isolate_copy)
   );
 
-  // Idle clamp enable
-  // The reset is left out, since it clears isolate_n_q on the edge that resets
-  // every register reading the idle bits. The isolate_n tree then stays off
-  // the path into the state register.
-  assign idle_isolate_n   = test_mode | isolate_n_q;
+  // Idle clamp enables
+  // Each idle clamp takes its own copy of the isolation register, placed at the
+  // clamp, so that the idle bits cross the die once in a cycle on their way
+  // into the state register and not twice. The reset is not gated in, since it
+  // clears the copies on the edge that resets every register reading the idle
+  // bits. The isolate_n tree stays off the path.
+  for (genvar i = 0; i < 4; i++) begin : g_idle
+    cre_register_copy u_idle_copy (
+      .clk   (clk_core),
+      .rst_n (rst_core_n),
+      .d     (powered_next),
+      .q     (idle_copy[i])
+    );
+
+    assign idle_isolate_n[i] = test_mode | idle_copy[i];
+  end
 
   // Invariants
   logic in_reset;
@@ -277,7 +289,7 @@ module cre_pwrseq (
     (powered_q == isolate_n_q));
 
   copies_follow_powered: assert property (@(posedge clk_core) disable iff (in_reset)
-    ((powered_copy == powered_q) && (isolate_copy == powered_q) && (power_loss_copy == loss_q)
-     && (power_loss_sched == loss_q)));
+    ((powered_copy == powered_q) && (isolate_copy == powered_q) && (idle_copy == {4{powered_q}})
+     && (power_loss_copy == loss_q) && (power_loss_sched == loss_q)));
 
 endmodule

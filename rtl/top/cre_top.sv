@@ -201,7 +201,7 @@ module cre_top (
   logic         power_loss_sched;
   logic         open_next;
   logic         isolate_n;
-  logic         idle_isolate_n;
+  logic [3:0]   idle_isolate_n;
   logic [3:0]   partition_rst_n;
   logic [3:0]   partition_clk_en;
   logic [3:0]   partition_clk;
@@ -591,13 +591,14 @@ module cre_top (
                   bist_pass[2*i +: 2], scan_out_clamped})
     );
 
-    // The idle bit feeds only the power sequencer, whose own isolation
-    // register closes this clamp, so the isolate_n tree stays off its path.
+    // The idle bit feeds only the power sequencer, and a copy of its
+    // isolation register placed beside this clamp closes it, so the isolate_n
+    // tree stays off its path.
     cre_clamp #(
       .WIDTH (1)
     ) u_idle_clamp (
       .data_in  (idle_out),
-      .enable   (idle_isolate_n),
+      .enable   (idle_isolate_n[i]),
       .data_out (part_idle[i])
     );
 

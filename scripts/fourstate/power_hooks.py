@@ -172,7 +172,7 @@ def net_reference(raw):
 def trace_to_isolation(net, drivers):
     inverted = False
     for _ in range(64):
-        if net in ISOLATE_NETS:
+        if re.sub(r"\[\d+\]$", "", net) in ISOLATE_NETS:
             return inverted
         cell, pins = drivers.get(net, (None, None))
         if cell is None or not PASS_CELL.match(cell) or "A" not in pins:

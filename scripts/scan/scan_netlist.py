@@ -214,18 +214,24 @@ def apply_case(text, module, case_path):
 # -----------------------------------------------------------------------------
 # Probes
 # -----------------------------------------------------------------------------
+def find_nets(module, name, count):
+    nets = [net for net in module.drivers
+            if re.sub(r"\[\d+\]$", "", plain_name(net).split("/")[-1]) == name]
+    if len(nets) != count:
+        raise Failure(f"{len(nets)} driven nets named {name} in {module.name}, not {count}")
+    return nets
+
+
 def find_net(module, name):
-    nets = [net for net in module.drivers if plain_name(net).split("/")[-1] == name]
-    if len(nets) != 1:
-        raise Failure(f"{len(nets)} driven nets named {name} in {module.name}, not 1")
-    return nets[0]
+    return find_nets(module, name, 1)[0]
 
 
 def clamp_enables(module):
     """Each clamp gate's pin on the isolate_n or idle_isolate_n tree, with its
     level in test mode."""
     tree = follow_tree(module, find_net(module, "isolate_n"), 1)
-    tree.update(follow_tree(module, find_net(module, "idle_isolate_n"), 1))
+    for net in find_nets(module, "idle_isolate_n", 4):
+        tree.update(follow_tree(module, net, 1))
     pins = []
     for inst in module.instances.values():
         if "_clamp/" not in inst.name or INVERTER.match(inst.cell) or BUFFER.match(inst.cell):
