@@ -56,6 +56,7 @@ module cre_inflight_table (
   logic [63:0][10:0] entry_index;
   logic [63:0][1:0]  entry_target;
 
+  logic [63:0] lowest_free;
   logic [63:0] hit_issue;
   logic [63:0] hit_withdraw;
   logic [63:0] hit_program;
@@ -83,6 +84,18 @@ module cre_inflight_table (
     end
   end
 
+  // Lowest free entry of each channel, the one that its issue unit allocates
+  always_comb begin
+    lowest_free = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int entry = 15; entry >= 0; entry--) begin
+        if (entry_state[16*channel + entry] == ENTRY_FREE) begin
+          lowest_free[16*channel +: 16] = 16'd1 << entry;
+        end
+      end
+    end
+  end
+
   assign hit_decode = decode_issued  ? (64'd1 << decode_tag)        : 64'd0;
   assign hit_encode = encode_started ? (64'd1 << encode_tag)        : 64'd0;
   assign hit_failed = decode_failed  ? (64'd1 << decode_failed_tag) : 64'd0;
@@ -103,9 +116,15 @@ module cre_inflight_table (
 
     assign in_read   = entry_state[entry] == ENTRY_READ;
     assign in_decode = entry_state[entry] == ENTRY_DECODE;
-    assign page_load = hit_issue[entry] & allocate[CHANNEL];
 
     // Page fields
+    // Each channel's lowest free entry loads the page offered to it in every
+    // cycle, so the gate enable comes from the table's own state and not from
+    // the issue decision, which crosses the south band. The fields of a free
+    // entry are never read, and an allocation always takes that entry
+    // (assertion page_load_on_allocate).
+    assign page_load = lowest_free[entry];
+
     cre_clock_gate u_page_gate (
       .clk       (clk),
       .enable    (page_load),
@@ -197,6 +216,9 @@ module cre_inflight_table (
 
     no_double_free: assert property (@(posedge clk) disable iff (in_reset)
       hit_free[entry] |-> (entry_state[entry] != ENTRY_FREE));
+
+    page_load_on_allocate: assert property (@(posedge clk) disable iff (in_reset)
+      (hit_issue[entry] && allocate[entry / 16]) |-> lowest_free[entry]);
 
     program_after_read: assert property (@(posedge clk) disable iff (in_reset)
       hit_program[entry] |-> (entry_state[entry] == ENTRY_READ || entry_state[entry] == ENTRY_ENCODE));
