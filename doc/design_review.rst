@@ -434,12 +434,17 @@ following table with what was done about it. The draw numbers its mutants in
 the order of the RTL, so a number can move when the RTL changes. On commit
 ``ea8c8d0`` the top's survivors were 3, 16, 17, 29 (listed as 27 below),
 103 and 107. On commit ``89db68b`` they were 16, 17, 29, 90, 104 and 108
-(104 and 108 are the former 103 and 107). Survivor 90 is new to the draw:
+(104 and 108 are the former 103 and 107). Survivor 90 was new to that draw:
 ``half_any[266]`` of the outcome unit's pick of the lowest failed entry stuck
-at 0, most likely the flag of in-flight entries 40 to 43, whose decode
-failures the ``failures`` run does not reach. It stays open until that run
-gives failures on every in-flight tag. A mutant is called unreachable
-only where no sequence at the ports can tell it from the RTL.
+at 0, the flag of in-flight entries 40 to 43, whose decode failures no run
+reached. The ``long_clear`` run now fails the even pages of its second bitmap
+in the decoder, 32 failures with one in every pair of entries, and the
+decoder model returns them highest tag first, so that a lost flag leaves its
+page never logged. The run checks at the ports that each failed page is
+logged once as DECODE_FAILED (case top_outcome_pick_subtree). On commit
+``a5dc27e`` with that run, the draw named 16, 17, 28 (``port_blocked``, row
+27 below), 104 and 108, and mutant 90 was killed. A mutant is called
+unreachable only where no sequence at the ports can tell it from the RTL.
 
 =====  ===========  ==============================================  ==========================================
 No.    Level        Mutant                                          Outcome
@@ -463,6 +468,9 @@ No.    Level        Mutant                                          Outcome
                                                                     host accesses out of those cycles
 30     cre_top      ``clear_valid`` stuck at 1 in bitmap 1's        not analysed
                     enable
+90     cre_top      ``half_any[266]`` of the lowest-failed pick     killed: the ``long_clear`` run's second
+                    stuck at 0                                      bitmap fails a page in every pair of
+                                                                    entries and checks each is logged once
 103    cre_top      give-back branch of ``range_end_next`` for      unreachable at the ports: the flag is
                     channel 3 stuck at 0                            wrong for one ``clk_cfg`` cycle, in which
                                                                     the arbiter gives no grant (see below),

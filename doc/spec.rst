@@ -531,7 +531,9 @@ Every page from the issue of its descriptor to its final outcome holds an
 entry of the in-flight table. The table has 64 entries, 16 for each source
 channel, and the tag is ``{source channel, entry}``. An entry records its
 bitmap, page index, target channel, state, retry flag and, once granted, its
-target page.
+target page. A source channel always takes its lowest free entry. That entry
+loads the page offered by the bitmap walk in every cycle, so the fields of a
+free entry have no meaning, and they are never read.
 
 The states are listed in the following table.
 

@@ -26,6 +26,7 @@ module cre_top_decoder (
 
   typedef struct {
     int        tag;
+    int        source;
     bit        failed;
     codeword_t data;
     longint    ready_cycle;
@@ -93,7 +94,7 @@ module cre_top_decoder (
       returned = source_data(channel, page);
     end
     last_receive = cycle;
-    return_queue.push_back('{tag: receive_tag, failed: failed, data: returned,
+    return_queue.push_back('{tag: receive_tag, source: source, failed: failed, data: returned,
                              ready_cycle: cycle + longint'(decoder_delay)});
   endtask
 
@@ -169,6 +170,7 @@ module cre_top_decoder (
           head = return_queue.pop_front();
           if (head.failed) begin
             decoder_failed++;
+            failed_returns.push_back('{tag: head.tag, source: head.source});
           end
           return_word = 0;
         end
@@ -182,7 +184,8 @@ module cre_top_decoder (
       // returns can be held back and then sent as one burst
       if (return_queue.size() == 0) begin
         releasing = 0;
-      end else if (decoder_burst == 0 || return_queue.size() >= decoder_burst || cycle - last_receive > 400) begin
+      end else if (!decoder_hold
+                   && (decoder_burst == 0 || return_queue.size() >= decoder_burst || cycle - last_receive > 400)) begin
         releasing = 1;
       end
       // the newest ready return may overtake the others
@@ -191,6 +194,20 @@ module cre_top_decoder (
         return_t newest;
         newest = return_queue.pop_back();
         return_queue.push_front(newest);
+      end
+      // or the highest tag goes first
+      if (decoder_highest_first && return_word == 0 && !(rx_valid && !rx_ready) && return_queue.size() > 1) begin
+        int      highest;
+        return_t first;
+        highest = 0;
+        foreach (return_queue[i]) begin
+          if (return_queue[i].tag > return_queue[highest].tag) begin
+            highest = i;
+          end
+        end
+        first = return_queue[highest];
+        return_queue.delete(highest);
+        return_queue.push_front(first);
       end
       if (rx_valid && !rx_ready) begin
         rx_valid <= 1;

@@ -1611,8 +1611,6 @@ module cre_top_tb;
         end
         status_hold = '{0, 0, 0, 0};
         @(posedge clk_core);
-      end else begin
-        status_hold = '{0, 0, 0, 0};
       end
     end
   end
@@ -2363,11 +2361,14 @@ module cre_top_tb;
     end
   endtask
 
-  // Long clear runs in both bitmaps, the second queued: one power cycle
+  // Long clear runs in both bitmaps, the second queued: one power cycle.
+  // The queued bitmap opens with a decoder failure on one in-flight entry of
+  // every pair.
   task automatic run_long_clear();
     logic [31:0] status;
     longint start;
     bit found;
+    int first_pair_page;
     reset_both();
     setup_run(8'hE4);
     for (int index = 0; index < 4; index++) begin
@@ -2379,6 +2380,8 @@ module cre_top_tb;
     add_page(0, 190 * 32 + 16, 0);
     add_page(1, 200 * 32, 0);
     add_page(1, 200 * 32 + 5, 1);
+    first_pair_page = pages.size();
+    add_pair_failures(1);
     load_bitmap(0);
     load_bitmap(1);
     drain_enable = 1;
@@ -2388,6 +2391,7 @@ module cre_top_tb;
     expect_register(REG_IRQ_STATUS, 32'h0, 32'h0000_0004, "long_clear START acted once");
     start_window(0);
     wait_irq_cause(IRQ_START_REFUSED, 200, "long_clear third START");
+    hold_pair_failures(first_pair_page, "long_clear");
     start = core_cycle;
     found = 0;
     while (!found && core_cycle - start < 30000) begin
@@ -2401,8 +2405,9 @@ module cre_top_tb;
     expect_register(REG_STATUS, 32'h0000_00A3, 32'h0000_01EF, "long_clear STATUS while walking bitmap 1");
     wait_window_done(60000, "long_clear");
     wait_power_off(3000, "long_clear");
-    expect_idle(32'h5, "long_clear");
+    expect_idle(32'h7, "long_clear");
     scoreboard(1, 1, "long_clear");
+    check_pair_failures("long_clear");
     expect_power_requests(1, "long_clear");
     if (u_power.pgood_falls != 1) begin
       bench_error($sformatf("long_clear: power-good fell %0d times, expected once", u_power.pgood_falls));
@@ -2411,6 +2416,151 @@ module cre_top_tb;
     if (status[8:0] != 0) begin
       bench_error($sformatf("long_clear: STATUS %08h after the window", status));
     end
+  endtask
+
+  // Rows 0 and 1 of a bitmap hold 15 pages of each channel, and the even ones
+  // fail in the decoder. With statuses and decoder returns held, page k of a
+  // channel takes entry k, so the lowest-failed pick must reach each branch
+  // of its tree.
+  task automatic add_pair_failures(input int bitmap);
+    for (int index = 0; index < 60; index++) begin
+      add_page(bitmap, index, (index / 4) % 2 == 0);
+      if ((index / 4) % 2 == 0) begin
+        fail_decode(bitmap, index);
+      end
+    end
+  endtask
+
+  function automatic int pages_read(input int first_page, input int count);
+    int reads;
+    reads = 0;
+    for (int i = first_page; i < first_page + count; i++) begin
+      if (reads_issued.exists(pages[i].key)) begin
+        reads++;
+      end
+    end
+    return reads;
+  endfunction
+
+  function automatic int pages_decoded(input int first_page, input int count);
+    int decoded;
+    decoded = 0;
+    for (int i = first_page; i < first_page + count; i++) begin
+      if (pages[i].bad && decode_count.exists(pages[i].key)) begin
+        decoded++;
+      end
+    end
+    return decoded;
+  endfunction
+
+  function automatic int logged_pages(input int bitmap);
+    int count;
+    count = 0;
+    foreach (log_entries[i]) begin
+      if (int'(log_entries[i].data1[13]) == bitmap) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The hold starts once the other bitmap has logged every page, which is
+  // at least one empty pass of the walk before the queued bitmap is read.
+  // The returns then leave highest tag first, so that no failure of a higher
+  // entry is still to come when a lower one waits. A flag of the pick's tree
+  // that is lost on its way up then leaves its entry unlogged, not just late.
+  task automatic hold_pair_failures(input int first_page, input string what);
+    int     others;
+    longint start;
+    others = 0;
+    foreach (pages[i]) begin
+      if (pages[i].bitmap != pages[first_page].bitmap) begin
+        others++;
+      end
+    end
+    start = core_cycle;
+    while (logged_pages(1 - pages[first_page].bitmap) < others) begin
+      if (core_cycle - start > 30000) begin
+        bench_error($sformatf("%s: %0d of %0d pages of bitmap %0d logged after %0d cycles",
+                              what, logged_pages(1 - pages[first_page].bitmap), others,
+                              1 - pages[first_page].bitmap, core_cycle - start));
+        break;
+      end
+      wait_core(16);
+    end
+    status_hold  = '{1, 1, 1, 1};
+    decoder_hold = 1;
+
+    // statuses once every entry is taken
+    start = core_cycle;
+    while (pages_read(first_page, 60) < 60) begin
+      if (core_cycle - start > 8000) begin
+        bench_error($sformatf("%s: %0d of 60 pages read after %0d cycles with statuses and decoder returns held",
+                              what, pages_read(first_page, 60), core_cycle - start));
+        break;
+      end
+      wait_core(8);
+    end
+    status_hold = '{0, 0, 0, 0};
+
+    // returns once every failing codeword is in
+    while (pages_decoded(first_page, 60) < 32) begin
+      if (core_cycle - start > 8000) begin
+        bench_error($sformatf("%s: %0d of 32 failing codewords at the decoder after %0d cycles",
+                              what, pages_decoded(first_page, 60), core_cycle - start));
+        break;
+      end
+      wait_core(8);
+    end
+    decoder_highest_first = 1;
+    decoder_hold          = 0;
+  endtask
+
+  // Each page returned with dec_rx_fail is logged once as DECODE_FAILED
+  task automatic check_pair_failures(input string what);
+    int    position;
+    int    id;
+    int    logged;
+    bit    tag_failed [64];
+    string tags;
+    tag_failed = '{default: 0};
+    tags = "";
+    foreach (failed_returns[i]) begin
+      tag_failed[failed_returns[i].tag] = 1;
+      tags = {tags, $sformatf(" %02h", failed_returns[i].tag)};
+      position = -1;
+      foreach (pages[j]) begin
+        if (pages[j].key == failed_returns[i].source) begin
+          position = j;
+        end
+      end
+      if (position < 0) begin
+        bench_error($sformatf("%s: dec_rx_fail on tag %02h for %s, which is not in the run",
+                              what, failed_returns[i].tag, key_name(failed_returns[i].source)));
+        continue;
+      end
+      id = (pages[position].bitmap << 13) | pages[position].index;
+      logged = 0;
+      foreach (log_entries[j]) begin
+        if (int'(log_entries[j].data1[30:28]) == KIND_DECODE_FAILED
+            && ((int'(log_entries[j].data1[13]) << 13) | int'(log_entries[j].data1[12:0])) == id) begin
+          logged++;
+        end
+      end
+      if (logged != 1) begin
+        bench_error($sformatf("%s: %s returned with dec_rx_fail on tag %02h and logged %0d times as DECODE_FAILED, expected once",
+                              what, key_name(failed_returns[i].source), failed_returns[i].tag, logged));
+      end
+    end
+    for (int tag = 0; tag < 64; tag += 2) begin
+      if (!tag_failed[tag] && !tag_failed[tag + 1]) begin
+        bench_error($sformatf("%s: no dec_rx_fail return on tag %02h or %02h", what, tag, tag + 1));
+      end
+    end
+    if (decoder_failed != 32) begin
+      bench_error($sformatf("%s: %0d decoder failures returned, expected 32", what, decoder_failed));
+    end
+    $display("NOTE %s: dec_rx_fail returned on tags%s", what, tags);
   endtask
 
   // A bitmap write answered with SLVERR while BUSY is set, taken once it has
@@ -3702,6 +3852,7 @@ module cre_top_tb;
     decoder_received = 0;
     decoder_aborted = 0;
     decoder_failed = 0;
+    failed_returns.delete();
   endtask
 
   // Statuses taken in one cycle on all four channels

@@ -236,8 +236,10 @@ package cre_top_tb_pkg;
   int          decoder_delay         = 60;
   int          decoder_stall_percent = 0;
   int          decoder_burst         = 0;
+  bit          decoder_hold          = 0;
   int          decoder_gap_percent   = 0;
   bit          decoder_reorder       = 0;
+  bit          decoder_highest_first = 0;
   bit          status_hold [4];
   bit          command_hold [4];
   logic [39:0] injected_status [4][$];
@@ -267,6 +269,14 @@ package cre_top_tb_pkg;
   int decoder_received;
   int decoder_aborted;
   int decoder_failed;
+
+  // Returns that ended with dec_rx_fail, in return order
+  typedef struct {
+    int tag;
+    int source;
+  } failed_return_t;
+
+  failed_return_t failed_returns [$];
 
   // Simple deterministic generator for stalls
   function automatic logic [31:0] lfsr_next(input logic [31:0] state);

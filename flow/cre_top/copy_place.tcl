@@ -57,11 +57,14 @@ foreach inst [$block getInsts] {
     incr moved
     utl::info FLW 1052 "[$inst getName] moved to the centre of its $count loads."
     # A single gate behind the copy (the test-mode OR in front of the clamp
-    # enable; the scan chain's next flop does not count) goes with it, or the copy's output would run back to the
-    # sequencer and out again (0.8 ns in run 9).
+    # enable) goes with it, or the copy's output would run back to the
+    # sequencer and out again (0.8 ns in run 9). The scan chain's next flop
+    # does not count, nor does a buffer on the chain, which global placement
+    # added in run 20.
     set sinks {}
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"
+          && ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
         lappend sinks $load
       }
     }
