@@ -68,3 +68,10 @@ top_grt_17,d3a000f,cre_top,global route,-4.402,-46.5,-0.762,0,,,second repair ro
 top_place_18,89db68b,cre_top,repaired placement,-0.07,,,,,,density 0.45; north band middle 60 to 64%
 top_cts_18,89db68b,cre_top,clock tree,-0.39,,0.12,,,,partition clock pins 2.21 to 2.28 ns; registers 3.69 to 4.21 ns
 top_grt_18,89db68b,cre_top,global route,-0.551,-2.7,0.113,0,,,second repair round; worst the pause copies from the walk's done toggle and request_live from powered
+top_place_19,a5dc27e,cre_top,repaired placement,0.42,,,,,,idle clamp enables from copies at the clamps
+top_cts_19,a5dc27e,cre_top,clock tree,-0.55,-1.4,0.11,,,,worst the re-encoder's input clock gates from dec_rx_valid; registers 3.91 to 4.15 ns
+top_grt_19,a5dc27e,cre_top,global route,-0.025,-0.1,0.119,0,,,-1.600 ns before repair (page clock gates); -0.132 ns after the stage's repair; repair_design 47 min and hold repair 63 min
+top_place_20,8fe78e5,cre_top,placement,-1.466,-203.8,,,,,stopped: the isolation copy's test-mode gate left in the sequencer behind a scan-chain buffer
+top_place_21,cdce8e0,cre_top,repaired placement,0.02,,,,,,run 20's netlist placed again with copy_place.tcl passing over the buffer
+top_cts_21,cdce8e0,cre_top,clock tree,-0.15,-0.5,0.12,,,,partition clock pins 2.03 to 2.07 ns; registers 3.46 to 3.72 ns
+top_grt_21,cdce8e0,cre_top,global route,-0.034,-0.0,0.088,0,,,-0.357 ns (16) before repair and +0.043 ns after the stage's repair; worst partition 1 idle to idle copy 0
