@@ -116,10 +116,57 @@ partition 1's ``idle`` output through its clamp into the sequencer and on to
 the idle copy of partition 0, which now crosses the die twice in a cycle
 instead of three times. The clamp's inverter (``sg13g2_inv_2``) drives
 0.151 pF with 1.33 ns of delay. With setup within 0.1 ns at the tree and at
-global route, run 21 went on to detailed routing at 12 threads. The last
-violations are to be repaired on the routed database.
+global route, run 21 went on to detailed routing at 12 threads.
 
 The picture ``runs/cre_top_5_1_grt_run21.png`` is run 21 after global route.
+
+Detailed route of run 21
+========================
+
+Run 21's global route was routed in detail at 12 threads (``top_route_3``)
+and finished to GDS at 8 threads. The route took 1 h 35 min with its antenna
+rounds, and ended with no violation in the router's report.
+
+=======================================  =================
+Figure                                   ``top_route_3``
+=======================================  =================
+First iteration violations               55,961
+Antenna violations after routing         289, then 29, 3 and 0
+Diodes inserted by antenna repair        688, 47 and 7
+Route violations at the end              0
+Time, detailed route with antennas       1 h 34 min 37 s
+=======================================  =================
+
+The routed top was then judged by ``signoff run signoff/cre_top.toml -j 12``
+(``top_signoff_2``). The figures below are from the checks that had ended when
+this record was written. Timing, electrical checks and the function checks had
+ended, while the DRC, LVS, IR and level checks were still running.
+
+=======================================  ==================  ==================
+Check                                    ``top_signoff_1``   ``top_signoff_2``
+=======================================  ==================  ==================
+Setup, func, slow                        -2.342 ns (547)     -0.919 ns (249)
+Setup TNS, func, slow                    -290 ns             -54.5 ns
+Hold, func, fast                         -0.276 ns           -0.041 ns (6)
+Hold, shift, fast                        -0.276 ns           -0.200 ns (7)
+Slew pins over, slow                     26                  12
+Capacitance pins over, slow              21                  9
+=======================================  ==================  ==================
+
+The worst setup path runs from the BIST controller's state (``clk_core``)
+into the AXI read data (``clk_cfg``). Sign-off's extraction gives its launch
+register a clock latency of 4.32 ns and its capture register 3.30 ns, where
+the flow balanced both trees to a mean of 3.37 ns, and two ``place`` buffers
+(``sg13g2_buf_1`` and ``buf_2``) on the path drive 184 fF and 125 fF. The
+worst slew and capacitance miss is one net, driven by
+``u_axi_regs/place29688`` (960 fF against 600 fF, 4.93 ns of slew at an
+antenna diode). The shift-mode hold misses are on the input
+``vdd_ch_pgood`` into the power-good synchronizer, and the functional hold
+misses on ``dec_rx_data`` into the re-encoder's input words. None of these
+was repaired in this session. The routed database is the starting point of
+the repair on extracted parasitics.
+
+The picture ``runs/cre_top_routed.png`` is the routed top of run 21.
 
 Not done
 ========
