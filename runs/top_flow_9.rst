@@ -139,8 +139,9 @@ Time, detailed route with antennas       1 h 34 min 37 s
 
 The routed top was then judged by ``signoff run signoff/cre_top.toml -j 12``
 (``top_signoff_2``). The figures below are from the checks that had ended when
-this record was written. Timing, electrical checks and the function checks had
-ended, while the DRC, LVS, IR and level checks were still running.
+this record was written. Timing, electrical, clock, IR and function checks had
+ended, while the DRC, LVS and level checks were still running. The pending
+row for the clocks was taken out, since nothing fails under it.
 
 =======================================  ==================  ==================
 Check                                    ``top_signoff_1``   ``top_signoff_2``
@@ -151,6 +152,9 @@ Hold, func, fast                         -0.276 ns           -0.041 ns (6)
 Hold, shift, fast                        -0.276 ns           -0.200 ns (7)
 Slew pins over, slow                     26                  12
 Capacitance pins over, slow              21                  9
+Clock slew, typical                      694 ps (FAIL)       pass
+IR drop, VSS                             1.58%               1.467%
+IR drop, VDD_CH and VDD_AON              1.22%, 1.17%        within 1.3%
 =======================================  ==================  ==================
 
 The worst setup path runs from the BIST controller's state (``clk_core``)
