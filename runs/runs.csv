@@ -76,4 +76,4 @@ top_place_21,cdce8e0,cre_top,repaired placement,0.02,,,,,,run 20's netlist place
 top_cts_21,cdce8e0,cre_top,clock tree,-0.15,-0.5,0.12,,,,partition clock pins 2.03 to 2.07 ns; registers 3.46 to 3.72 ns
 top_grt_21,cdce8e0,cre_top,global route,-0.034,-0.0,0.088,0,,,-0.357 ns (16) before repair and +0.043 ns after the stage's repair; worst partition 1 idle to idle copy 0
 top_route_3,cdce8e0,cre_top,detailed route,,,,,0,,run 21 routed at 12 threads in 1 h 35 min with three antenna rounds (688/47/7 diodes)
-top_signoff_2,2ea1842,cre_top,sign-off (partial),-0.919,-54.5,-0.200,,,,setup func slow 249 endpoints from the BIST state into the AXI read data; hold fast func -0.041 on dec_rx_data; shift hold on vdd_ch_pgood; 12 slew and 9 capacitance pins at slow; DRC LVS IR and levels had not ended when recorded
+top_signoff_2,2ea1842,cre_top,sign-off (partial),-0.919,-54.5,-0.200,,,,setup func slow 249 endpoints from the BIST state into the AXI read data; hold fast func -0.041 on dec_rx_data; shift hold on vdd_ch_pgood; 12 slew and 9 capacitance pins at slow; clocks pass; IR VSS 1.467%; DRC LVS and levels had not ended when recorded
