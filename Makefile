@@ -153,6 +153,9 @@ clean-channel:
 # -----------------------------------------------------------------------------
 # The four partitions are black boxes until their abstracts exist.
 TOP     := build/cre_top
+
+# The routed top that is signed off and handed over
+TOP_FINAL := $(TOP)
 TOP_RTL := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/cre_top.f 2>/dev/null)
 
 $(eval $(call stage,cre_top,synth,,Synthesis,rtl/cre_top.f $(TOP_RTL) $(CHANNEL_RTL) constraints/cre_top.func.sdc flow/cre_top/blackbox_params.tcl,$(TOP)/1_2_yosys.v))
@@ -264,7 +267,7 @@ FORCE:
 signoff-channel: $(CHANNEL)/views.done
 	$(SIGNOFF) run signoff/cre_channel.toml -j $(NUM_CORES)
 
-signoff-top: $(TOP)/6_final.gds | signoff-channel
+signoff-top: $(TOP_FINAL)/6_final.gds | signoff-channel
 	$(SIGNOFF) run signoff/cre_top.toml -j $(NUM_CORES)
 
 signoff: signoff-channel signoff-top

@@ -23,8 +23,8 @@ fourstate-sim:
 	scripts/fourstate/fourstate_sim.sh --top $(FOURSTATE_TOP) --partition $(FOURSTATE_PARTITION) \
 	  --out $(FOURSTATE_OUT)
 
-fourstate-routed: $(TOP)/6_final.gds $(CHANNEL)/6_final.gds
-	$(MAKE) --no-print-directory fourstate-sim FOURSTATE_TOP=$(TOP)/6_final.v \
+fourstate-routed: $(TOP_FINAL)/6_final.gds $(CHANNEL)/6_final.gds
+	$(MAKE) --no-print-directory fourstate-sim FOURSTATE_TOP=$(TOP_FINAL)/6_final.v \
 	  FOURSTATE_PARTITION=$(CHANNEL)/6_final.v FOURSTATE_OUT=$(FOURSTATE_DIR)/routed
 
 # The simulation must fail on a netlist with one clamp bypassed, and name the
@@ -102,7 +102,7 @@ upf-check-bad:
 
 # Both netlists exist once the levels are finished. The UPF is read against
 # the synthesized top, whose clamps are still modules of their own.
-upf-signoff: $(TOP)/6_final.gds $(CHANNEL)/6_final.gds
+upf-signoff: $(TOP_FINAL)/6_final.gds $(CHANNEL)/6_final.gds
 	$(MAKE) --no-print-directory upf-check
 
 signoff: fourstate-routed upf-signoff

@@ -28,6 +28,12 @@ SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ  := 1
 SPEF_SCALE_fast := 0.88
 
+# Routed results of each level
+HANDOFF_RESULTS_cre_channel := $(CHANNEL)
+HANDOFF_RESULTS_cre_top     := $(TOP_FINAL)
+handoff_results = case $$level in cre_channel) results=$(HANDOFF_RESULTS_cre_channel) ;; \
+  cre_top) results=$(HANDOFF_RESULTS_cre_top) ;; esac
+
 # Supply pins of each abstract
 HANDOFF_SUPPLY_cre_channel := SUPPLY_LAYER=TopMetal1
 HANDOFF_SUPPLY_cre_top     := SUPPLY_LAYER=TopMetal2 SUPPLY_SHAPES=5
@@ -65,8 +71,8 @@ handoff-files:
 
 handoff-inputs:
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
-	@for file in $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.odb build/$(level)/6_final.gds \
-	    build/$(level)/6_final.spef) $(foreach sram,$(sort $(HANDOFF_SRAMS_cre_top)),$(SRAM_GDS)/$(sram).gds) \
+	@for file in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	    $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_RESULTS_$(level))/6_final.spef) $(foreach sram,$(sort $(HANDOFF_SRAMS_cre_top)),$(SRAM_GDS)/$(sram).gds) \
 	    $(STDCELL_GDS); do \
 	   test -s $$file || { echo "FAIL input $$file is missing"; exit 1; }; \
 	 done
@@ -78,9 +84,10 @@ handoff-inputs:
 # capacitance as sign-off does.
 handoff-spef: handoff-inputs
 	@for level in $(HANDOFF_LEVELS); do \
+	   $(handoff_results); \
 	   for corner in $(HANDOFF_CORNERS); do \
 	     case $$corner in slow) scale=$(SPEF_SCALE_slow) ;; typ) scale=$(SPEF_SCALE_typ) ;; fast) scale=$(SPEF_SCALE_fast) ;; esac; \
-	     scripts/handoff/spef_corner.sh build/$$level/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef $$scale || exit 1; \
+	     scripts/handoff/spef_corner.sh $$results/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef $$scale || exit 1; \
 	   done; \
 	 done
 
@@ -95,7 +102,7 @@ handoff-gds: handoff-inputs
 	  $(call handoff_sram_sources,cre_channel) --source $(STDCELL_GDS) --out $(HANDOFF)/cre_channel/cre_channel.gds
 	$(HANDOFF_PYTHON) scripts/handoff/gds_check.py --gds $(HANDOFF)/cre_channel/cre_channel.gds --top cre_channel \
 	  $(call handoff_sram_sources,cre_channel)
-	$(HANDOFF_PYTHON) scripts/handoff/gds_merge.py --routed $(TOP)/6_final.gds --top cre_top \
+	$(HANDOFF_PYTHON) scripts/handoff/gds_merge.py --routed $(TOP_FINAL)/6_final.gds --top cre_top \
 	  --source $(HANDOFF)/cre_channel/cre_channel.gds $(call handoff_sram_sources,cre_top) --source $(STDCELL_GDS) \
 	  --out $(HANDOFF)/cre_top/cre_top.gds
 	$(HANDOFF_PYTHON) scripts/handoff/gds_check.py --gds $(HANDOFF)/cre_top/cre_top.gds --top cre_top \
@@ -107,7 +114,8 @@ handoff-gds: handoff-inputs
 handoff-abstract: handoff-inputs
 	@for level in $(HANDOFF_LEVELS); do \
 	   case $$level in cre_channel) supply="$(HANDOFF_SUPPLY_cre_channel)" ;; cre_top) supply="$(HANDOFF_SUPPLY_cre_top)" ;; esac; \
-	   env LEVEL=$$level ODB=build/$$level/6_final.odb OUT=$(HANDOFF)/$$level $$supply \
+	   $(handoff_results); \
+	   env LEVEL=$$level ODB=$$results/6_final.odb OUT=$(HANDOFF)/$$level $$supply \
 	     $(OPENROAD) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff/abstract.tcl \
 	     > $(HANDOFF_LOGS)/abstract_$$level.log 2>&1; \
 	   status=$$?; grep -E '^(PASS|FAIL)|ERROR' $(HANDOFF_LOGS)/abstract_$$level.log; \
@@ -130,7 +138,8 @@ handoff-lib: handoff-spef
 	   for corner in $(HANDOFF_CORNERS); do \
 	     partition=; \
 	     [ $$level = cre_top ] && partition=PARTITION_LIB=$(HANDOFF)/cre_channel/cre_channel_$$corner.lib; \
-	     env LEVEL=$$level CORNER=$$corner ODB=build/$$level/6_final.odb \
+	     $(handoff_results); \
+	     env LEVEL=$$level CORNER=$$corner ODB=$$results/6_final.odb \
 	       SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef SDC_FILE=$(HANDOFF_WORK)/$$level.view.sdc \
 	       OUT=$(HANDOFF)/$$level WORK=$(HANDOFF_WORK) $$partition \
 	       $(OPENROAD) -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff/views.tcl \
@@ -171,7 +180,7 @@ handoff-constraints: handoff-inputs
 
 # The committed order is regenerated from the routed top by make pin-order.
 PIN_ORDER     := doc/pin_order.csv
-PIN_ORDER_ODB ?= $(TOP)/6_final.odb
+PIN_ORDER_ODB ?= $(TOP_FINAL)/6_final.odb
 PIN_ORDER_OUT ?= $(HANDOFF_WORK)/pin_order.csv
 
 pin-order:
@@ -200,7 +209,7 @@ handoff-bad:
 
 	@$(HANDOFF_PYTHON) tests/cases/handoff_gds_empty_partition.py $(HANDOFF)/cre_channel/cre_channel.gds \
 	   $(HANDOFF_CASES)/cre_channel_empty.gds
-	@$(HANDOFF_PYTHON) scripts/handoff/gds_merge.py --routed $(TOP)/6_final.gds --top cre_top \
+	@$(HANDOFF_PYTHON) scripts/handoff/gds_merge.py --routed $(TOP_FINAL)/6_final.gds --top cre_top \
 	   --source $(HANDOFF_CASES)/cre_channel_empty.gds $(call handoff_sram_sources,cre_top) --source $(STDCELL_GDS) \
 	   --out $(HANDOFF_CASES)/cre_top_merged.gds > $(HANDOFF_CASES)/gds_merge.log 2>&1; \
 	 $(call handoff_reject,tests/cases/handoff_gds_empty_partition.py,$(HANDOFF_CASES)/gds_merge.log,^FAIL.*not the routed layout,gds_merge)
@@ -211,7 +220,7 @@ handoff-bad:
 	   $(call handoff_sram_sources,cre_top) --source $(HANDOFF)/cre_channel/cre_channel.gds > $(HANDOFF_CASES)/gds_check.log 2>&1; \
 	 $(call handoff_reject,tests/cases/handoff_gds_empty_partition.py,$(HANDOFF_CASES)/gds_check.log,^FAIL.*cre_channel is referenced but has no layout,gds_check)
 
-	@CASE_IN=$(TOP)/6_final.odb CASE_OUT=$(HANDOFF_CASES)/missing_tap.odb \
+	@CASE_IN=$(TOP_FINAL)/6_final.odb CASE_OUT=$(HANDOFF_CASES)/missing_tap.odb \
 	   $(OPENROAD) -no_splash -exit -threads 1 tests/cases/targets_missing_tap.tcl > $(HANDOFF_CASES)/missing_tap.log 2>&1 \
 	   || { tail -5 $(HANDOFF_CASES)/missing_tap.log; exit 1; }
 	@mkdir -p $(HANDOFF_CASES)/abstract
@@ -244,7 +253,7 @@ handoff-bad:
 	@scripts/handoff/check_files.sh $(HANDOFF_CASES)/views $(HANDOFF_FILES) > $(HANDOFF_CASES)/files.log 2>&1; \
 	 $(call handoff_reject,tests/cases/handoff_empty_view.txt,$(HANDOFF_CASES)/files.log,^FAIL cre_top/cre_top_fast.lib +empty,check_files.sh)
 
-	@CASE_IN=$(TOP)/6_final.odb CASE_OUT=$(HANDOFF_CASES)/south_swap.odb \
+	@CASE_IN=$(TOP_FINAL)/6_final.odb CASE_OUT=$(HANDOFF_CASES)/south_swap.odb \
 	   $(OPENROAD) -no_splash -exit -threads 1 tests/cases/targets_south_swap.tcl > $(HANDOFF_CASES)/south_swap.log 2>&1 \
 	   || { tail -5 $(HANDOFF_CASES)/south_swap.log; exit 1; }
 	@$(MAKE) --no-print-directory pin-order-check PIN_ORDER_ODB=$(HANDOFF_CASES)/south_swap.odb \

@@ -7,7 +7,7 @@ SCAN := build/scan
 
 SCAN_CHANNEL_NETLIST ?= $(CHANNEL)/6_final.v
 SCAN_CHANNEL_REPORT  ?= $(CHANNEL)/reports/scan_chains.rpt
-SCAN_TOP_NETLIST     ?= $(TOP)/6_final.v
+SCAN_TOP_NETLIST     ?= $(TOP_FINAL)/6_final.v
 SCAN_TOP_REPORT      ?= $(TOP)/reports/scan_chains.rpt
 SCAN_BAD_CASES       := $(sort $(wildcard tests/cases/scan_*.txt))
 
@@ -22,7 +22,7 @@ SCAN_TOP     := --level cre_top --netlist $(SCAN_TOP_NETLIST) --report $(SCAN_TO
 scan: scan-sim-channel scan-sim-top scan-sim-bad scan-power-channel scan-power-top
 
 # In the full run the checks wait for both levels' final databases.
-signoff-scan: $(CHANNEL)/views.done $(TOP)/6_final.gds
+signoff-scan: $(CHANNEL)/views.done $(TOP_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory -k scan
 
 signoff: signoff-scan
@@ -70,5 +70,5 @@ scan-power-channel:
 # Verilator takes about 35 minutes and 7 GB to build the top netlist with its
 # bench.
 scan-power-top:
-	scripts/scan/shift_power.sh $(SCAN_TOP) --odb $(TOP)/6_final.odb --spef $(TOP)/6_final.spef \
+	scripts/scan/shift_power.sh $(SCAN_TOP) --odb $(TOP_FINAL)/6_final.odb --spef $(TOP_FINAL)/6_final.spef \
 	  --partition-odb $(CHANNEL)/6_final.odb --partition-spef $(CHANNEL)/6_final.spef --out $(SCAN)/cre_top_power

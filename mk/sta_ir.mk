@@ -13,7 +13,7 @@ signoff: flat-sta ir-maps
 # Under make signoff both levels are built first. Called alone, each target
 # takes the levels as they stand and fails on a missing input.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-flat-sta ir-maps: $(CHANNEL)/views.done $(TOP)/6_final.gds
+flat-sta ir-maps: $(CHANNEL)/views.done $(TOP_FINAL)/6_final.gds
 endif
 
 # -----------------------------------------------------------------------------

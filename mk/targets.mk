@@ -13,8 +13,8 @@ TARGETS_CHANNEL_ODB    ?= $(CHANNEL)/6_final.odb
 TARGETS_CHANNEL_SPEF   ?= $(CHANNEL)/6_final.spef
 TARGETS_CHANNEL_PLACED ?= $(CHANNEL)/3_place.odb
 TARGETS_CHANNEL_LIB    ?= $(CHANNEL)/cre_channel_slow.lib
-TARGETS_TOP_ODB        ?= $(TOP)/6_final.odb
-TARGETS_TOP_SPEF       ?= $(TOP)/6_final.spef
+TARGETS_TOP_ODB        ?= $(TOP_FINAL)/6_final.odb
+TARGETS_TOP_SPEF       ?= $(TOP_FINAL)/6_final.spef
 
 # $(call targets_channel,ODB,SPEF,CLOCK_FILE)
 targets_channel = LEVEL=cre_channel ROUTED_ODB=$(1) ROUTED_SPEF=$(2) \
@@ -49,7 +49,7 @@ check-targets:
 	 grep -q '^RESULT PASS cre_top' $(TARGETS_DIR)/cre_top.rpt
 
 # In the full run the check waits for both levels' final databases and views.
-signoff-targets: $(CHANNEL)/views.done $(TOP)/6_final.gds
+signoff-targets: $(CHANNEL)/views.done $(TOP_FINAL)/6_final.gds
 	$(MAKE) --no-print-directory check-targets
 
 signoff: signoff-targets

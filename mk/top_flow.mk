@@ -70,7 +70,7 @@ $(TOP)/3_place.odb: | $(TOP)/3_5_place_dp.odb
 # -----------------------------------------------------------------------------
 $(eval $(call stage,cre_top,4_cts,3_6_place_repair_timing,Clock tree,$(TOP_FLOW)/gate_split.tcl $(TOP_FLOW)/clock_detour.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/rebuffer_chains.tcl flow/common/post_cts.tcl flow/common/clock_fanout.tcl,$(TOP)/4_cts.odb))
 $(eval $(call stage,cre_top,5_1_grt,4_cts,Global route,$(TOP_FLOW)/scan_tree.tcl $(TOP_FLOW)/buffer_tree.tcl $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/grt_report.tcl flow/common/grt_layers.tcl,$(TOP)/5_1_grt.odb))
-$(eval $(call stage,cre_top,5_2_route,5_1_grt,Detailed route,,$(TOP)/5_2_route.odb))
+$(eval $(call stage,cre_top,5_2_route,5_1_grt,Detailed route,$(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/vss_straps.tcl flow/common/grt_layers.tcl,$(TOP)/5_2_route.odb))
 $(eval $(call stage,cre_top,6_final,5_2_route,Finishing,$(TOP_FLOW)/net_names.tcl,$(TOP)/6_final.gds))
 
 $(TOP)/4_cts.odb: | $(TOP)/3_place.odb
@@ -111,31 +111,3 @@ top-picture: $(TOP)/$(TOP_PICTURE_STAGE).odb
 clean-top-layout:
 	rm -rf $(TOP)/[2-6]_* $(TOP)/.hash/[1-6]_*
 
-# -----------------------------------------------------------------------------
-# ECO on the routed top
-# -----------------------------------------------------------------------------
-# Hold and electrical repair on extracted parasitics, as a flow variant of its
-# own: the routed database stays as routing left it, and the repaired one is
-# finished and streamed beside it.
-TOP_ECO        := build/cre_top_eco
-ECO_HOLD_MARGIN ?= 0.08
-orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cre_top/config.mk \
-  RESULTS_DIR=$(CURDIR)/$(TOP_ECO) LOG_DIR=$(CURDIR)/$(TOP_ECO)/logs \
-  REPORTS_DIR=$(CURDIR)/$(TOP_ECO)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_ECO)/objects \
-  NUM_CORES=$(NUM_CORES)
-
-$(eval $(call stage,cre_top,6_eco,6_final,Finishing,$(TOP_FLOW)/eco.tcl,$(TOP_ECO)/6_final.gds))
-
-$(TOP_ECO)/6_final.gds: | $(TOP)/6_final.gds
-	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)/logs
-	cp $(TOP)/6_final.odb $(TOP_ECO)/eco_in.odb
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/eco_in.sdc
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc
-	$(orfs_eco) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	grep -q 'FLW-1090.*After ECO' $(TOP_ECO)/logs/6_0_eco.log
-	$(orfs_eco) do-6_final.sdc do-6_report do-gds
-
-top-eco: $(TOP_ECO)/6_final.gds
-.PHONY: top-eco

@@ -12,10 +12,14 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # decks take longer in proportion: every tool gets four times its time-out.
 patience = 4
 
+# The routed top's folder; -D top_results=DIR judges another layout.
+[vars]
+top_results = "build/cre_top"
+
 [files]
 synth = "build/cre_top/1_2_yosys.v"
-odb   = "build/cre_top/6_final.odb"
-gds   = "build/cre_top/6_final.gds"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Power

@@ -184,8 +184,25 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed route
 # -----------------------------------------------------------------------------
 # Filler follows routing, so that antenna repair still finds room for diodes.
+# Timing and electrical repair follow in the routing session (route_eco.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/route_eco.tcl
+
+# Margins of the repair after routing (route_eco.tcl), in percent of
+# Liberty's slew and capacitance limits and in ns of setup and hold slack.
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0.08
+export ECO_HOLD_MARGIN  = 0.08
+
+# VSS grid additions (vss_straps.tcl): spacing, least strap height and the
+# TopMetal2 strap width in um, the layers whose straps grow, and the count of
+# partitions, from the west, over which TopMetal2 straps grow.
+export VSS_STRAP_SPACE          = 2.5
+export VSS_STRAP_MIN_HEIGHT     = 300
+export VSS_STRAP_WIDEN          = TopMetal1 TopMetal2
+export VSS_STRAP_TM2_WIDTH      = 24
+export VSS_STRAP_TM2_PARTITIONS = 4
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -1,0 +1,77 @@
+==========================================
+Repair after routing on the top
+==========================================
+
+Run 21 was routed with no violation (``top_route_3``) and judged by
+sign-off at -0.919 ns of setup (``top_signoff_2``), against -0.034 ns at
+its global route. This record explains the gap and gives the repair that
+now follows detailed routing in its own session
+(``flow/cre_top/route_eco.tcl``).
+
+Flow against sign-off
+=====================
+
+The routed database was read in one session with the flow's own SPEF and
+then with sign-off's, both at the slow corner of the functional mode.
+
+=============================================  ==============  ==============
+Figure                                         flow SPEF       sign-off SPEF
+=============================================  ==============  ==============
+Worst setup                                    -0.532 ns       -0.919 ns
+Clock at ``u_bist_ctrl/state[0]``              4.158 ns        4.318 ns
+Clock at ``u_axi_regs/s_axi_rdata[6]``         3.554 ns        3.644 ns
+=============================================  ==============  ==============
+
+The two files are the same extraction of the same rules, line for line,
+except for the capacitance unit: sign-off scales the nominal rules'
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
+does not. That accounts for 0.39 ns of the worst path. The other 0.50 ns was
+lost between global and detailed routing. The launch register of the worst
+path is clocked 0.67 ns after its capture register on either SPEF: its clock
+runs from ``clkbuf_6_30_0_clk_core`` over 1,880 um of Metal4 and Metal5 to a
+wire buffer, and on over 1,020 um more.
+
+The worst path itself runs from the BIST controller's state through the AXI
+read multiplexer, where placement buffers ``sg13g2_buf_1`` and ``buf_2``
+drive 184 and 125 fF.
+
+.. code-block:: text
+
+   11.836 ^ u_bist_ctrl/state[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   15.532 ^ u_axi_regs/_1538_/Y (sg13g2_inv_2)          215 fF
+   16.178 ^ u_axi_regs/place23605/X (sg13g2_buf_2)      125 fF
+   18.099 v u_axi_regs/place23219/X (sg13g2_buf_1)      185 fF
+   18.508 ^ u_axi_regs/s_axi_rdata[6]$_DFFE_PN0P_/D
+   -0.919   slack (VIOLATED)
+
+Repair after routing
+====================
+
+Two tries to repair the routed database in a session of its own failed.
+
+* With ``global_route -start_incremental`` and ``-end_incremental`` around
+  the repair, the global router had not ended after 65 minutes on one thread.
+* With a plain global route, which routed only the 3,994 nets without wires
+  (66 overflows, 2 minutes), the detailed router routed every net again over
+  its wires: 1.19 million violations in its first iteration, and 306,106 at
+  30% of the same iteration when every routed net's guides had been removed.
+
+The detailed router routes only changed nets when it runs again in the
+session that routed the design, as it does for antenna repair. The repair
+therefore runs as the routing stage's last step. It writes the routed
+database as ``5_2_route_before_eco.odb``, extracts it and reads the
+extraction once for each corner with sign-off's capacitance scale, so that
+its repairs see sign-off's figures. It then repairs slew and capacitance,
+setup and hold in the functional mode, and puts delay cells in front of the
+two synchronizer first stages that miss hold in the shift mode
+(``vdd_ch_pgood``, ``rst_cfg_n``). Only the new and resized cells are
+legalised, their nets lose their wires, the global router routes them, and
+the detailed router routes them in the same session. The VSS straps of
+``runs/top_grid_2.rst`` are added last.
+
+Tried on run 21's routed database with the routing stubbed out, the repair
+read -0.919 ns and -0.059 ns of hold before, and +0.084 ns and +0.080 ns
+after, with 29 slew and 7 capacitance misses left by the repair's own
+count. It resized 107 cells for setup, added 194 buffers and resized 247
+cells for slew and capacitance, and added 60 hold buffers. New nets have no
+parasitics until they are routed, so these figures are estimates.
