@@ -75,3 +75,45 @@ after, with 29 slew and 7 capacitance misses left by the repair's own
 count. It resized 107 cells for setup, added 194 buffers and resized 247
 cells for slew and capacitance, and added 60 hold buffers. New nets have no
 parasitics until they are routed, so these figures are estimates.
+
+Run 22
+======
+
+Run 22 routed run 21's global route again with the repair as the routing
+stage's last step (``make top-final``, 12 threads). The detailed route
+repeated run 21's to the violation (55,961 in the first iteration, 0 after
+the tenth, and three antenna rounds), and wrote the routed database as
+``5_2_route_before_eco.odb``. The repair then gave the figures below, by its
+own count on sign-off's scaled extraction.
+
+=============================================  ==============================
+Step                                           Result
+=============================================  ==============================
+Before repair                                  -0.919 ns setup (245 endpoints),
+                                               -0.059 ns hold, 584 slew and 9
+                                               capacitance misses
+Slew and capacitance repair                    247 cells resized, 194 buffers
+Setup repair                                   104 cells resized
+Hold repair                                    60 buffers
+After repair, before routing                   +0.084 ns setup, +0.080 ns hold
+Legalisation                                   596 cells, largest move 565 um
+Nets routed again                              1,384
+Global route of those nets                     7 overflows
+Detailed route in the session                  21,653, 2,121, ... 0 violations
+                                               in 7 iterations (13 minutes)
+=============================================  ==============================
+
+The detailed router routed only the changed nets, as intended. The antenna
+check that follows found 76 nets over the ratio, and antenna repair, which
+routes the nets of its diodes globally again, stopped the detailed router
+with DRT-0352 (input route guides are congested): the global route of the
+repair had been allowed to end with its 7 overflows. The stage failed and
+wrote no routed database, so the repaired top of run 22 exists only in its
+log. The repair's global route now runs without the flow's capacity
+adjustments, which the routed nets' wires make redundant, and with up to 100
+congestion iterations. Tried on run 22's routed database with the detailed
+router stubbed out, it still left 2 overflows, so congestion stays allowed
+and antenna repair after the repair may stop again in the same way. That
+change was not tried in a full routing run, and no repaired top exists.
+
+The largest legalisation move (565 um) was not traced to its cell.

@@ -54,6 +54,19 @@ width counts for more than the added TopMetal1. It breaks the density limit,
 so variant G spreads a smaller widening over the whole row. The worst VSS
 point stays at partition 0 in every variant.
 
+Sign-off of the straps
+======================
+
+The straps were added by hand to run 21's routed database (the routing
+stage that adds them in the flow did not complete, see
+``runs/top_flow_10.rst``), and the result was finished to GDS and judged in
+full (``top_signoff_3``, ``-D top_results=build/cre_top_r22``). The first
+try shorted VDD_AON to VSS on TopMetal2 at (94.8, 37.2) um: the 20 um tall
+via was also put on the VSS ring's 12 um side and reached the VDD_AON ring.
+Vias now go only where the TopMetal2 strap holds them, which leaves 784 of
+the 908. The second try passed the routing and LVS checks and read VDD_AON
+1.27%, VDD_CH 1.25% and VSS 1.25%, so the IR check passes.
+
 What was not checked
 ====================
 

@@ -126,9 +126,13 @@ foreach net [dict values $touched] {
 utl::info FLW 1091 "ECO rerouting [dict size $touched] nets."
 
 # The global router routes only the nets without wires and takes the others'
-# wires as used tracks. Its few overflows are left to the detailed router.
-source [file dirname [file normalize [info script]]]/../common/grt_layers.tcl
-global_route -congestion_iterations 30 -allow_congestion -verbose
+# wires as used tracks, so the flow's capacity adjustments are not applied
+# again. With them it left 7 overflows in run 22, and antenna repair, which
+# reroutes on the same guides, then stopped the detailed router (DRT-0352).
+# Without them 2 overflows remain on run 22's database, so congestion is
+# still allowed here.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+global_route -congestion_iterations 100 -allow_congestion -verbose
 
 # -----------------------------------------------------------------------------
 # Routing of the touched nets

@@ -45,6 +45,8 @@ foreach net [$block getNets] {
             && [$box getDX] <= $strap_min && [$box getDY] <= [ord::microns_to_dbu 20.0]
             && [$box getDX] * [$box getDY] >= [ord::microns_to_dbu 10.0] * [ord::microns_to_dbu 19.0]} {
           set via_master [$box getBlockVia]
+          set via_width  [$box getDX]
+          set via_height [$box getDY]
         }
         continue
       }
@@ -177,10 +179,12 @@ foreach a $tall {
   dict lappend shapes $tm1 $strap
   incr added
 
-  # One via at each VSS TopMetal2 crossing, centred on it
+  # One via at each VSS TopMetal2 crossing that holds it, centred on it.
+  # The ring's 12 um sides do not: the via's TopMetal2 reached the next ring.
   foreach shape [dict get $shapes $tm2] {
     lassign $shape x0 y0 x1 y1 owner
-    if {$owner eq "VSS" && $x0 <= $left && $x1 >= $right && $y0 >= $bottom && $y1 <= $top} {
+    if {$owner eq "VSS" && $x0 <= $left && $x1 >= $right && $y0 >= $bottom && $y1 <= $top
+        && $y1 - $y0 >= $via_height && $right - $left >= $via_width} {
       odb::dbSBox_create $swire $via_master [expr {($left + $right) / 2}] \
         [expr {($y0 + $y1) / 2}] STRIPE
       incr vias
