@@ -117,3 +117,42 @@ and antenna repair after the repair may stop again in the same way. That
 change was not tried in a full routing run, and no repaired top exists.
 
 The largest legalisation move (565 um) was not traced to its cell.
+
+Sign-off of run 21 with the VSS straps
+======================================
+
+With no repaired top, run 21's routed database took the VSS straps by hand
+(``flow/cre_top/vss_straps.tcl`` at commit ``8523e64``), was finished to GDS
+in ``build/cre_top_r22`` and judged in full (``top_signoff_3``, ``signoff
+run signoff/cre_top.toml -j 13 -D top_results=build/cre_top_r22``).
+
+=============================  =========================  =========================
+Check                          ``top_signoff_2``          ``top_signoff_3``
+=============================  =========================  =========================
+Setup, func, slow              -0.919 ns (249)            -0.925 ns (254)
+Hold, func, fast               -0.041 ns (6)              -0.041 ns (6)
+Hold, shift, fast              -0.200 ns (7)              -0.198 ns (7)
+Slew and capacitance pins      12 and 9                   12 and 9
+IR, VDD_AON, VDD_CH, VSS       1.26%, 1.25%, 1.467%       1.27%, 1.25%, 1.25%
+Routing (shorts, spacing)      pass                       pass
+LVS                            not ended                  pass
+DRC                            not ended                  19 TM2.bR markers
+Verdict                        not ended                  not ended (stopped)
+=============================  =========================  =========================
+
+The DRC's back-end deck, which signoff runs with the kit's recommended
+rules, found 19 markers of TM2.bR, one on each widened TopMetal2 strap: lines
+wider than 5 um on a parallel run over 50 um must stand 5 um apart, and the
+straps had been widened to 2.5 um from their neighbours. The front-end,
+well and extra decks found none, and the run was stopped before the
+remaining extra decks ended, so it has no verdict. TopMetal2 straps now keep
+5 um (23.3 um wide, 242,434 um2 added); that layout was judged by ``signoff
+run --only ir,routing`` alone (``top_signoff_3b``): routing passes and IR
+reads VDD_AON 1.27%, VDD_CH 1.25% and VSS 1.26%. Its DRC was not run.
+
+The project's target check (``make check-targets`` with the top's database
+and SPEF of ``build/cre_top_r22``) reads the registers at the partitions'
+ports 0.801, 0.728, 0.767 and 0.548 ns apart against 0.60 ns, and the
+routed partition's utilization at 51.08% against 51.5% to 52.5%.
+Flat timing, ``make ir-maps``, the routed four-state simulation and the
+hand-off views were not run on this database.

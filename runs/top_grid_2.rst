@@ -25,8 +25,8 @@ things, and the detailed routing stage runs it after its repair
   in every group pitch of the north and south bands, 122 straps in all.
 * Each long VSS strap on TopMetal1 grows into the 4 um spaces of the grid,
   keeping 2.5 um to its neighbours (the rule is 1.64 um).
-* Each VSS strap on TopMetal2 over the partition row grows from 20 to 24 um,
-  keeping 2.5 um to its neighbours (the rule is 2.0 um). TopMetal2 already
+* Each VSS strap on TopMetal2 over the partition row grows from 20 to
+  23.3 um, keeping 5 um to its neighbours (TM2.bR, see below). TopMetal2 already
   covers 65% of the die against the kit's global limit of 70% (TM2.d), so the
   straps of the bands keep their width.
 
@@ -65,7 +65,12 @@ try shorted VDD_AON to VSS on TopMetal2 at (94.8, 37.2) um: the 20 um tall
 via was also put on the VSS ring's 12 um side and reached the VDD_AON ring.
 Vias now go only where the TopMetal2 strap holds them, which leaves 784 of
 the 908. The second try passed the routing and LVS checks and read VDD_AON
-1.27%, VDD_CH 1.25% and VSS 1.25%, so the IR check passes.
+1.27%, VDD_CH 1.25% and VSS 1.25%, so the IR check passes. Its DRC found
+19 markers of the kit's recommended rule TM2.bR (5 um between wide lines on
+long runs), one on each widened TopMetal2 strap, so those straps now keep
+5 um to their neighbours and grow to 23.3 um, not 24. With that, sign-off's
+IR and routing checks (``top_signoff_3b``) pass at VDD_AON 1.27%, VDD_CH
+1.25% and VSS 1.26%. The DRC was not run again.
 
 What was not checked
 ====================

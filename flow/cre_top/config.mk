@@ -195,10 +195,12 @@ export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
 
-# VSS grid additions (vss_straps.tcl): spacing, least strap height and the
-# TopMetal2 strap width in um, the layers whose straps grow, and the count of
-# partitions, from the west, over which TopMetal2 straps grow.
+# VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,
+# least strap height and TopMetal2 strap width in um, the layers whose straps
+# grow, and the count of partitions, from the west, over which TopMetal2
+# straps grow.
 export VSS_STRAP_SPACE          = 2.5
+export VSS_STRAP_TM2_SPACE      = 5.0
 export VSS_STRAP_MIN_HEIGHT     = 300
 export VSS_STRAP_WIDEN          = TopMetal1 TopMetal2
 export VSS_STRAP_TM2_WIDTH      = 24

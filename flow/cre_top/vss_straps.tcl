@@ -9,7 +9,8 @@
 # 21 it dropped 1.467% at partition 0 against 1.3%, with VDD_CH and VDD_AON
 # at 1.25% and 1.26% (top_signoff_2). The grid keeps 4 um between straps on
 # TopMetal1 and 6.66 um on TopMetal2, where the rules ask for 1.64 and 2.0.
-# Here every long VSS strap grows into that space, up to the spacing given,
+# Here every long VSS strap grows into that space, up to the spacing given
+# (5 um on TopMetal2, the kit's TM2.bR for wide lines on long runs),
 # and each free TopMetal1 gap between strap groups gets one more VSS strap,
 # joined to every VSS TopMetal2 strap that it crosses. No signal is routed
 # above Metal5, so this can be done on a routed database.
@@ -20,6 +21,7 @@ set tm2   [$tech findLayer TopMetal2]
 set vss   [$block findNet VSS]
 
 set space      [ord::microns_to_dbu $::env(VSS_STRAP_SPACE)]
+set tm2_space  [ord::microns_to_dbu $::env(VSS_STRAP_TM2_SPACE)]
 set strap_min  [ord::microns_to_dbu 10.0]
 set strap_max  [ord::microns_to_dbu 18.0]
 set width_max  [dict create $tm1 [ord::microns_to_dbu 28.0] \
@@ -230,7 +232,8 @@ foreach {layer axis} [list $tm1 x $tm2 y] {
     if {$run < $long_min || $width >= $limit} continue
     if {$axis eq "y" && ($y0 < $region_y0 || $y1 > $region_y1 || $x0 >= $region_x1)} continue
 
-    lassign [free_span [lrange [lindex $list $i] 0 3] $list $axis $space] low high
+    set gap [expr {$axis eq "x" ? $space : $tm2_space}]
+    lassign [free_span [lrange [lindex $list $i] 0 3] $list $axis $gap] low high
     set side [expr {($limit - $width) / 2}]
     set new_low  [expr {max($low, $low_edge - $side)}]
     set new_high [expr {min($high, $high_edge + $side)}]
