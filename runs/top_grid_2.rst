@@ -45,13 +45,14 @@ D: C, TopMetal1 wider, TopMetal2 to 28.3 um everywhere  1.27%    1.25%    1.15% 
 E: C and TopMetal1 wider                                1.27%    1.25%    1.307%   65.2%
 F: E, TopMetal2 to 26 um over partitions 0 and 1        1.27%    1.25%    1.300%   68.0%
 H: E, TopMetal2 to 26 um over partitions 0 to 2         1.27%    1.25%    1.28%    69.2%
-G: E, TopMetal2 to 24 um over the whole row (chosen)    1.27%    1.25%    1.25%    68.7%
+G: E, TopMetal2 to 24 um over the whole row            1.27%    1.25%    1.25%    68.7%
 ======================================================  =======  =======  =======  ==========
 
 Variant D shows that the east-west TopMetal2 straps over the row carry the
 VSS current from the two east taps to the western partitions, and that their
 width counts for more than the added TopMetal1. It breaks the density limit,
-so variant G spreads a smaller widening over the whole row. The worst VSS
+so variant G spreads a smaller widening over the whole row. G was chosen, and
+then held to 23.3 um by TM2.bR (below). The worst VSS
 point stays at partition 0 in every variant.
 
 Sign-off of the straps
