@@ -45,7 +45,7 @@ D: C, TopMetal1 wider, TopMetal2 to 28.3 um everywhere  1.27%    1.25%    1.15% 
 E: C and TopMetal1 wider                                1.27%    1.25%    1.307%   65.2%
 F: E, TopMetal2 to 26 um over partitions 0 and 1        1.27%    1.25%    1.300%   68.0%
 H: E, TopMetal2 to 26 um over partitions 0 to 2         1.27%    1.25%    1.28%    69.2%
-G: E, TopMetal2 to 24 um over the whole row            1.27%    1.25%    1.25%    68.7%
+G: E, TopMetal2 to 24 um over the whole row             1.27%    1.25%    1.25%    68.7%
 ======================================================  =======  =======  =======  ==========
 
 Variant D shows that the east-west TopMetal2 straps over the row carry the
