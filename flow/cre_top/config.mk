@@ -194,6 +194,9 @@ export POST_DETAIL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/route_eco.tcl
 export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
+# Repair rounds at most; a round after the first runs only while the routed
+# result misses.
+export ECO_ROUNDS       = 2
 
 # VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,
 # least strap height and TopMetal2 strap width in um, the layers whose straps

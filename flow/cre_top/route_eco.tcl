@@ -8,7 +8,7 @@
 # session. Started on the routed database in a new session, it routed every
 # net again over its wires (1.19 million violations in the first iteration),
 # and the global router's incremental mode had not ended after an hour.
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
 
 # The routed database is kept as routing left it, for comparison.
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
@@ -54,13 +54,112 @@ report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -dig
   > $::env(REPORTS_DIR)/eco_setup_before.rpt
 
 # -----------------------------------------------------------------------------
-# Repair
+# Legalisation and routing of a repair
 # -----------------------------------------------------------------------------
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
 }
 
+proc eco_unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+    && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# The global router marks guides that cross an overflowing global cell as
+# congested, and the detailed router refuses a database that holds one
+# (DRT-0352). Congestion is allowed for the repair's few nets, so their
+# guides are written again without the mark, and the number is logged.
+proc eco_release_guides {} {
+  set count 0
+  foreach net [$::block getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+    foreach guide $marked {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  utl::info FLW 1092 "$count congested route guides released."
+}
+
+proc eco_route {before} {
+  # Only new and resized cells move in the legalisation. Every other cell
+  # is locked for it and placed again after.
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $before $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets on new, moved or resized cells lose their wires and are routed again.
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    if {[eco_unchanged $before $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 1091 "ECO rerouting [dict size $touched] nets."
+
+  # The global router routes only the nets without wires and takes the
+  # others' wires as used tracks, so the flow's capacity adjustments are not
+  # applied again. With them it left 7 overflows in run 22; without them 2
+  # remain on run 22's database, so congestion is still allowed here.
+  set_global_routing_layer_adjustment Metal2-Metal5 0.0
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+  eco_release_guides
+
+  detailed_route {*}$::all_args
+  # Antenna repair reroutes its nets globally with the mark set again
+  # (run 22 stopped here), so the guides are released before each route.
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    eco_release_guides
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+}
+
+proc eco_clean {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
+# -----------------------------------------------------------------------------
+# Round 1: repair on the routed extraction
+# -----------------------------------------------------------------------------
+set before [eco_snapshot]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
@@ -84,65 +183,24 @@ foreach {pin cells} {
       -buffer_name $name -net_name ${name}_net
   }
 }
-
-# Only new and resized cells move in the legalisation. Every other cell
-# is locked for it and placed again after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets on new, moved or resized cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 1091 "ECO rerouting [dict size $touched] nets."
-
-# The global router routes only the nets without wires and takes the others'
-# wires as used tracks, so the flow's capacity adjustments are not applied
-# again. With them it left 7 overflows in run 22, and antenna repair, which
-# reroutes on the same guides, then stopped the detailed router (DRT-0352).
-# Without them 2 overflows remain on run 22's database, so congestion is
-# still allowed here.
-set_global_routing_layer_adjustment Metal2-Metal5 0.0
-global_route -congestion_iterations 100 -allow_congestion -verbose
+eco_route $before
+read_extraction 5_2_route_eco_1
+report_state "After ECO round 1"
 
 # -----------------------------------------------------------------------------
-# Routing of the touched nets
+# Further rounds on the extraction of the repaired routing
 # -----------------------------------------------------------------------------
-detailed_route {*}$::all_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$::all_args
-  incr rounds
+# Round 1 judges its new nets by estimates (EST-0027). Where its routed
+# result still misses, the next round repairs on the new extraction.
+for {set round 2} {$round <= $::env(ECO_ROUNDS) && ![eco_clean]} {incr round} {
+  set before [eco_snapshot]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  report_state "Repaired in round $round"
+  eco_route $before
+  read_extraction 5_2_route_eco_$round
+  report_state "After ECO round $round"
 }
 
 # VSS straps above the routing
