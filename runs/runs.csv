@@ -80,3 +80,4 @@ top_signoff_2,2ea1842,cre_top,sign-off (partial),-0.919,-54.5,-0.200,,,,setup fu
 top_route_4,20040ed,cre_top,detailed route with repair (failed),,,,7,0,,run 21's global route routed again at 12 threads (same 55961 violations in the first iteration); repair on sign-off's scaled extraction +0.084/+0.080 ns by its own count; 1384 nets routed in the session to 0 violations; antenna repair then stopped the router (DRT-0352) and no database was written
 top_signoff_3,8523e64,cre_top,sign-off of run 21 with VSS straps,-0.925,-56.2,-0.198,,,,straps added by vss_straps.tcl by hand on run 21's routed database (build/cre_top_r22); IR VDD_AON 1.27% VDD_CH 1.25% VSS 1.25%; routing and LVS pass; DRC 19 TM2.bR on the widened TopMetal2 straps; stopped before the last DRC decks ended; slack and electrical as top_signoff_2
 top_signoff_3b,4c80bde,cre_top,sign-off --only ir and routing,,,,,,,run 21 with the VSS straps keeping 5 um on TopMetal2 (TM2.bR); IR VDD_AON 1.27% VDD_CH 1.25% VSS 1.26%; routing passes; DRC not run
+ir_maps_8,98123fa,cre_top,IR maps,,,,,,,make ir-maps on run 21 with the VSS straps at 5 um on TopMetal2 (build/cre_top_r22 of top_signoff_3b); 85.3 mW a partition and 114 mW of top cells; VDD_AON 2.121% VDD_CH 1.733% VSS 1.871%; summed with the partition VDD_CH 1.845% and VSS 1.955% against 1.6%
