@@ -195,8 +195,13 @@ export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
 # Repair rounds at most; a round after the first runs only while the routed
-# result misses.
-export ECO_ROUNDS       = 2
+# result misses. 0 leaves the routed top unrepaired and adds only the straps.
+# Run 23 ran two rounds and ended worse than it started (-1.474 ns against
+# -0.919 ns by the flow's scaled extraction): the first round sized its new
+# buffers on wire-load models (EST-0027), and left buf_1 repeaters driving
+# nets of up to 1.77 mm. The repair stays off until its new nets are judged
+# with wire estimates.
+export ECO_ROUNDS       = 0
 
 # VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,
 # least strap height and TopMetal2 strap width in um, the layers whose straps

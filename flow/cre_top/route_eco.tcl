@@ -159,33 +159,35 @@ proc eco_clean {} {
 # -----------------------------------------------------------------------------
 # Round 1: repair on the routed extraction
 # -----------------------------------------------------------------------------
-set before [eco_snapshot]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-report_state "Repaired"
+if {$::env(ECO_ROUNDS) >= 1} {
+  set before [eco_snapshot]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  report_state "Repaired"
 
-# Shift-mode hold at the synchronizers' first stages
-# In shift mode vdd_ch_pgood and rst_cfg_n carry the other ports' budgets,
-# with hold checked from an arrival at the mean clock latency, and missed
-# by 0.200 and 0.011 ns at fast (top_signoff_2). The functional mode leaves
-# them to their synchronizers, so no repair sees these paths. Delay cells
-# in front of the first stage add the hold time, and their setup slack is
-# most of a clock period in both modes.
-set count 0
-foreach {pin cells} {
-  u_pwrseq/u_pgood_sync/stage1$_DFF_PN0_/D 2
-  u_cfg_reset_sync/stage1$_DFF_P_/D        1
-} {
-  for {set i 0} {$i < $cells} {incr i} {
-    set name "shift_hold_[incr count]"
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-      -buffer_name $name -net_name ${name}_net
+  # Shift-mode hold at the synchronizers' first stages
+  # In shift mode vdd_ch_pgood and rst_cfg_n carry the other ports' budgets,
+  # with hold checked from an arrival at the mean clock latency, and missed
+  # by 0.200 and 0.011 ns at fast (top_signoff_2). The functional mode leaves
+  # them to their synchronizers, so no repair sees these paths. Delay cells
+  # in front of the first stage add the hold time, and their setup slack is
+  # most of a clock period in both modes.
+  set count 0
+  foreach {pin cells} {
+    u_pwrseq/u_pgood_sync/stage1$_DFF_PN0_/D 2
+    u_cfg_reset_sync/stage1$_DFF_P_/D        1
+  } {
+    for {set i 0} {$i < $cells} {incr i} {
+      set name "shift_hold_[incr count]"
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name ${name}_net
+    }
   }
+  eco_route $before
+  read_extraction 5_2_route_eco_1
+  report_state "After ECO round 1"
 }
-eco_route $before
-read_extraction 5_2_route_eco_1
-report_state "After ECO round 1"
 
 # -----------------------------------------------------------------------------
 # Further rounds on the extraction of the repaired routing
