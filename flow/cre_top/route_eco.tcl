@@ -10,6 +10,16 @@
 # and the global router's incremental mode had not ended after an hour.
 set ::block [ord::get_db_block]
 
+# Without repair rounds the stage adds only the VSS straps. The extraction
+# below drops the detailed router's patches from the wires, so that the
+# written database then breaks the minimum area rule wherever a patch stood
+# (14,264 Metal2 markers in sign-off's routing check of run 23). A repair
+# round must keep the patches before it is used again.
+if {$::env(ECO_ROUNDS) == 0} {
+  source [file dirname [file normalize [info script]]]/vss_straps.tcl
+  return
+}
+
 # The routed database is kept as routing left it, for comparison.
 write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
