@@ -81,3 +81,4 @@ top_route_4,20040ed,cre_top,detailed route with repair (failed),,,,7,0,,run 21's
 top_signoff_3,8523e64,cre_top,sign-off of run 21 with VSS straps,-0.925,-56.2,-0.198,,,,straps added by vss_straps.tcl by hand on run 21's routed database (build/cre_top_r22); IR VDD_AON 1.27% VDD_CH 1.25% VSS 1.25%; routing and LVS pass; DRC 19 TM2.bR on the widened TopMetal2 straps; stopped before the last DRC decks ended; slack and electrical as top_signoff_2
 top_signoff_3b,4c80bde,cre_top,sign-off --only ir and routing,,,,,,,run 21 with the VSS straps keeping 5 um on TopMetal2 (TM2.bR); IR VDD_AON 1.27% VDD_CH 1.25% VSS 1.26%; routing passes; DRC not run
 ir_maps_8,98123fa,cre_top,IR maps,,,,,,,make ir-maps on run 21 with the VSS straps at 5 um on TopMetal2 (build/cre_top_r22 of top_signoff_3b); 85.3 mW a partition and 114 mW of top cells; VDD_AON 2.121% VDD_CH 1.733% VSS 1.871%; summed with the partition VDD_CH 1.845% and VSS 1.955% against 1.6%
+flat_sta_2,994144c,both,flat timing,-0.982,-74.3,-0.340,,,,make flat-sta (scripts/sta/flat_sta.sh) on run 21 with the VSS straps (build/cre_top_r22) and channel_route_7; hold func -0.058 slow -0.136 fast and shift -0.340 slow -0.293 fast; the view session reads -0.925 setup and -0.042 hold at fast; one partition output path -0.091 flat against +0.045 with the view (load on its output buffer differs between sessions; not traced)
