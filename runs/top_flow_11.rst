@@ -25,7 +25,7 @@ repaired routing while the first round's result still misses.
 Run 23
 ======
 
-``make top-final NUM_CORES=8 TOP_ROUTE_CORES=12`` at commit ``e6d41fb``
+``make top-final NUM_CORES=8 TOP_ROUTE_CORES=12`` at commit ``e6d41fb`` (``top_route_5``)
 routed run 21's global route again (2 h 32 min for routing and finishing).
 The detailed route repeated run 21's to the violation (55,961 in the first
 iteration, 0 after the tenth, then its antenna repair rounds). The figures below are
@@ -105,3 +105,13 @@ top-final`` is expected to give run 21's routed top with the straps, which is
 the layout of ``build/cre_top_r22``; that has not been shown by a run of the
 flow. A repair round can be used again once its new nets are judged with
 wire estimates and the patches are kept.
+
+One step towards that was tried on run 21's routed database without routing.
+With the placement estimate made the resizer's source (``estimate_parasitics
+-placement``) and the scaled extraction read again over it, the timer read
+-0.919 ns as before, and the slew and capacitance repair then chose
+``sg13g2_buf_8`` repeaters for its long wires (130 new cells on nets over
+400 um) where run 23 had ``sg13g2_buf_1``. The same timer read -2.403 ns of
+setup after that repair, on the estimates of the new nets, which are
+pessimistic here (-1.269 ns with every net estimated, against -0.919 ns
+extracted). It was not routed, so it is no result.
