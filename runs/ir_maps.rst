@@ -133,3 +133,31 @@ gives with the partition bench's own port rates, against 54.73 mW simulated
 the partition's abstract and the SRAMs' typical model. The grid of commit
 ``20a57c9`` (deeper north taps, VSS TopMetal2 straps of 20 um) is not yet in
 a routed top.
+
+Routed top with the VSS straps (run ir_maps_8)
+----------------------------------------------
+
+``scripts/ir/ir_maps.sh`` with ``TOP_RESULTS=build/cre_top_r22`` (run 21's
+routed top with the VSS straps of ``runs/top_grid_2.rst``, judged as
+``top_signoff_5``) and the partition of ``channel_route_7``, with the script's
+own power: 85.3 mW a partition and 114 mW for the top's cells. The pictures
+``ir_cre_*.png`` and ``ir_sum_*.png`` in this folder are from this run.
+
+=========================  ===========  ===========  =============
+Figure                     ir_maps_7    ir_maps_8    Limit
+=========================  ===========  ===========  =============
+Partition VDD / VSS        0.120/0.125  0.112/0.114  0.3%
+Top VDD_AON                2.377%       2.121%       1.3%
+Top VDD_CH                 1.964%       1.733%       1.3%
+Top VSS                    2.679%       1.871%       1.3%
+Sum VDD_CH                 2.084%       1.845%       1.6%
+Sum VSS                    2.804%       1.955%       1.6%
+=========================  ===========  ===========  =============
+
+The straps took 0.81 points off VSS, and the run 21 top took 0.26 off
+VDD_AON against ``top_route_2``. Every top rail still misses its share at
+this power, worst at partition 0 and along the south band's west end, the
+points farthest from the three north and two east taps; sign-off, with its
+simulated power (61.5 mW a partition), reads 1.27%, 1.25% and 1.26% on the
+same layout. The east taps carry most of the current (VSS 153.0 and 124.8 mA,
+the north taps 27 to 40 mA).
