@@ -95,6 +95,24 @@ figure that had been reported. The figures below are from its log.
   says (the same failures from seeds 1 and 2 and from all ones).
 * DRC, LVS and IR had not ended when the run was stopped.
 
+Sign-off of run 21 with the straps (``top_signoff_5``)
+======================================================
+
+``signoff run signoff/cre_top.toml -j 13 -D top_results=build/cre_top_r22``
+judged run 21's routed top with the VSS straps at 5 um on TopMetal2 (the
+layout of ``top_signoff_3b``) in full, in 54 minutes, most of them in DRC.
+
+* SIGNOFF FAIL: the record check failed, since ``runs/signoff.csv`` still
+  held the figures of ``top_signoff_1``; slack, electrical and the gate-level
+  simulation are open on their pending rows.
+* DRC: all three decks pass, with the note that density was not checked.
+  The 19 TM2.bR markers of ``top_signoff_3`` are gone.
+* LVS, routing, antennas, IR (VDD_AON 1.27%, VDD_CH 1.25%, VSS 1.26%),
+  clocks, crossings, power, equivalence and every other check pass.
+* Slack and electrical read as in ``top_signoff_3``: -0.925 ns setup (254
+  endpoints), -0.041 ns hold at fast in func, -0.164 to -0.198 ns in shift
+  on ``vdd_ch_pgood``, 12 slew and 9 capacitance pins at slow.
+
 The flow since run 23
 =====================
 
