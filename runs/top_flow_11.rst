@@ -109,6 +109,10 @@ layout of ``top_signoff_3b``) in full, in 54 minutes, most of them in DRC.
   The 19 TM2.bR markers of ``top_signoff_3`` are gone.
 * LVS, routing, antennas, IR (VDD_AON 1.27%, VDD_CH 1.25%, VSS 1.26%),
   clocks, crossings, power, equivalence and every other check pass.
+* ``runs/signoff.csv`` now holds this layout's figures for the top,
+  written by ``signoff run --record`` in three runs with ``--only`` (the
+  bench, timing and power groups; placement, parasitics and exceptions; and
+  routing), so that the record check compares against them.
 * Slack and electrical read as in ``top_signoff_3``: -0.925 ns setup (254
   endpoints), -0.041 ns hold at fast in func, -0.164 to -0.198 ns in shift
   on ``vdd_ch_pgood``, 12 slew and 9 capacitance pins at slow.
@@ -118,10 +122,12 @@ The flow since run 23
 
 ``ECO_ROUNDS`` is 0 in the top's configuration, and with it the routing
 stage adds only the VSS straps and extracts nothing, so that the patches
-stay. Since the detailed route repeats run 21's at 12 threads, ``make
-top-final`` is expected to give run 21's routed top with the straps, which is
-the layout of ``build/cre_top_r22``; that has not been shown by a run of the
-flow. A repair round can be used again once its new nets are judged with
+stay. Run 24 (``make top-final NUM_CORES=8 TOP_ROUTE_CORES=12`` at commit
+``9fd29d9``, ``top_route_6``) routed run 21's global route again in 71
+minutes and finished it: its final DEF and netlist equal those of
+``build/cre_top_r22``, which ``top_signoff_5`` judged, line for line apart
+from the DEF's date. The flow's top is therefore the layout of
+``top_signoff_5``. A repair round can be used again once its new nets are judged with
 wire estimates and the patches are kept.
 
 One step towards that was tried on run 21's routed database without routing.

@@ -82,3 +82,8 @@ The drop figures of this table are for the grid added to the routed database
 of run 21 before its repair after routing, which adds about 450 buffers and
 resizes about 350 cells. The sign-off run of the repaired top gives the
 figures that count.
+
+The layout with the straps at 5 um was later judged in full
+(``top_signoff_5``, ``runs/top_flow_11.rst``): DRC passes on all three decks,
+with density not checked, and IR reads VDD_AON 1.27%, VDD_CH 1.25% and VSS
+1.26%.
