@@ -87,3 +87,4 @@ top_signoff_4,e6d41fb,cre_top,sign-off of run 23 (stopped),-1.474,-38.5,-0.093,,
 fourstate_routed_1,994144c,both,four-state simulation of the routed netlists,,,,,,,make fourstate-sim on build/cre_top_r22/6_final.v (run 21 with the VSS straps) and the partition of channel_route_7; FOURSTATE PASS: 7073 always-on elements and 577 output bits with 0 unknown element-cycles over 8314 cycles (3495 with VDD_CH off); 0 partition input bit-cycles high with the rail off; clamps opened 2 times and partition resets asserted 2 times each with 0 order violations; 16 pages (15 relocated and 1 to the decoder) all ended
 top_signoff_5,994144c,cre_top,sign-off of run 21 with the VSS straps at 5 um,-0.925,-56.2,-0.198,,0,1068500,signoff run -j 13 -D top_results=build/cre_top_r22: SIGNOFF FAIL (record; open: gatesim slack electrical); DRC 3 of 3 decks pass (density not checked); LVS routing IR (VDD_AON 1.27% VDD_CH 1.25% VSS 1.26%) clocks crossings and all others pass; hold func fast -0.041 on dec_rx_data; shift hold -0.164 to -0.198 on vdd_ch_pgood; 12 slew and 9 capacitance pins at slow; record failed on figures of top_signoff_1
 top_route_6,9fd29d9,cre_top,detailed route and finishing,-0.925,-56.2,-0.198,,0,,run 24: make top-final at 12 routing threads with ECO_ROUNDS = 0; routing stage 71 min; the straps of vss_straps.tcl only; final DEF and netlist equal to build/cre_top_r22 apart from the DEF date; figures are those of top_signoff_5 on that layout
+handoff_1,ed4ce9c,both,hand-off views,,,,,,,make handoff -j 3 HANDOFF_THREADS=4 on the flow top of run 24 (top_route_6) and the partition of channel_route_7: RESULT PASS 26 views; GDS of both levels stand alone (SRAMs merged from the kit; same polygons and labels as the routed layouts); supply pins on TopMetal1 and TopMetal2; netlists fully annotated by the typical SPEF; pin order equals doc/pin_order.csv; 7 minutes
