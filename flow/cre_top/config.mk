@@ -196,12 +196,17 @@ export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
 # Repair rounds at most; a round after the first runs only while the routed
 # result misses. 0 leaves the routed top unrepaired and adds only the straps.
-# Run 23 ran two rounds and ended worse than it started (-1.474 ns against
-# -0.919 ns by the flow's scaled extraction): the first round sized its new
-# buffers on wire-load models (EST-0027), and left buf_1 repeaters driving
-# nets of up to 1.77 mm. The repair stays off until its new nets are judged
-# with wire estimates.
-export ECO_ROUNDS       = 0
+# Run 23 ran two rounds of buffering repair and ended worse than it started
+# (-1.474 ns against -0.919 ns by the flow's scaled extraction): the first
+# round sized its new buffers on wire-load models (EST-0027), and left buf_1
+# repeaters driving nets of up to 1.77 mm. The repair therefore sizes the
+# routed cells and adds no repeater (ECO_SIZE_ONLY = 1): a resized cell keeps
+# its nets and their extracted parasitics. Only hold and the electrical
+# misses at SRAM outputs get new cells, each beside the pin it serves. The
+# extraction runs in a session of its own on a copy of the database, since
+# extracting in the routing session dropped the router's patches.
+export ECO_ROUNDS       = 1
+export ECO_SIZE_ONLY    = 1
 
 # VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,
 # least strap height and TopMetal2 strap width in um, the layers whose straps

@@ -1,0 +1,369 @@
+# =============================================================================
+# eco_procs.tcl
+# Procedures of the repair after routing (route_eco.tcl)
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+# Extraction in the routing session dropped the detailed router's patches
+# from the wires (14,264 Metal2 minimum-area markers in sign-off's routing
+# check of run 23). The database is therefore written to a copy, extracted
+# there by eco_extract.tcl in a session of its own, and the routing session
+# only reads the SPEF back. Sign-off takes its slow and fast parasitics from
+# the nominal extraction rules with the capacitance scaled by 1.12 and 0.88;
+# eco_extract.tcl writes the same scaling, so that the repair sees the
+# sign-off figures and not those of the flow's unscaled extraction (0.39 ns
+# apart on run 21's worst path).
+proc eco_read_extraction {stem} {
+  set odb $::env(RESULTS_DIR)/$stem.odb
+  write_db $odb
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set script [file join $::eco_dir eco_extract.tcl]
+  set ::env(ECO_ODB)  $odb
+  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/$stem
+  # A failed extraction is reported and returns 0: the stage then keeps the
+  # routing that it has, and sign-off judges it.
+  if {[catch {exec $openroad -no_splash -exit -threads $::env(NUM_CORES) $script \
+               > $::env(LOG_DIR)/5_2_route_$stem.log 2>@1} err]} {
+    utl::warn FLW 1093 "Extraction of $stem failed: $err (see $::env(LOG_DIR)/5_2_route_$stem.log)"
+    return 0
+  }
+  file delete $odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+  return 1
+}
+
+proc eco_report_state {label} {
+  utl::info FLW 1090 [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns, %d slew, %d capacitance misses." \
+    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [sta::endpoint_violation_count max] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_clean {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
+# -----------------------------------------------------------------------------
+# Which cells changed
+# -----------------------------------------------------------------------------
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+proc eco_unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+    && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# -----------------------------------------------------------------------------
+# Electrical misses
+# -----------------------------------------------------------------------------
+# The pins over a slew or capacitance limit, read from STA's report. A line
+# that names a pin the database does not hold stops the repair.
+proc eco_limit_pins {} {
+  set file $::env(REPORTS_DIR)/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
+
+proc eco_iterm {pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set mterm [string range $pin [expr {$slash + 1}] end]
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 1094 "Pin $pin of the limit report is not in the database."
+  }
+  return [$inst findITerm $mterm]
+}
+
+# The strongest cell of the same function: sg13g2 cells differ in drive
+# only by the number after the last underscore.
+proc eco_strongest {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  foreach candidate {16 12 8 4 2} {
+    if {$candidate <= $drive} {
+      return ""
+    }
+    set cell [get_lib_cells -quiet */${base}_$candidate]
+    if {[llength $cell] > 0} {
+      return [lindex $cell 0]
+    }
+  }
+  return ""
+}
+
+# The driver of each net over a limit takes the strongest cell of its
+# function. An SRAM output cannot be sized: it gets a buffer beside its pin,
+# so that the SRAM drives only the short net to it.
+proc eco_electrical {} {
+  set drivers [dict create]
+  foreach pin [eco_limit_pins] {
+    set net [[eco_iterm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+      }
+    }
+  }
+  set sized 0
+  set buffered 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - 4000}]]
+      set net_name [[$iterm getNet] getName]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+        -location [list $x $y] -buffer_name eco_sram_out_[incr buffered] \
+        -net_name eco_sram_out_${buffered}_net
+    } else {
+      set cell [eco_strongest [$master getName]]
+      if {$cell ne ""} {
+        replace_cell [get_cells [$inst getName]] $cell
+        incr sized
+      }
+    }
+  }
+  utl::info FLW 1095 "Electrical repair: [dict size $drivers] drivers, $sized sized up, $buffered SRAM outputs buffered."
+
+  # Where the strongest driver is still too slow at a pin, the net is split:
+  # on a net into an SRAM input a buffer beside that pin drives the net's
+  # loads, and elsewhere a repeater of the strongest drive is asked for
+  # halfway between the driver and its loads. The channels between the
+  # partitions hold no rows, so a repeater asked for there is legalised
+  # into the nearest band (u_axi_regs/net29683 on run 21's layout).
+  set split [dict create]
+  foreach pin [eco_limit_pins] {
+    set iterm [eco_iterm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [dict exists $split [$net getName]]} {
+      continue
+    }
+    dict set split [$net getName] $iterm
+  }
+  set count 0
+  dict for {net_name iterm} $split {
+    set inst [$iterm getInst]
+    set name eco_split_[incr count]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - 4000}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    } else {
+      set net [$iterm getNet]
+      set sx 0
+      set sy 0
+      set loads 0
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] ok x y
+        if {[$other isOutputSignal]} {
+          set dx $x
+          set dy $y
+        } else {
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr loads
+        }
+      }
+      set x [ord::dbu_to_microns [expr {($dx + $sx / $loads) / 2}]]
+      set y [ord::dbu_to_microns [expr {($dy + $sy / $loads) / 2}]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+  }
+  utl::info FLW 1098 "Electrical repair: $count nets split."
+}
+
+# -----------------------------------------------------------------------------
+# Legalisation and routing of a repair
+# -----------------------------------------------------------------------------
+# The global router marks guides that cross an overflowing global cell as
+# congested, and the detailed router refuses a database that holds one
+# (DRT-0352). Congestion is allowed for the repair's few nets, so their
+# guides are written again without the mark, and the number is logged.
+proc eco_release_guides {} {
+  set count 0
+  foreach net [$::block getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+    foreach guide $marked {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  utl::info FLW 1092 "$count congested route guides released."
+}
+
+# Cells that the repair left alone are locked for the legalisation, except
+# those within 20 um of a new or resized cell: with every other cell locked,
+# run 23's legaliser moved new cells by up to 565 um.
+set ::eco_neighbour_um 20.0
+
+proc eco_legalise {before} {
+  set reach [ord::microns_to_dbu $::eco_neighbour_um]
+  set changed {}
+  foreach inst [$::block getInsts] {
+    if {![eco_unchanged $before $inst]} {
+      set box [$inst getBBox]
+      lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set free 0
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![eco_unchanged $before $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach area $changed {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      incr free
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 1096 "Legalising [llength $changed] changed cells with $free neighbours free."
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc eco_route {before} {
+  eco_legalise $before
+
+  # Nets on new, moved or resized cells lose their wires and are routed again.
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    if {[eco_unchanged $before $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 1091 "ECO rerouting [dict size $touched] nets."
+
+  # The global router routes only the nets without wires and takes the
+  # others' wires as used tracks, so the flow's capacity adjustments are not
+  # applied again. With them it left 7 overflows in run 22; without them 2
+  # remain on run 22's database, so congestion is still allowed here.
+  set_global_routing_layer_adjustment Metal2-Metal5 0.0
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+  eco_release_guides
+
+  detailed_route {*}$::all_args
+  # Antenna repair reroutes its nets globally with the mark set again
+  # (run 22 stopped here), so the guides are released before each route.
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    eco_release_guides
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+}
+
+# -----------------------------------------------------------------------------
+# One round of repair
+# -----------------------------------------------------------------------------
+# With ECO_SIZE_ONLY, setup is repaired by sizing the routed cells only: a
+# resized cell keeps its nets, whose extracted parasitics stay valid, where
+# a new repeater's nets are judged on wire-load models (EST-0027). On the
+# routed top of run 21 with sign-off's parasitics this took setup from
+# -0.925 ns to +0.050 ns by resizing 97 cells. Hold buffers are new cells
+# too, but each stands beside the pin that it delays.
+proc eco_repair {} {
+  if {$::env(ECO_SIZE_ONLY)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    # Hold comes before the electrical repair: once a long net is split,
+    # each timing update routes the new nets globally through congested
+    # cells again (GRT-0273), and the hold repair's many updates then took
+    # minutes each on the routed top.
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+    eco_electrical
+  } else {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  }
+}
+
+# Shift-mode hold at the synchronizers' first stages
+# In shift mode vdd_ch_pgood and rst_cfg_n carry the other ports' budgets,
+# with hold checked from an arrival at the mean clock latency, and missed
+# by 0.164 to 0.198 ns and 0.011 ns (top_signoff_5, top_signoff_2). The
+# functional mode leaves them to their synchronizers, so no repair sees these
+# paths. Delay cells in front of the first stage add the hold time, and their
+# setup slack is most of a clock period in both modes.
+proc eco_shift_hold {} {
+  set count 0
+  foreach {pin cells} {
+    u_pwrseq/u_pgood_sync/stage1$_DFF_PN0_/D 2
+    u_cfg_reset_sync/stage1$_DFF_P_/D        1
+  } {
+    for {set i 0} {$i < $cells} {incr i} {
+      set name "shift_hold_[incr count]"
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name ${name}_net
+    }
+  }
+}
