@@ -192,6 +192,8 @@ export POST_DETAIL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/route_eco.tcl
 # Margins of the repair after routing (route_eco.tcl), in percent of
 # Liberty's slew and capacitance limits and in ns of setup and hold slack.
 export ECO_SLEW_MARGIN  = 10
+# The kit's 2.507 ns transition limit less ECO_SLEW_MARGIN
+export ECO_MAX_TRANSITION = 2.25
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
 # Repair rounds at most; a round after the first runs only while the routed

@@ -84,8 +84,20 @@ proc eco_limit_pins {} {
   return [lsort -unique $pins]
 }
 
-proc eco_iterm {pin} {
+# The database object of a reported pin: an instance pin, or a port of the
+# top when the name holds no divider.
+proc eco_pin {pin} {
   set slash [string last / $pin]
+  if {$slash < 0} {
+    set bterm [$::block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$bterm eq "NULL"} {
+      utl::error FLW 1094 "Pin $pin of the limit report is not in the database."
+    }
+    return $bterm
+  }
   set inst_name [string range $pin 0 [expr {$slash - 1}]]
   set mterm [string range $pin [expr {$slash + 1}] end]
   set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -120,9 +132,13 @@ proc eco_strongest {master} {
 # function. An SRAM output cannot be sized: it gets a buffer beside its pin,
 # so that the SRAM drives only the short net to it.
 proc eco_electrical {} {
+  # The flow repairs to its own 1.2 ns (TOP_MAX_TRANSITION); the repair
+  # after routing works to sign-off's, the kit's limit less ECO_SLEW_MARGIN
+  # (ECO_MAX_TRANSITION), so that it changes only what sign-off would fail.
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
   set drivers [dict create]
   foreach pin [eco_limit_pins] {
-    set net [[eco_iterm $pin] getNet]
+    set net [[eco_pin $pin] getNet]
     if {$net eq "NULL"} {
       continue
     }
@@ -161,9 +177,15 @@ proc eco_electrical {} {
   # halfway between the driver and its loads. The channels between the
   # partitions hold no rows, so a repeater asked for there is legalised
   # into the nearest band (u_axi_regs/net29683 on run 21's layout).
+  # A top port over a limit is left to the report: a chip's own load and
+  # pad decide its transition.
   set split [dict create]
   foreach pin [eco_limit_pins] {
-    set iterm [eco_iterm $pin]
+    if {[string first / $pin] < 0} {
+      utl::warn FLW 1100 "Port $pin is over a limit and left to the report."
+      continue
+    }
+    set iterm [eco_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || [dict exists $split [$net getName]]} {
       continue
@@ -332,18 +354,38 @@ proc eco_route {before} {
 # too, but each stands beside the pin that it delays.
 proc eco_repair {} {
   if {$::env(ECO_SIZE_ONLY)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
-      -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    eco_step "setup sizing" {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
     # Hold comes before the electrical repair: once a long net is split,
     # each timing update routes the new nets globally through congested
     # cells again (GRT-0273), and the hold repair's many updates then took
     # minutes each on the routed top.
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-    eco_electrical
+    eco_step "hold" {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+    }
+    eco_step "electrical" {
+      eco_electrical
+    }
   } else {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+    eco_step "design" {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    }
+    eco_step "setup" {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    }
+    eco_step "hold" {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+    }
+  }
+}
+
+# Each step of a repair stands alone: an error in one is reported, the
+# changes made so far are kept, and the next step runs.
+proc eco_step {label body} {
+  if {[catch {uplevel 1 $body} err]} {
+    utl::warn FLW 1099 "Repair step '$label' stopped: $err"
   }
 }
 

@@ -32,18 +32,17 @@ if {$extracted} {
 # -----------------------------------------------------------------------------
 # Rounds of repair, each on the extraction of the routing before it
 # -----------------------------------------------------------------------------
-# An error inside a repair is reported, and the changes made up to it are
-# routed, so that the database stays whole; sign-off then judges the result.
+# An error inside a repair step is reported (eco_step), and the changes made
+# up to it are routed, so that the database stays whole; sign-off then
+# judges the result.
 for {set round 1} {$extracted && $round <= $::env(ECO_ROUNDS) && ![eco_clean]} {incr round} {
   set before [eco_snapshot]
-  if {[catch {
-    eco_repair
-    if {$round == 1} {
+  if {$round == 1} {
+    eco_step "shift hold" {
       eco_shift_hold
     }
-  } err]} {
-    utl::warn FLW 1099 "Repair in round $round stopped: $err"
   }
+  eco_repair
   eco_report_state "Repaired in round $round"
   eco_route $before
   set extracted [eco_read_extraction 5_2_route_eco_$round]
