@@ -88,3 +88,7 @@ fourstate_routed_1,994144c,both,four-state simulation of the routed netlists,,,,
 top_signoff_5,994144c,cre_top,sign-off of run 21 with the VSS straps at 5 um,-0.925,-56.2,-0.198,,0,1068500,signoff run -j 13 -D top_results=build/cre_top_r22: SIGNOFF FAIL (record; open: gatesim slack electrical); DRC 3 of 3 decks pass (density not checked); LVS routing IR (VDD_AON 1.27% VDD_CH 1.25% VSS 1.26%) clocks crossings and all others pass; hold func fast -0.041 on dec_rx_data; shift hold -0.164 to -0.198 on vdd_ch_pgood; 12 slew and 9 capacitance pins at slow; record failed on figures of top_signoff_1
 top_route_6,9fd29d9,cre_top,detailed route and finishing,-0.925,-56.2,-0.198,,0,,run 24: make top-final at 12 routing threads with ECO_ROUNDS = 0; routing stage 71 min; the straps of vss_straps.tcl only; final DEF and netlist equal to build/cre_top_r22 apart from the DEF date; figures are those of top_signoff_5 on that layout
 handoff_1,ed4ce9c,both,hand-off views,,,,,,,make handoff -j 3 HANDOFF_THREADS=4 on the flow top of run 24 (top_route_6) and the partition of channel_route_7: RESULT PASS 26 views; GDS of both levels stand alone (SRAMs merged from the kit; same polygons and labels as the routed layouts); supply pins on TopMetal1 and TopMetal2; netlists fully annotated by the typical SPEF; pin order equals doc/pin_order.csv; 7 minutes
+gatesim_6,42e40c0,cre_top,gate-level simulation (tool row tried again),,,,,,,signoff run --only gatesim on the flow top of run 24: open on the tool row; the synthesized netlist fails from seeds 1 and 2 and all ones at word_count_step in partition 1; the final netlist from seed 3 and all ones at verdict_latency in partition 0; both at the first partition clock edge after random partition starts
+top_route_7,f96cc06,cre_top,detailed route with the sizing repair,-0.483,,-0.064,,0,,run 25: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 then the finishing targets at 4 threads; repair on the extraction of a copy: 87 cells resized and 60 hold buffers (+0.059 setup +0.080 hold before rerouting); electrical step stopped at a top port (FLW-1094) and with it the shift-hold cells; 381 changed cells legalised with neighbours free (largest move 25.6 um); 814 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 3 h 09 min beside run 26
+top_signoff_6,f96cc06,cre_top,sign-off of run 25 (timing electrical routing clocks only),-0.489,-5.9,-0.155,,,,signoff run --only parasitics,slack,electrical,clocks,routing -j 4 on a copy of run 25's final files: setup 56 of 14493 endpoints (u_xbar head into partition 0 gnt_page[16]); hold func fast -0.046 on dec_rx_data[39]; shift hold -0.091 -0.144 -0.155 on vdd_ch_pgood; 20 slew and 10 capacitance pins at slow (place29688 974.7 fF); routing pass with no minimum-area marker; parasitics and clocks pass; DRC LVS IR and the rest not run
+top_route_8,eedefc7,cre_top,detailed route with the sizing repair,-0.561,,0.014,,0,,run 26: the flow's routing stage of commit eedefc7 (do-5_2_route at 12 threads in its own folder beside run 25 then the finishing targets at 12) from run 21's global route; 3 shift-hold cells; 118 cells resized; 60 hold buffers; 7 drivers sized up 7 SRAM outputs buffered 5 nets split; +0.079 setup and hold before rerouting; 186 changed cells legalised (largest move 616 um for a split repeater asked for in a channel); 992 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 2 h 47 min; the flow's top in build/cre_top since
