@@ -92,3 +92,5 @@ gatesim_6,42e40c0,cre_top,gate-level simulation (tool row tried again),,,,,,,sig
 top_route_7,f96cc06,cre_top,detailed route with the sizing repair,-0.483,,-0.064,,0,,run 25: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 then the finishing targets at 4 threads; repair on the extraction of a copy: 87 cells resized and 60 hold buffers (+0.059 setup +0.080 hold before rerouting); electrical step stopped at a top port (FLW-1094) and with it the shift-hold cells; 381 changed cells legalised with neighbours free (largest move 25.6 um); 814 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 3 h 09 min beside run 26
 top_signoff_6,f96cc06,cre_top,sign-off of run 25 (timing electrical routing clocks only),-0.489,-5.9,-0.155,,,,signoff run --only parasitics,slack,electrical,clocks,routing -j 4 on a copy of run 25's final files: setup 56 of 14493 endpoints (u_xbar head into partition 0 gnt_page[16]); hold func fast -0.046 on dec_rx_data[39]; shift hold -0.091 -0.144 -0.155 on vdd_ch_pgood; 20 slew and 10 capacitance pins at slow (place29688 974.7 fF); routing pass with no minimum-area marker; parasitics and clocks pass; DRC LVS IR and the rest not run
 top_route_8,eedefc7,cre_top,detailed route with the sizing repair,-0.561,,0.014,,0,,run 26: the flow's routing stage of commit eedefc7 (do-5_2_route at 12 threads in its own folder beside run 25 then the finishing targets at 12) from run 21's global route; 3 shift-hold cells; 118 cells resized; 60 hold buffers; 7 drivers sized up 7 SRAM outputs buffered 5 nets split; +0.079 setup and hold before rerouting; 186 changed cells legalised (largest move 616 um for a split repeater asked for in a channel); 992 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 2 h 47 min; the flow's top in build/cre_top since
+targets_26,10d9288,both,measured targets,,,,,,,make check-targets on the flow's top of run 26 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.889 0.818 0.850 0.635 ns (top flops on clk_core 3.655 to 4.369 ns; latest port flop u_bist_ctrl/state[1] 4.282 ns); floorplan supply clamp and pin targets pass
+flat_sta_3,10d9288,both,flat timing,-0.390,-23.9,-0.172,,,,make flat-sta on the flow's top of run 26 and channel_route_7: RESULT FAIL; func setup -0.390 flat against -0.611 in the view session; hold func -0.039 typ -0.074 fast and shift -0.039 typ -0.172 fast flat against +0.117 +0.012 and -0.044 with the views; partition outputs -0.014 hold at fast flat

@@ -164,3 +164,32 @@ top_results=build/cre_top_r26``; together ``top_signoff_7``) read:
   misses.
 * Routing, parasitics, clocks and antennas pass; routing found no
   minimum-area marker.
+* LVS passes (12 of 12 items, the partitions and SRAMs as black boxes).
+* IR passes: VDD_CH 1.249%, VSS 1.263% and VDD_AON 1.267% against 1.3%.
+
+Measured targets on run 26
+==========================
+
+``make check-targets`` on the flow's top of run 26 (``targets_26``) passes
+every floorplan, supply, clamp and pin target and fails two:
+
+* Partition utilization: 51.08%, as before (the partition is unchanged).
+* Clock skew across levels: 0.889, 0.818, 0.850 and 0.635 ns for partitions
+  0 to 3 against 0.60 ns (0.801, 0.728, 0.767 and 0.548 ns on run 24). The
+  top's flops on clk_core arrive 0.077 to 0.087 ns later than on run 24
+  (3.655 to 4.369 ns, mean 3.834 ns, against 3.578 to 4.282 ns), while the
+  partitions' clock pins stay at 2.012 to 2.268 ns; the latest port flop is
+  now ``u_bist_ctrl/state[1]`` at 4.282 ns. The repair resized one flop to
+  a stronger cell (280 against 279 of 6,515 at drive 2); what moved the whole
+  top tree was not traced. The global router warned during the repair that
+  it routed some clock root nets without their non-default rule (GRT-0273).
+
+Flat timing on run 26
+=====================
+
+``make flat-sta`` (``flat_sta_3``) on the flow's top of run 26 and the
+partition of ``channel_route_7`` fails: setup -0.390 ns at slow in func,
+where its view session reads -0.611 ns as sign-off does; hold -0.074 ns
+at fast in func and -0.172 ns in shift, where the views read +0.012 and
+-0.044 ns. The flat session reads the partitions' own output paths 0.05 ns
+worse for hold (-0.014 against +0.036 ns at fast).
