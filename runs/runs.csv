@@ -94,3 +94,4 @@ top_signoff_6,f96cc06,cre_top,sign-off of run 25 (timing electrical routing cloc
 top_route_8,eedefc7,cre_top,detailed route with the sizing repair,-0.561,,0.014,,0,,run 26: the flow's routing stage of commit eedefc7 (do-5_2_route at 12 threads in its own folder beside run 25 then the finishing targets at 12) from run 21's global route; 3 shift-hold cells; 118 cells resized; 60 hold buffers; 7 drivers sized up 7 SRAM outputs buffered 5 nets split; +0.079 setup and hold before rerouting; 186 changed cells legalised (largest move 616 um for a split repeater asked for in a channel); 992 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 2 h 47 min; the flow's top in build/cre_top since
 targets_26,10d9288,both,measured targets,,,,,,,make check-targets on the flow's top of run 26 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.889 0.818 0.850 0.635 ns (top flops on clk_core 3.655 to 4.369 ns; latest port flop u_bist_ctrl/state[1] 4.282 ns); floorplan supply clamp and pin targets pass
 flat_sta_3,10d9288,both,flat timing,-0.390,-23.9,-0.172,,,,make flat-sta on the flow's top of run 26 and channel_route_7: RESULT FAIL; func setup -0.390 flat against -0.611 in the view session; hold func -0.039 typ -0.074 fast and shift -0.039 typ -0.172 fast flat against +0.117 +0.012 and -0.044 with the views; partition outputs -0.014 hold at fast flat
+top_signoff_7,eedefc7,cre_top,sign-off of run 26 (in parts),-0.612,-9.5,-0.044,,0,,signoff run with --only parasitics,slack,electrical,clocks,routing -j 13 then --only lvs,antenna,ir -j 8 and --only drc -j 7 on build/cre_top_r26: setup 69 of 14493 endpoints (dec_rx_last into u_reencoder/dec_rx_ready through a port hold buffer); func hold met; shift hold -0.044 at fast on rst_core_n; 2 slew (reencoder SRAM A_DIN[15] 0.616 A_DIN[60] 0.5958 ns) and 1 capacitance pin (A_DOUT[45] 67.49 fF); routing antennas parasitics clocks LVS pass; IR VDD_CH 1.249% VSS 1.263% VDD_AON 1.267%; DRC 3 of 3 decks pass (density not checked); other checks not run

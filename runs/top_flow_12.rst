@@ -166,6 +166,12 @@ top_results=build/cre_top_r26``; together ``top_signoff_7``) read:
   minimum-area marker.
 * LVS passes (12 of 12 items, the partitions and SRAMs as black boxes).
 * IR passes: VDD_CH 1.249%, VSS 1.263% and VDD_AON 1.267% against 1.3%.
+* DRC passes on all three decks in 48 minutes, with the partitions and
+  SRAMs as black boxes and the note that density was not checked.
+* The other checks (bench, mutants, gate-level simulation, equivalence,
+  crossings, power, placement, the SDC checks and the record) were not run
+  on run 26; they were last run in full on run 24's layout
+  (``top_signoff_5``).
 
 Measured targets on run 26
 ==========================
