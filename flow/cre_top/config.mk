@@ -196,6 +196,12 @@ export ECO_SLEW_MARGIN  = 10
 export ECO_MAX_TRANSITION = 2.25
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN  = 0.08
+# Passes of the hold repair by delay cells at the endpoints (eco_hold)
+export ECO_HOLD_PASSES  = 3
+# The SRAM models' 0.5952 ns transition and 64 fF capacitance limits less
+# ECO_SLEW_MARGIN, to which the repair buffers SRAM pins (eco_sram_margins)
+export ECO_SRAM_MAX_TRANSITION  = 0.536
+export ECO_SRAM_MAX_CAPACITANCE = 0.0576
 # Repair rounds at most; a round after the first runs only while the routed
 # result misses. 0 leaves the routed top unrepaired and adds only the straps.
 # Run 23 ran two rounds of buffering repair and ended worse than it started
@@ -207,7 +213,11 @@ export ECO_HOLD_MARGIN  = 0.08
 # misses at SRAM outputs get new cells, each beside the pin it serves. The
 # extraction runs in a session of its own on a copy of the database, since
 # extracting in the routing session dropped the router's patches.
-export ECO_ROUNDS       = 1
+# Run 26's one round ended at -0.561 ns by its own extraction, where the
+# repair had judged +0.079 ns: the rerouted nets of its new cells were
+# longer than estimated. A second round sizes again on the extraction of the
+# first round's routing.
+export ECO_ROUNDS       = 2
 export ECO_SIZE_ONLY    = 1
 
 # VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,

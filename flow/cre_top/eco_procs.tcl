@@ -363,10 +363,13 @@ proc eco_repair {} {
     # cells again (GRT-0273), and the hold repair's many updates then took
     # minutes each on the routed top.
     eco_step "hold" {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+      eco_hold
     }
     eco_step "electrical" {
       eco_electrical
+    }
+    eco_step "SRAM pin margins" {
+      eco_sram_margins
     }
   } else {
     eco_step "design" {
@@ -389,10 +392,182 @@ proc eco_step {label body} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Hold, by delay cells at the endpoints
+# -----------------------------------------------------------------------------
+# repair_timing -hold delays the path at a driver that serves every
+# violating load. On run 26 that driver was a top port (dec_rx_last,
+# dec_rx_data): the delay cells stood at the south edge and drove the long
+# nets to the input buffers, hold39772 185.6 fF in 1.547 ns, and these paths
+# became the worst setup paths (-0.612 ns, top_signoff_7). Here each
+# endpoint that misses hold by less than ECO_HOLD_MARGIN gets a delay cell
+# in front of its own pin, which loads only that pin. The cell is the
+# smallest whose delay at the fast corner covers the miss, among those whose
+# delay at the slow corner leaves the endpoint's setup slack at least
+# ECO_SETUP_MARGIN. The delays are the kit's at a light load (about 5 fF,
+# input slew 19 ps): dlygate4sd1 0.09/0.22 ns, dlygate4sd2 0.13/0.30 ns,
+# dlygate4sd3 0.26/0.58 ns at fast/slow. An endpoint still short after a
+# pass gets one more cell in the next pass, up to ECO_HOLD_PASSES passes. A
+# top output port is left to the report, with a warning.
+set ::eco_hold_cells {
+  sg13g2_dlygate4sd1_1 0.09 0.22
+  sg13g2_dlygate4sd2_1 0.13 0.30
+  sg13g2_dlygate4sd3_1 0.26 0.58
+}
+
+proc eco_hold {} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set count 0
+  set short 0
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$margin - 1e-4}]]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # The path ends lapse at the first change, so the endpoints, their hold
+    # misses and their setup slack are read before any.
+    set misses {}
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      lappend misses [list $pin [get_full_name $pin] [get_property $end slack]]
+    }
+    set misses [lmap miss $misses {
+      lassign $miss pin name slack
+      list $name $slack [get_property $pin slack_max]
+    }]
+    set inserted 0
+    foreach miss $misses {
+      lassign $miss name slack setup
+      if {[string first / $name] < 0} {
+        utl::warn FLW 1103 "Port $name misses hold and is left to the report."
+        continue
+      }
+      set pin [get_pins $name]
+      set need [expr {$margin - $slack}]
+      set room [expr {$setup - $::env(ECO_SETUP_MARGIN)}]
+      set cell ""
+      foreach {candidate fast slow} $::eco_hold_cells {
+        if {$slow > $room} {
+          break
+        }
+        set cell $candidate
+        if {$fast >= $need} {
+          break
+        }
+      }
+      if {$cell eq ""} {
+        incr short
+        utl::warn FLW 1104 [format "Hold at %s: %.3f ns short, and %.3f ns of setup slack leave no room for a delay cell." \
+          $name $need [expr {$room + $::env(ECO_SETUP_MARGIN)}]]
+        continue
+      }
+      set cell_name eco_hold_[incr count]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+      incr inserted
+    }
+    utl::info FLW 1105 "Hold pass $pass: [llength $misses] endpoints within the margin, $inserted delay cells inserted."
+    if {$inserted == 0} {
+      break
+    }
+  }
+  utl::info FLW 1106 "Hold repair: $count delay cells, $short endpoints without setup room."
+}
+
+# -----------------------------------------------------------------------------
+# SRAM pins within a margin of their limits
+# -----------------------------------------------------------------------------
+# The repair judges wires that its own rerouting changes: on run 26,
+# re-encoder SRAM pins under their limits before the reroute ended over them
+# after it (A_DIN[15] 0.616 ns and A_DIN[60] 0.5958 ns against 0.5952 ns,
+# A_DOUT[45] 67.49 fF against 64 fF). SRAM pins are therefore repaired
+# when over ECO_SRAM_MAX_TRANSITION and ECO_SRAM_MAX_CAPACITANCE, the SRAM
+# models' 0.5952 ns and 64 fF less ECO_SLEW_MARGIN. Design-wide limits at
+# these values are set only to list the SRAM pins over them, and are then set
+# back to the values above every pin's own limit, so that no other pin is
+# judged by them: STA takes the tighter of a pin's own and the design's limit.
+proc eco_sram_margins {} {
+  set srams {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getName]
+    }
+  }
+  set_max_transition $::env(ECO_SRAM_MAX_TRANSITION) [current_design]
+  set_max_capacitance $::env(ECO_SRAM_MAX_CAPACITANCE) [current_design]
+  set listed [catch {eco_limit_pins} pins]
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  set_max_capacitance 10.0 [current_design]
+  if {$listed} {
+    error $pins
+  }
+  set outputs {}
+  set inputs {}
+  foreach pin $pins {
+    set sram 0
+    foreach name $srams {
+      if {[string first $name/ $pin] == 0 && [string first / $pin [string length $name/]] < 0} {
+        set sram 1
+        break
+      }
+    }
+    if {!$sram} {
+      continue
+    }
+    set iterm [eco_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [eco_served $iterm]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  set count 0
+  foreach iterm [concat $outputs $inputs] {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - 4000}]]
+    set name eco_sram_pin_[incr count]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$iterm getNet] getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [eco_iterm_name $iterm]]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+  }
+  utl::info FLW 1107 "SRAM pin margins: [llength $outputs] outputs and [llength $inputs] inputs buffered."
+}
+
+# A pin whose net already ends at a buffer of this repair, beside it: the
+# net keeps the extracted parasitics of its routed wire until it is routed
+# again, so STA still reads the old load there.
+proc eco_served {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    if {![string match "*eco_s*" [[$other getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 # Shift-mode hold at the synchronizers' first stages
 # In shift mode vdd_ch_pgood and rst_cfg_n carry the other ports' budgets,
 # with hold checked from an arrival at the mean clock latency, and missed
-# by 0.164 to 0.198 ns and 0.011 ns (top_signoff_5, top_signoff_2). The
+# by 0.164 to 0.198 ns and 0.011 ns (top_signoff_5, top_signoff_2), and
+# rst_core_n into the core reset synchronizer by 0.044 ns (top_signoff_7). The
 # functional mode leaves them to their synchronizers, so no repair sees these
 # paths. Delay cells in front of the first stage add the hold time, and their
 # setup slack is most of a clock period in both modes.
@@ -401,6 +576,7 @@ proc eco_shift_hold {} {
   foreach {pin cells} {
     u_pwrseq/u_pgood_sync/stage1$_DFF_PN0_/D 2
     u_cfg_reset_sync/stage1$_DFF_P_/D        1
+    u_core_reset_sync/stage1$_DFF_P_/D       1
   } {
     for {set i 0} {$i < $cells} {incr i} {
       set name "shift_hold_[incr count]"
