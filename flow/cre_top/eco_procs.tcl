@@ -393,6 +393,154 @@ proc eco_step {label body} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock across the levels, on the routed clock nets
+# -----------------------------------------------------------------------------
+# post_cts.tcl balances the partitions' clock pins to within 0.05 ns of the
+# latest and the top's registers to the partitions' registers, both on
+# placement estimates. On run 26's routing the pins lay 2.071, 2.161, 2.139
+# and 2.407 ns from the clock port at the slow corner, and top registers
+# below the longest routed branches (the BIST controller, the power
+# sequencer, 4.43 to 4.45 ns) came later than the partitions' registers
+# allow (clock skew across levels 0.635 to 0.889 ns against 0.60 ns,
+# targets_26). Here, on the extraction of the routing:
+# 1. Each partition pin earlier than the latest by more than
+#    ::eco_clock_tolerance gets a delay stage in front of its clock gate, as
+#    post_cts.tcl places them. On run 26 this moves boundary timing the
+#    right way: paths into the partitions had -0.093 to +0.060 ns of setup
+#    slack and 0.40 to 0.62 ns of hold slack, paths out of them 0.46 to
+#    0.60 ns of setup slack and 0.036 to 0.044 ns of hold slack.
+# 2. A top register on clk_core later than the earliest partition pin plus
+#    the partition's latest register (its view's max_clock_tree_path) plus
+#    the 0.60 ns across the levels, less ::eco_clock_tolerance, has the
+#    nearest balance stage above it made faster by one step.
+set ::eco_clock_tolerance 0.05
+
+proc eco_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_partition_tree {} {
+  set view [lsearch -inline $::env(SLOW_LIB_FILES) *cre_channel_slow.lib]
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set pin [string first {pin("clk_core")} $text]
+  set start [string first max_clock_tree_path $text $pin]
+  if {$pin < 0 || $start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path for clk_core in $view"
+  }
+  return $value
+}
+
+set ::eco_faster {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd1_1 sg13g2_buf_2
+  sg13g2_buf_1         sg13g2_buf_2
+}
+
+proc eco_clock {} {
+  set tolerance $::eco_clock_tolerance
+  set partitions {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "cre_channel"} {
+      lappend partitions $inst
+    }
+  }
+  set stages 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals [lmap inst $partitions {eco_arrival "[$inst getName]/clk_core"}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    utl::info FLW 1108 "Partition clock pins at [join [lmap a $arrivals {format %.3f $a}] {, }] ns."
+    set added 0
+    foreach inst $partitions arrival $arrivals {
+      set deficit [expr {$latest - $arrival}]
+      if {$deficit <= $tolerance} {
+        continue
+      }
+      set cell [expr {$deficit > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set gate [[eco_driver [[$inst findITerm clk_core] getNet]] getInst]
+      while {![string match *lgcp* [[$gate getMaster] getName]]} {
+        set gate [[eco_driver [[$gate findITerm A] getNet]] getInst]
+      }
+      set box [$gate getBBox]
+      set name eco_partition_clock_[incr stages]
+      insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
+        -load_pins [get_pins "[$gate getName]/CLK"] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+
+  set bound [expr {[tcl::mathfunc::min {*}[lmap inst $partitions {eco_arrival "[$inst getName]/clk_core"}]]
+                   + [eco_partition_tree] + 0.60 - $tolerance}]
+  set trimmed 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set faster [dict create]
+    set late 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        continue
+      }
+      if {[get_property $pin arrival_max_rise] <= $bound} {
+        continue
+      }
+      incr late
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clkbuf_* [$inst getName]] || [string match *lgcp* $master]} {
+          break
+        }
+        if {[string match *clock_balance_* [$inst getName]] && [dict exists $::eco_faster $master]} {
+          dict set faster [$inst getName] [dict get $::eco_faster $master]
+          break
+        }
+        set input [$inst findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      }
+    }
+    utl::info FLW 1109 [format "Clock pass %d: %d top registers later than %.3f ns, %d balance stages made faster." \
+      $pass $late $bound [dict size $faster]]
+    if {![dict size $faster]} {
+      break
+    }
+    dict for {name cell} $faster {
+      replace_cell [get_cells $name] $cell
+      incr trimmed
+    }
+  }
+  set latest 0.0
+  set name ""
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+      set name [get_full_name $pin]
+    }
+  }
+  utl::info FLW 1110 [format "Clock repair: %d partition delay stages, %d balance stages made faster; latest top register %s at %.3f ns." \
+    $stages $trimmed $name $latest]
+}
+
+# -----------------------------------------------------------------------------
 # Hold, by delay cells at the endpoints
 # -----------------------------------------------------------------------------
 # repair_timing -hold delays the path at a driver that serves every

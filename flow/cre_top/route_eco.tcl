@@ -38,6 +38,9 @@ if {$extracted} {
 for {set round 1} {$extracted && $round <= $::env(ECO_ROUNDS) && ![eco_clean]} {incr round} {
   set before [eco_snapshot]
   if {$round == 1} {
+    eco_step "clock across the levels" {
+      eco_clock
+    }
     eco_step "shift hold" {
       eco_shift_hold
     }
