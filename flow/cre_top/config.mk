@@ -216,8 +216,10 @@ export ECO_SRAM_MAX_CAPACITANCE = 0.0576
 # Run 26's one round ended at -0.561 ns by its own extraction, where the
 # repair had judged +0.079 ns: the rerouted nets of its new cells were
 # longer than estimated. A second round sizes again on the extraction of the
-# first round's routing.
-export ECO_ROUNDS       = 2
+# first round's routing. In run 27 the two rounds read -0.367 and -0.133 ns
+# by their extractions after rerouting, where each had judged +0.08 ns
+# before it; a third round sizes once more.
+export ECO_ROUNDS       = 3
 export ECO_SIZE_ONLY    = 1
 
 # VSS grid additions (vss_straps.tcl): spacing on TopMetal1 and TopMetal2,

@@ -341,6 +341,68 @@ proc eco_route {before} {
     detailed_route {*}$::all_args
     incr rounds
   }
+  eco_antenna_gates
+}
+
+# A gate that the diodes do not protect gets a larger gate
+# In run 27 the antenna rounds ended with u_axi_regs/u_page_alloc/wire39316/A
+# (sg13g2_buf_8) at a Metal2 area ratio of 325.71 against 200: each of
+# five rounds put one more diode on the net, 20 to 30 um from the gate, and
+# the router joined them to the net above the Metal2 piece that reaches the
+# gate, so none counted for it. The ratio is the metal area over the gate
+# area, so the cell of a gate still in violation after the rounds is given
+# the strongest cell of its function, whose input gate is larger, and its
+# nets are routed again.
+proc eco_antenna_gates {} {
+  set file $::env(REPORTS_DIR)/eco_antennas.rpt
+  if {![check_antennas -report_file $file]} {
+    return
+  }
+  set pin ""
+  set gates [dict create]
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict set gates $pin 1
+    }
+  }
+  close $in
+  set nets [dict create]
+  foreach pin [dict keys $gates] {
+    set iterm [eco_pin $pin]
+    set inst [$iterm getInst]
+    set cell [eco_strongest [[$inst getMaster] getName]]
+    if {$cell eq ""} {
+      utl::warn FLW 1111 "Antenna at $pin: [[$inst getMaster] getName] has no larger cell of its function."
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $cell
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    utl::info FLW 1112 "Antenna at $pin: [$inst getName] now [get_property $cell name]."
+  }
+  if {![dict size $nets]} {
+    return
+  }
+  detailed_placement
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+  eco_release_guides
+  detailed_route {*}$::all_args
+  if {[check_antennas -report_file $file]} {
+    utl::warn FLW 1113 "Antenna violations remain after the larger gates; see $file."
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -448,13 +510,25 @@ set ::eco_faster {
   sg13g2_buf_1         sg13g2_buf_2
 }
 
-proc eco_clock {} {
-  set tolerance $::eco_clock_tolerance
+proc eco_partitions {} {
   set partitions {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] eq "cre_channel"} {
       lappend partitions $inst
     }
+  }
+  return $partitions
+}
+
+# Step 1, in every round: the pins move again when the clock nets are
+# routed again (run 27: partition 3's pin 0.12 to 0.16 ns before the
+# others after round 1, clock skew across levels 0.623 ns there in
+# targets_27).
+proc eco_partition_clocks {} {
+  set tolerance $::eco_clock_tolerance
+  set partitions [eco_partitions]
+  if {![info exists ::eco_partition_stages]} {
+    set ::eco_partition_stages 0
   }
   set stages 0
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -473,7 +547,8 @@ proc eco_clock {} {
         set gate [[eco_driver [[$gate findITerm A] getNet]] getInst]
       }
       set box [$gate getBBox]
-      set name eco_partition_clock_[incr stages]
+      incr stages
+      set name eco_partition_clock_[incr ::eco_partition_stages]
       insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
         -load_pins [get_pins "[$gate getName]/CLK"] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
@@ -483,7 +558,14 @@ proc eco_clock {} {
       break
     }
   }
+  return $stages
+}
 
+# Step 2, in the first round: balance stages above late top registers.
+proc eco_clock {} {
+  set tolerance $::eco_clock_tolerance
+  set partitions [eco_partitions]
+  set stages [eco_partition_clocks]
   set bound [expr {[tcl::mathfunc::min {*}[lmap inst $partitions {eco_arrival "[$inst getName]/clk_core"}]]
                    + [eco_partition_tree] + 0.60 - $tolerance}]
   set trimmed 0

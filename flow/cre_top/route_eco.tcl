@@ -44,6 +44,10 @@ for {set round 1} {$extracted && $round <= $::env(ECO_ROUNDS) && ![eco_clean]} {
     eco_step "shift hold" {
       eco_shift_hold
     }
+  } else {
+    eco_step "partition clocks" {
+      eco_partition_clocks
+    }
   }
   eco_repair
   eco_report_state "Repaired in round $round"
