@@ -95,3 +95,7 @@ top_route_8,eedefc7,cre_top,detailed route with the sizing repair,-0.561,,0.014,
 targets_26,10d9288,both,measured targets,,,,,,,make check-targets on the flow's top of run 26 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.889 0.818 0.850 0.635 ns (top flops on clk_core 3.655 to 4.369 ns; latest port flop u_bist_ctrl/state[1] 4.282 ns); floorplan supply clamp and pin targets pass
 flat_sta_3,10d9288,both,flat timing,-0.390,-23.9,-0.172,,,,make flat-sta on the flow's top of run 26 and channel_route_7: RESULT FAIL; func setup -0.390 flat against -0.611 in the view session; hold func -0.039 typ -0.074 fast and shift -0.039 typ -0.172 fast flat against +0.117 +0.012 and -0.044 with the views; partition outputs -0.014 hold at fast flat
 top_signoff_7,eedefc7,cre_top,sign-off of run 26 (in parts),-0.612,-9.5,-0.044,,0,,signoff run with --only parasitics,slack,electrical,clocks,routing -j 13 then --only lvs,antenna,ir -j 8 and --only drc -j 7 on build/cre_top_r26: setup 69 of 14493 endpoints (dec_rx_last into u_reencoder/dec_rx_ready through a port hold buffer); func hold met; shift hold -0.044 at fast on rst_core_n; 2 slew (reencoder SRAM A_DIN[15] 0.616 A_DIN[60] 0.5958 ns) and 1 capacitance pin (A_DOUT[45] 67.49 fF); routing antennas parasitics clocks LVS pass; IR VDD_CH 1.249% VSS 1.263% VDD_AON 1.267%; DRC 3 of 3 decks pass (density not checked); other checks not run
+top_route_9,b73189a,cre_top,detailed route with the repair of two rounds,-0.133,,0.079,,0,,run 27: make top-final NUM_CORES=8 TOP_ROUTE_CORES=12 (started at 2e47af4; the routing session read the repair of b73189a); routing stage 2 h 59 min; clock across the levels: 7 partition delay stages and 29 balance stages faster; round 1: 101 cells resized 75 hold delay cells at endpoints 11 SRAM pins buffered for margins; -0.367 ns after rerouting; round 2: 39 resized 54 hold cells; figures by the flow's scaled extraction after round 2
+targets_27,b73189a,both,measured targets,,,,,,,make check-targets on the flow's top of run 27 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.466 0.504 0.497 0.623 ns (partition clock pins 2.434 2.396 2.403 2.277 ns; top flops on clk_core 3.673 to 4.358 ns; latest port flop u_pwrseq/state[2] 4.281 ns); floorplan supply clamp and pin targets pass
+flat_sta_4,b73189a,both,flat timing,-0.213,-5.0,0.030,,,,make flat-sta on the flow's top of run 27 and channel_route_7: RESULT FAIL on setup alone; func setup -0.213 flat (into a partition) against -0.177 in the view session; hold met flat in both modes at every corner (+0.030 ns at fast) against +0.075 func and +0.068 shift with the views
+top_signoff_8,b73189a,cre_top,sign-off of run 27,-0.177,-0.848,0.068,,0,1072203,signoff run -j 10 --out build/so_r27 on the flow's top of run 27: SIGNOFF FAIL (26 passed; failed antenna electrical record; open gatesim slack); setup 9 of 14493 endpoints (u_scheduler/u_outcome/state[3] into g_issue page_index[6]); hold met both modes (+0.075 func +0.068 shift at fast); electrical failed only on its pending row (no pin over a limit); antenna 1 net u_axi_regs/u_page_alloc/net39596 Metal2 ratio 325.71 against 200; record compared with run 24's figures; DRC 3 of 3 decks pass (density not checked); LVS routing clocks pass; IR VDD_CH 1.2493% VSS 1.2628% VDD_AON 1.2675%; power 307.69 mW

@@ -15,16 +15,16 @@ cre_channel,timed_endpoints,13700
 cre_channel,wire_length_um,1.19567e+06
 cre_top,bench_codeword_cycles,73.7
 cre_top,bench_stream_cycles,72
-cre_top,cell_area_um2,1.06848e+06
+cre_top,cell_area_um2,1.0722e+06
 cre_top,core_area_um2,7.67019e+06
 cre_top,die_area_um2,8.35503e+06
 cre_top,excepted_endpoints,20
 cre_top,exceptions,8
-cre_top,hold_slack_ns,-0.198118
+cre_top,hold_slack_ns,0.06787
 cre_top,max_delays_ns,7.518
 cre_top,period_ns,7.518
-cre_top,power_mw,307.627
-cre_top,setup_slack_ns,-0.924802
+cre_top,power_mw,307.689
+cre_top,setup_slack_ns,-0.177291
 cre_top,synth_cells,41682
 cre_top,timed_endpoints,49808
 cre_top,wire_length_um,7.53475e+06
