@@ -268,11 +268,12 @@ Views
 
 ``make handoff`` writes the views of both levels to ``build/handoff`` from
 the routed databases that the sign-off reads, and builds no level itself, so
-a missing database fails its first step. In run ``handoff_1`` the
+a missing database fails its first step. In run ``handoff_2`` the
 partition's views came from run ``channel_route_7`` (signed off) and the
-top's from run ``top_route_6``, whose layout's sign-off run
-``top_signoff_5`` ends SIGNOFF FAIL; all 26 views were written and
-checked. The views of each level are given
+top's from run ``top_route_9`` (run 27), whose sign-off run
+``top_signoff_8`` ends SIGNOFF FAIL on setup (-0.177 ns) and one antenna
+net; all 26 views were written and checked. (``handoff_1`` had taken the
+top from run 24.) The views of each level are given
 in the following table, where ``L`` stands for ``cre_channel`` or
 ``cre_top``. Each Liberty model is timed on the SPEF of its own corner, and
 the fast one reads the kit's SRAM models at -55 C.

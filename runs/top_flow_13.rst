@@ -70,7 +70,12 @@ written again from that commit's files after the run. The routing stage took
 2 h 59 min at 12 threads (the detailed route 32 min, the two repair rounds
 about 1 h 45 min with their antenna rounds). The figures are the repair's
 own (``build/cre_top/logs/5_2_route.log``), on the flow's extraction scaled
-as sign-off scales it.
+as sign-off scales it. That log was later overwritten: a ``make
+fourstate-routed`` on the flow's top, after commit ``5a01194`` had changed the
+routing stage's inputs, started the routing stage again and was stopped
+before it wrote a database; the figures here were read from the log before
+that. The hand-off and four-state runs then read a copy of run 27's folder
+(``build/cre_top_r27``).
 
 ==========================================  ==================================
 Step                                        Result
@@ -200,4 +205,6 @@ Commit ``5a01194`` changes the repair again, from what run 27 showed:
 * A third sizing round (``ECO_ROUNDS`` = 3).
 
 Run 28 of that commit was started in a folder of its own beside this
-record's sign-off and had not ended when this record was written.
+record's sign-off, and stopped in its first detailed route after 47 minutes,
+since it could not end within the working session; its cores went to the
+hand-off views and the four-state simulation of run 27. It has not been run.
