@@ -15,7 +15,17 @@
 # eco_extract.tcl writes the same scaling, so that the repair sees the
 # sign-off figures and not those of the flow's unscaled extraction (0.39 ns
 # apart on run 21's worst path).
+#
+# Nets that share their name with an instance are renamed first (as at the
+# finishing stage, net_names.tcl): otherwise the SPEF's internal nodes of
+# such a net (NAME:N) read as pins of the instance, the reader drops them
+# (STA-1652), and the repair times the net with part of its capacitance.
+# In run 27 that hid 3,089 nets from the repair: the tree buffer
+# u_scheduler/u_table/data_tree33341 read 0.063 pF of its 0.235 pF, and the
+# path into u_scheduler/g_issue[0].u_issue/page_index[6] read +0.264 ns in
+# the round's own extraction and -0.177 ns at sign-off.
 proc eco_read_extraction {stem} {
+  source [file join $::eco_dir net_names.tcl]
   set odb $::env(RESULTS_DIR)/$stem.odb
   write_db $odb
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
