@@ -188,6 +188,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export POST_DETAIL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/route_eco.tcl
+# Nets that share an instance's name are renamed before the first detailed
+# route, so that the repair after routing reads their parasitics whole and
+# the router's copy of the design keeps the names of the database.
+export PRE_DETAIL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/net_names.tcl
 
 # Margins of the repair after routing (route_eco.tcl), in percent of
 # Liberty's slew and capacitance limits and in ns of setup and hold slack.

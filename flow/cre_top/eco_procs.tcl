@@ -16,16 +16,34 @@
 # sign-off figures and not those of the flow's unscaled extraction (0.39 ns
 # apart on run 21's worst path).
 #
-# Nets that share their name with an instance are renamed first (as at the
-# finishing stage, net_names.tcl): otherwise the SPEF's internal nodes of
-# such a net (NAME:N) read as pins of the instance, the reader drops them
-# (STA-1652), and the repair times the net with part of its capacitance.
+# A net that shares its name with an instance reads wrongly from the SPEF:
+# its internal nodes (NAME:N) read as pins of the instance, the reader drops
+# them (STA-1652), and the repair times the net with part of its capacitance.
 # In run 27 that hid 3,089 nets from the repair: the tree buffer
 # u_scheduler/u_table/data_tree33341 read 0.063 pF of its 0.235 pF, and the
-# path into u_scheduler/g_issue[0].u_issue/page_index[6] read +0.264 ns in
-# the round's own extraction and -0.177 ns at sign-off.
+# path into u_scheduler/g_issue[0].u_issue/page_index[6] read +0.264 ns on
+# the round's own extraction and -0.177 ns at sign-off. Such nets are renamed
+# at the start of the routing session (PRE_DETAIL_ROUTE_TCL, net_names.tcl).
+# Run 28 renamed them here instead, after the first detailed route, and the
+# first repair round's detailed route then left one pin of nine nets
+# unconnected and stopped with signal 11, which a router that keeps its own
+# copy of the design between calls would do with nets renamed under it (not
+# traced in its source). The repair names its own nets apart from its cells,
+# and a collision that remains is reported here, not renamed.
+proc eco_name_collisions {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$::block findInst [$net getName]] ne "NULL"} {
+      incr count
+    }
+  }
+  if {$count} {
+    utl::warn FLW 1114 "$count nets share their names with instances; their parasitics read in part."
+  }
+}
+
 proc eco_read_extraction {stem} {
-  source [file join $::eco_dir net_names.tcl]
+  eco_name_collisions
   set odb $::env(RESULTS_DIR)/$stem.odb
   write_db $odb
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
@@ -559,7 +577,7 @@ proc eco_partition_clocks {} {
       set box [$gate getBBox]
       incr stages
       set name eco_partition_clock_[incr ::eco_partition_stages]
-      insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name \
+      insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
         -load_pins [get_pins "[$gate getName]/CLK"] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
       incr added

@@ -1,13 +1,16 @@
 # =============================================================================
 # net_names.tcl
-# Nets renamed apart from instances of the same name, before the final views
+# Nets renamed apart from instances of the same name, before detailed routing
+# and again before the final views
 # =============================================================================
 
 # The tree scripts insert buffers with a name for the buffer and one for its
 # net, and the numbers that insert_buffer appends can make a net's name equal
 # to another buffer's. In the SPEF, that net's internal nodes (NAME:N) then
 # read as pins of the buffer, and the reader drops them (STA-1652). Such nets
-# get a suffix here, before the final database, netlist and SPEF are written.
+# get a suffix here: at the start of the routing session (PRE_DETAIL_ROUTE_TCL),
+# so that the repair after routing reads their parasitics whole, and again
+# before the final database, netlist and SPEF are written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
