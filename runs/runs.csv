@@ -101,3 +101,4 @@ flat_sta_4,b73189a,both,flat timing,-0.213,-5.0,0.030,,,,make flat-sta on the fl
 top_signoff_8,b73189a,cre_top,sign-off of run 27,-0.177,-0.848,0.068,,0,1072203,signoff run -j 10 --out build/so_r27 on the flow's top of run 27: SIGNOFF FAIL (26 passed; failed antenna electrical record; open gatesim slack); setup 9 of 14493 endpoints (u_scheduler/u_outcome/state[3] into g_issue page_index[6]); hold met both modes (+0.075 func +0.068 shift at fast); electrical failed only on its pending row (no pin over a limit); antenna 1 net u_axi_regs/u_page_alloc/net39596 Metal2 ratio 325.71 against 200; record compared with run 24's figures; DRC 3 of 3 decks pass (density not checked); LVS routing clocks pass; IR VDD_CH 1.2493% VSS 1.2628% VDD_AON 1.2675%; power 307.69 mW
 handoff_2,97dd73f,both,hand-off views,,,,,,,make handoff -j 3 HANDOFF_THREADS=4 TOP_FINAL=build/cre_top_r27 (a copy of the flow's top of run 27; the flow at this commit has a changed routing stage that has not been run) and the partition of channel_route_7: RESULT PASS 26 views; both GDS stand alone (SRAMs merged from the kit; same polygons and labels as the routed layouts); supply pins on TopMetal1 and TopMetal2; netlists fully annotated by the typical SPEF; pin order equals doc/pin_order.csv
 fourstate_routed_2,97dd73f,both,four-state simulation of the routed netlists,,,,,,,make fourstate-routed TOP_FINAL=build/cre_top_r27 on run 27's final netlist and the partition of channel_route_7: FOURSTATE PASS; 7073 always-on elements and 577 output bits with 0 unknown element-cycles over 8314 cycles (3495 with VDD_CH off); 0 high partition-input bit-cycles; clamp order kept (openings and reset assertions 2 per partition; 0 violation cycles); 16 pages: 15 relocated 1 decode failed 4 programs aborted
+top_route_10,cd5039a,cre_top,detailed route with the repair of three rounds (stopped),-0.919,,-0.061,,,,run 28: make top-final NUM_CORES=8 TOP_ROUTE_CORES=12 from global routing (flow of 5a01194; the routing session read the repair procedures of cd5039a); first detailed route and antenna rounds ended with 0 antenna violations; the repair renamed 3089 nets apart from instances and read the routed top whole: setup -0.919 ns on 246 endpoints and hold -0.061 ns (figures in the row); round 1 estimated +0.079 ns after 103 cells resized and 76 hold delay cells; its detailed route of 1223 nets left one pin of nine nets unvisited and the session stopped with signal 11 after 2 h 18 min; no database written (runs/top_flow_14.rst)
