@@ -56,7 +56,7 @@ $(eval $(call stage,cre_channel,3_2_place_iop,3_1_place_gp_skip_io,Placement,flo
 $(eval $(call stage,cre_channel,3_3_place_gp,3_2_place_iop,Placement,flow/common/scan_stitch.tcl,$(CHANNEL)/3_3_place_gp.odb))
 $(eval $(call stage,cre_channel,3_4_place_resized,3_3_place_gp,Placement,,$(CHANNEL)/3_4_place_resized.odb))
 $(eval $(call stage,cre_channel,3_5_place_dp,3_4_place_resized,Placement,,$(CHANNEL)/3_5_place_dp.odb))
-$(eval $(call stage,cre_channel,3_6_place_repair_timing,3_5_place_dp,Placement,flow/common/supply_connect.tcl,$(CHANNEL)/3_place.odb))
+$(eval $(call stage,cre_channel,3_6_place_repair_timing,3_5_place_dp,Placement,flow/cre_channel/scan_tree.tcl flow/cre_top/buffer_tree.tcl flow/cre_top/net_names.tcl flow/common/supply_connect.tcl,$(CHANNEL)/3_place.odb))
 
 $(CHANNEL)/1_synth.odb:
 	@test -s rtl/cre_channel.f || { echo "rtl/cre_channel.f is missing"; exit 1; }

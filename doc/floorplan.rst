@@ -28,13 +28,18 @@ The partition outline is 1.3 times as tall as wide at 52% utilization of the
 routed design, counting standard cells without fill and both SRAMs against
 the core area. The routed cell area is predicted from synthesis as
 
-   A_cells = (A_synth + 14.5 um2 x N_flops) x 1.34
+   A_cells = (A_synth + 14.5 um2 x N_flops) x 1.320
 
-where 14.5 um2 is the scan multiplexer added to each flop and the factor 1.34
+where 14.5 um2 is the scan multiplexer added to each flop and the factor 1.320
 covers the clock tree, buffering and repair. The plan's factor of 1.2 gave a
-routed utilization of 55.97% (run ``channel_route_4``), and 1.34 is the growth
-measured there (350,776 um2 routed against 261,097 um2 of cells and scan
-multiplexers). The derivation is given in the following table.
+routed utilization of 55.97% (run ``channel_route_4``). The growth measured
+there, 1.34 (350,776 um2 routed against 261,097 um2 of cells and scan
+multiplexers), gave 51.08% on run ``channel_route_7`` once the clock tree and
+the partition's logic had changed; the growth measured on that run, 1.303,
+gave 52.50% on run ``channel_route_9``, whose scan enable tree by position has
+stronger buffers than the placement repair's chain. 1.320 is the growth
+measured on run ``channel_route_9`` (345,064 um2 routed against 261,365 um2).
+The derivation is given in the following table.
 
 ==============================  =====================  =======================
 Quantity                        Value                  Source

@@ -73,6 +73,8 @@ export IO_PLACER_V          = Metal4
 export PRE_GLOBAL_PLACE_TCL = $(CRE_FLOW)/common/scan_stitch.tcl
 export SCAN_CHAINS          = 4
 
+# The scan enable tree is rebuilt by position before the placement repair.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(CRE_FLOW)/cre_channel/scan_tree.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CRE_FLOW)/common/supply_connect.tcl
 
 # Repair keeps below Liberty's slew and capacitance limits by a margin, since

@@ -7,8 +7,10 @@ set aspect      1.3
 set utilization 0.52
 set scan_mux    14.5
 # Growth from the scan netlist to the routed cells, measured on the routed
-# partition (350,776 um2 against 261,097 um2 of cells and scan muxes).
-set growth      1.34
+# partition of run channel_route_9 (345,064 um2 against 261,365 um2 of
+# cells and scan muxes), with the scan enable tree by position. Run
+# channel_route_4 had grown 1.34, and channel_route_7 1.303.
+set growth      1.320
 
 read_db $::env(SYNTH_ODB)
 set block [ord::get_db_block]
