@@ -71,6 +71,10 @@ estimate of 300,000 um2. With A_synth = 225,702 um2 and 2,441 flops, the flow
 sets a die of 904.32 x 1,175.58 um (core 888.96 x 1,160.46 um). The routed
 partition on it (run ``channel_route_5``) has 350,780 um2 of cells without
 fill and a utilization of 52.07%.
+At commit ``0ace3fe``, with A_synth = 225,927 um2, 2,444 flops and the growth
+of 1.320, the flow sets a die of 900.00 x 1,171.80 um (core 884.64 x
+1,156.68 um). The routed partition on it (run ``channel_route_11``) has
+345,450 um2 of cells without fill and a utilization of 51.97%.
 
 SRAM columns and regions
 ------------------------

@@ -102,3 +102,8 @@ top_signoff_8,b73189a,cre_top,sign-off of run 27,-0.177,-0.848,0.068,,0,1072203,
 handoff_2,97dd73f,both,hand-off views,,,,,,,make handoff -j 3 HANDOFF_THREADS=4 TOP_FINAL=build/cre_top_r27 (a copy of the flow's top of run 27; the flow at this commit has a changed routing stage that has not been run) and the partition of channel_route_7: RESULT PASS 26 views; both GDS stand alone (SRAMs merged from the kit; same polygons and labels as the routed layouts); supply pins on TopMetal1 and TopMetal2; netlists fully annotated by the typical SPEF; pin order equals doc/pin_order.csv
 fourstate_routed_2,97dd73f,both,four-state simulation of the routed netlists,,,,,,,make fourstate-routed TOP_FINAL=build/cre_top_r27 on run 27's final netlist and the partition of channel_route_7: FOURSTATE PASS; 7073 always-on elements and 577 output bits with 0 unknown element-cycles over 8314 cycles (3495 with VDD_CH off); 0 high partition-input bit-cycles; clamp order kept (openings and reset assertions 2 per partition; 0 violation cycles); 16 pages: 15 relocated 1 decode failed 4 programs aborted
 top_route_10,cd5039a,cre_top,detailed route with the repair of three rounds (stopped),-0.919,,-0.061,,,,run 28: make top-final NUM_CORES=8 TOP_ROUTE_CORES=12 from global routing (flow of 5a01194; the routing session read the repair procedures of cd5039a); first detailed route and antenna rounds ended with 0 antenna violations; the repair renamed 3089 nets apart from instances and read the routed top whole: setup -0.919 ns on 246 endpoints and hold -0.061 ns (figures in the row); round 1 estimated +0.079 ns after 103 cells resized and 76 hold delay cells; its detailed route of 1223 nets left one pin of nine nets unvisited and the session stopped with signal 11 after 2 h 18 min; no database written (runs/top_flow_14.rst)
+channel_route_8,0ace3fe,cre_channel,routed (sign-off),-0.905,-51.91,0.087,0,0,341910,outline from growth 1.303 (896.16 x 1164.24 um) before the scan enable tree of 0ace3fe; SIGNOFF FAIL on slack (scan_en through a nine-level chain of sg13g2_buf_1 into u_outbound/u_keystream/key[25] SCE; 268 of 7675 endpoints) and record; 55.08 mW
+channel_route_9,0ace3fe,cre_channel,routed (sign-off),0.464,0.00,0.093,0,0,345064,scan enable tree by position (2468 loads; 431 repair buffers removed; 400 tree buffers) without the renaming or the SRAM pin trees of 0ace3fe; setup met but 184 nets read in part from the SPEF and the netlist did not read (tree nets named as tree buffers); utilization 52.50% by make check-targets
+channel_route_10,0ace3fe,cre_channel,routed (sign-off),0.132,0.00,0.094,0,0,345550,outline from growth 1.320 (900.00 x 1171.80 um) and tree nets renamed (176) without the SRAM pin trees of 0ace3fe; utilization 51.98%; SIGNOFF FAIL on electrical alone (u_slot_buffer/u_sram_east/wire2825 drives 12 A_BIST_DIN pins against a fanout of 8; made by the placement repair)
+channel_route_11,0ace3fe,cre_channel,routed (sign-off),0.186,0.00,0.074,0,0,345450,make channel NUM_CORES=3 at 0ace3fe; SRAM pin trees (6 nets; 12 buffers); 183 nets renamed; SIGNOFF PASS (30 checks; signoff run -j 6); utilization 51.97% and aspect 1.3020 (900.00 x 1171.80 um) by make check-targets (top part not read); 55.23 mW; clock insertion 1.373 to 1.602 ns (runs/channel_route_8.rst)
+channel_record_11,1c53fe7,cre_channel,sign-off figures recorded,0.186,,0.074,,,345450,signoff run --record -j 3 on the partition of channel_route_11 with the checks design size structure bench slack power placement parasitics constrained exceptions and record (13 figures) and then routing and record (wire length 1193090 um): all 14 figures of the level in runs/signoff.csv are channel_route_11's (die 1054620 um2; cells 345450 um2; 55.23 mW; setup +0.186 ns; hold +0.074 ns)
