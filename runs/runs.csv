@@ -107,3 +107,4 @@ channel_route_9,0ace3fe,cre_channel,routed (sign-off),0.464,0.00,0.093,0,0,34506
 channel_route_10,0ace3fe,cre_channel,routed (sign-off),0.132,0.00,0.094,0,0,345550,outline from growth 1.320 (900.00 x 1171.80 um) and tree nets renamed (176) without the SRAM pin trees of 0ace3fe; utilization 51.98%; SIGNOFF FAIL on electrical alone (u_slot_buffer/u_sram_east/wire2825 drives 12 A_BIST_DIN pins against a fanout of 8; made by the placement repair)
 channel_route_11,0ace3fe,cre_channel,routed (sign-off),0.186,0.00,0.074,0,0,345450,make channel NUM_CORES=3 at 0ace3fe; SRAM pin trees (6 nets; 12 buffers); 183 nets renamed; SIGNOFF PASS (30 checks; signoff run -j 6); utilization 51.97% and aspect 1.3020 (900.00 x 1171.80 um) by make check-targets (top part not read); 55.23 mW; clock insertion 1.373 to 1.602 ns (runs/channel_route_8.rst)
 channel_record_11,1c53fe7,cre_channel,sign-off figures recorded,0.186,,0.074,,,345450,signoff run --record -j 3 on the partition of channel_route_11 with the checks design size structure bench slack power placement parasitics constrained exceptions and record (13 figures) and then routing and record (wire length 1193090 um): all 14 figures of the level in runs/signoff.csv are channel_route_11's (die 1054620 um2; cells 345450 um2; 55.23 mW; setup +0.186 ns; hold +0.074 ns)
+ci_clean_b2496bf,b2496bf,both,CI in a clean clone,,,,,,,.ci/run in a clean clone of b2496bf with an empty HOME beside the top placement at 8 threads: ci: 19 passed 0 failed in 348 s
