@@ -194,6 +194,13 @@ Height                           1,920 um         2,071.44 um      ``outline.tcl
 Aspect                           1.99             1.947            die
 ===============================  ===============  ===============  =====================
 
+The built column is that of run 27 on the partition of ``channel_route_7``.
+On the partition of ``channel_route_11`` (900.00 x 1,171.80 um) the outline
+keeps the core at least twice as wide as tall by widening the end passages,
+since the global placer gives the x axis twice the bins only from a ratio of
+2 (``runs/top_flow_14.rst``): run 30 has a die of 4,025.28 x 2,067.66 um and
+a core of 3,909.12 x 1,954.26 um. It has not been routed.
+
 The south band was built at 120 rows, because at 100 rows its middle placed
 at 76% density and overflowed in global routing.
 

@@ -83,3 +83,49 @@ Change (commit ``ae8b076``)
   cells (``${name}_net``), as its other insertions do.
 
 The routing stage of this commit has not been run.
+
+Runs 29 and 30: the top on the partition of channel_route_11
+=============================================================
+
+Run 29 is ``make top-grt NUM_CORES=8`` at commit ``69ca192``, the first top
+on the partition of ``channel_route_11`` (900.00 x 1,171.80 um). The top's
+outline follows the partition: die 4,016.16 x 2,067.66 um, core 3,900.00 x
+1,954.26 um. Its placement repair ended far from run 27's:
+
+.. code-block:: text
+
+   run 27:  final |  1 |   4 |   3 | 0 |   3 | +0.0% |  0.051 | -98.6 |    0.0 |   0 | u_xbar/request_live\[0\]$_DFF_PN0_/D
+   run 29:  final |108 | 485 | 169 | 0 | 212 | +0.1% | -2.032 | -195.8 | -457.6 | 619 | u_scheduler/g_issue\[3\].u_issue/page_index\[10\]$_DFFE_PN0P_/D
+
+and the tree's stage read -2.84 ns against -0.15 ns, so the run was stopped
+at the start of global routing. The worst paths ran from the re-encoder's
+``target_lookup_valid`` through the in-flight table's lookup into the issue
+units, with two long wires of 0.43 and 0.53 ns. The global placer had sized
+its bins from the core:
+
+.. code-block:: text
+
+   run 27:  [INFO GPL-0028] Bin count (X, Y):         512 ,    256
+            [INFO GPL-0029] Bin size (W * H):       7.651 *  7.649 um
+   run 29:  [INFO GPL-0028] Bin count (X, Y):         256 ,    256
+            [INFO GPL-0029] Bin size (W * H):      15.234 *  7.634 um
+
+Run 27's core was 2.0006 times as wide as tall and run 29's 1.9956, and the
+placer gives the x axis twice the bins only at a ratio of 2 or more. With
+bins twice as wide as tall, its first routability iteration inflated the
+cells by 16.3% (4.9% in run 27), its final placement area stood 18% above the
+cells' (33% in run 27), and the last wire length that it reported was 15%
+above run 27's. Bins fixed at 512 x 512 by ``GLOBAL_PLACEMENT_ARGS``
+(``-bin_grid_count 512``, in a folder of its own) diverged in the first
+placement and again in the second (GPL-0305).
+
+The top's outline (``flow/cre_top/outline.tcl``) now keeps the core at least
+twice as wide as tall by widening the end passages; the specification asks
+for a top about twice as wide as tall. Run 30 (``make top-place``, then
+``make top-grt``, NUM_CORES=8) has a die of 4,025.28 x 2,067.66 um and a core
+of 3,909.12 x 1,954.26 um (2.0003). The placer took 512 x 256 bins again, and
+the placement repair ended as in run 27:
+
+.. code-block:: text
+
+   run 30:  final |  0 |   0 |   1 | 0 |   0 | +0.0% |  0.061 | -98.6 |    0.0 |   0 | u_scheduler/u_outcome/entry_index

@@ -31,6 +31,16 @@ set south  [expr {round($::env(TOP_SOUTH_BAND) / $site_y) * $site_y}]
 set core_w [expr {round(($row_w + 2 * $::env(TOP_END_PASSAGE)) / $site_x) * $site_x}]
 set core_h [expr {round(($south + $partition_h + $::env(TOP_NORTH_BAND)) / $site_y) * $site_y}]
 
+# The core is kept at least twice as wide as tall, by wider end passages.
+# The global placer sizes its bins from the core: at 2.0006 (run 27) it took
+# 512 x 256 bins of 7.65 x 7.65 um, and at 1.9956 (run 29, on the partition
+# of channel_route_11) 256 x 256 bins of 15.23 x 7.63 um, and the placement
+# repair of run 29 ended at -2.032 ns on 619 endpoints, against +0.051 ns in
+# run 27. Bins fixed at 512 x 512 (GLOBAL_PLACEMENT_ARGS) diverged (GPL-0305).
+if {$core_w < 2.0 * $core_h} {
+  set core_w [expr {ceil(2.0 * $core_h / (2.0 * $site_x)) * 2.0 * $site_x}]
+}
+
 set margin_x [expr {round($::env(TOP_RING_MARGIN) / $site_x) * $site_x}]
 set margin_y [expr {round($::env(TOP_RING_MARGIN) / $site_y) * $site_y}]
 set die_w    [expr {$core_w + 2 * $margin_x}]
