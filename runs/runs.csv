@@ -111,3 +111,4 @@ ci_clean_b2496bf,b2496bf,both,CI in a clean clone,,,,,,,.ci/run in a clean clone
 top_place_29,69ca192,cre_top,placement and tree on the partition of channel_route_11,-2.032,-457.6,,,,,run 29: make top-grt NUM_CORES=8 (first top on channel_route_11; core 3900.00 x 1954.26 um at 1.9956); the global placer took 256 x 256 bins of 15.23 x 7.63 um (512 x 256 in run 27); placement repair ended at -2.032 ns on 619 endpoints (run 27 +0.051 ns); the tree's stage read -2.84 ns (run 27 -0.15 ns); stopped at the start of global routing (runs/top_flow_14.rst)
 top_place_29b,69ca192,cre_top,placement with the bins fixed,,,,,,,run 29 floorplan in a folder of its own with GLOBAL_PLACEMENT_ARGS=-bin_grid_count 512 (512 x 512 bins): GPL-0305 divergence in the first placement and again in the second (the first run without the setting)
 top_place_30,9c10319,cre_top,placement on the partition of channel_route_11,0.061,0.0,0.002,,,,run 30: make top-place NUM_CORES=8 with the core kept at least twice as wide as tall (3909.12 x 1954.26 um; die 4025.28 x 2067.66 um): 512 x 256 bins as in run 27; placement repair ended at +0.061 ns with no violating endpoint (run 27 +0.051 ns)
+top_grt_30,9c10319,cre_top,global route on the partition of channel_route_11,-0.004,-0.0,0.112,0,,,run 30: make top-grt NUM_CORES=8 after top_place_30; tree stage 0.00 ns setup (run 27 -0.15 ns); global route 35 min with no overflow and 0 antenna violations after the antenna rounds; setup -0.004 ns and hold +0.112 ns at global route (run 27 -0.034 and +0.088 ns); not routed in detail

@@ -129,3 +129,14 @@ the placement repair ended as in run 27:
 .. code-block:: text
 
    run 30:  final |  0 |   0 |   1 | 0 |   0 | +0.0% |  0.061 | -98.6 |    0.0 |   0 | u_scheduler/u_outcome/entry_index
+
+Its tree's stage read 0.00 ns (run 27: -0.15 ns), and its global route, with
+the repair at global route, ended with no overflow and no antenna violation:
+
+.. code-block:: text
+
+   [INFO FLW-1070] Global route setup: worst slack -0.004 ns, total negative slack -0.0 ns.
+   [INFO FLW-1070] Global route hold: worst slack 0.112 ns, total negative slack 0.0 ns.
+
+against -0.034 ns and +0.088 ns in run 27. Run 30 has not been routed in
+detail; its routing stage is that of commit ``ae8b076``.
