@@ -140,3 +140,11 @@ the repair at global route, ended with no overflow and no antenna violation:
 
 against -0.034 ns and +0.088 ns in run 27. Run 30 has not been routed in
 detail; its routing stage is that of commit ``ae8b076``.
+
+.. image:: cre_top_5_1_grt_run30.png
+   :width: 560
+
+Run 30 after global routing (``make top-picture TOP_PICTURE_STAGE=5_1_grt``,
+renamed for the run): the scheduler (blue) at the south band's west end, the
+crossbar (green) across its middle and the re-encoder (purple) in the east,
+the registers (orange) in the north band.
