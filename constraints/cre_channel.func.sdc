@@ -61,13 +61,18 @@ proc set_port_budget {arrival max_delay names} {
 
 set core_arrival [at_mean_arrival clk_core]
 set budget       3.0
+set read_input   3.7
+set read_output  3.9
 set scan_budget  [expr {0.25 * $period}]
 
 # reset from the power sequencer
 set_port_budget $core_arrival $budget rst_core_n
 
-# read stream and descriptors
-set_port_budget $core_arrival $budget {rd_data[*] rd_valid rd_ready}
+# read stream, which the top passes from its pins through the clamps unregistered
+set_port_budget $core_arrival $read_input  {rd_data[*] rd_valid}
+set_port_budget $core_arrival $read_output rd_ready
+
+# descriptors
 set_port_budget $core_arrival $budget {desc_valid desc_ready desc_tag[*] desc_src_page[*] desc_target[*]}
 
 # verdict, request and grant

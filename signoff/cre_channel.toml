@@ -27,7 +27,10 @@ sdc  = ["constraints/cre_channel.shift.sdc"]
 # -----------------------------------------------------------------------------
 # The top registers every partition output after its clamp and drives every
 # partition input from a register, so each side of a port has 3.0 ns of the
-# 7.518 ns cycle. Scan and test ports get 25% of the clock, as at the top.
+# 7.518 ns cycle. The read stream is the exception: it runs from the top's
+# pins through the clamps unregistered, so its outside is the top's 2.7 ns
+# port budget plus the top's share. Scan and test ports get 25% of the clock,
+# as at the top.
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
 modes      = ["func"]
@@ -35,10 +38,20 @@ input_pct  = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
-name      = ["rst_core_n", "rd_*", "desc_*", "vd_*", "req_*", "gnt_*", "ob_*", "idle", "bist_*"]
+name      = ["rst_core_n", "desc_*", "vd_*", "req_*", "gnt_*", "ob_*", "idle", "bist_*"]
 modes     = ["func"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["rd_data*", "rd_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 3.7]
+
+[[timing.port]]
+name      = ["rd_ready"]
+modes     = ["func"]
+output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name       = ["*"]
