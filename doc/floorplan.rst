@@ -136,12 +136,13 @@ Port budgets
 ------------
 
 Every partition output comes from a register, and every partition input goes
-to a register after at most two levels of logic. A path across the boundary
-therefore has a register at each end, and the 7.268 ns left of the period
-after the setup uncertainty is split between the two levels. The outside of
-the partition gets 3.0 ns for inputs and for outputs, against the mean arrival
-of ``clk_core`` at the partition's registers, and the partition keeps
-4.27 ns.
+to a register after at most two levels of logic. Except for the read stream,
+the top registers every partition output after its clamp and drives every
+partition input from a register, so such a path has a register at each end,
+and the 7.268 ns left of the period after the setup uncertainty is split
+between the two levels. The outside of the partition gets 3.0 ns for inputs
+and for outputs, against the mean arrival of ``clk_core`` at the partition's
+registers, and the partition keeps 4.27 ns.
 
 The top's part of an output path runs from the partition pin through the clamp
 and a buffered wire of up to about 400 um to a port register in the south
@@ -168,6 +169,30 @@ Budget                                  3.0 ns       3.0 ns
 The top keeps about 1.6 ns for detours and repair buffers, and the partition
 needs only a clock-to-Q or two gates and a setup time in its 4.27 ns. The
 split is checked by the flat timing across the hierarchy.
+
+The read stream has no top register. ``chN_rd_data`` and ``chN_rd_valid`` run
+from the top's pins through the input clamp to the partition, and the
+partition's ``rd_ready`` runs through the output clamp and an OR gate with
+the owed-word drain to ``chN_rd_ready``. The outside of these partition ports
+is therefore the top's port budget of 2.7 ns plus the top's own part, which
+the following table estimates.
+
+======================================  =============  =============  ==========
+Segment                                 Read inputs    ``rd_ready``   Source
+======================================  =============  =============  ==========
+Top port budget                         2.7 ns         2.7 ns         specification
+Wire of up to 700 um, two buffers       0.50 ns        0.50 ns        estimate
+Clamp (``sg13g2_and2_1``)               0.20 ns        0.20 ns        estimate
+OR gate with the drain                  none           0.20 ns        estimate
+Clock skew across levels, half          0.30 ns        0.30 ns        sign-off
+                                                                      limit
+Partition budget                        3.7 ns         3.9 ns
+======================================  =============  =============  ==========
+
+The partition keeps 3.57 ns for the read inputs, which reach the ingress
+registers through the accept logic, and 3.37 ns for ``rd_ready``, which comes
+from a register. The top's share is measured on the top's layout by the
+top's own timing of these paths.
 
 Top
 ===
