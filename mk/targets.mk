@@ -83,5 +83,6 @@ check-targets-bad:
 	$(call reject,targets_square_partition,channel,$(TARGETS_CHANNEL_ODB),$(TARGETS_CHANNEL_SPEF),partition aspect)
 	$(call reject,targets_south_swap,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),south pin order)
 	$(call reject,targets_missing_tap,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),supply taps)
+	$(call reject,targets_aon_tap_corner,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),east tap positions)
 	$(call reject,targets_unclamped_output,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),clamp on partition outputs)
 	$(call reject,targets_wide_channel,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),channels between partitions)

@@ -325,9 +325,6 @@ if {$level eq "cre_top"} {
   check "supply taps per rail" "3 north, 2 east, TM2" $top {
     need $top
     set rails {VDD_AON VDD_CH VSS}
-    set row [partitions]
-    set row_bottom [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] yMin}]]
-    set row_top    [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]
     set counts [dict create]
     foreach bterm [$block getBTerms] {
       if {![supply $bterm]} continue
@@ -346,10 +343,6 @@ if {$level eq "cre_top"} {
           set side north
         } elseif {[$box xMax] == [$die xMax]} {
           set side east
-          if {$rail ne "VDD_AON" && ([$box yMin] < $row_bottom || [$box yMax] > $row_top)} {
-            lappend problems [format "%s east tap at y %.1f to %.1f um lies outside the partition row" \
-              $rail [um [$box yMin]] [um [$box yMax]]]
-          }
         } elseif {[$box yMin] == [$die yMin]} {
           set side south
         } elseif {[$box xMin] == [$die xMin]} {
@@ -371,6 +364,49 @@ if {$level eq "cre_top"} {
       foreach side {south west inside} {
         if {[dict exists $counts "$rail $side"]} {
           lappend problems "$rail has [dict get $counts "$rail $side"] pins on the $side side"
+        }
+      }
+    }
+    set measured [join $summary ", "]
+  }
+
+  # Each east tap takes the strap of its rail nearest to its planned height,
+  # and a rail's TopMetal2 straps repeat every 60 um, so a tap may stand up to
+  # half that pitch from its plan.
+  check "east tap positions" "within 30 um of plan" $top {
+    need $top
+    set row [partitions]
+    set row_bottom [um [tcl::mathfunc::min {*}[lmap inst $row {[$inst getBBox] yMin}]]]
+    set row_height [expr {[um [tcl::mathfunc::max {*}[lmap inst $row {[$inst getBBox] yMax}]]] - $row_bottom}]
+    set south_middle [expr {([um [[$block getCoreArea] yMin]] + $row_bottom) / 2}]
+    set planned [dict create \
+      VDD_CH  [list [expr {$row_bottom + $row_height / 3}] [expr {$row_bottom + 2 * $row_height / 3}]] \
+      VSS     [list [expr {$row_bottom + $row_height / 3 + 60}] [expr {$row_bottom + 2 * $row_height / 3 + 60}]] \
+      VDD_AON [list $south_middle [expr {$row_bottom + $row_height / 2}]]]
+
+    set summary {}
+    dict for {rail positions} $planned {
+      set centres {}
+      foreach bterm [$block getBTerms] {
+        if {![supply $bterm] || [[$bterm getNet] getName] ne $rail} continue
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          if {[$box xMax] == [$die xMax] && [$box yMax] != [$die yMax]} {
+            lappend centres [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+          }
+        }
+      }
+      set centres [lsort -real $centres]
+      lappend summary "$rail [join [lmap centre $centres {format %.1f $centre}] /]"
+      lappend notes [format "%s planned at y %s um" $rail [join [lmap position $positions {format %.1f $position}] " and "]]
+      if {[llength $centres] != [llength $positions]} {
+        lappend problems "$rail has [llength $centres] east taps, not [llength $positions]"
+        continue
+      }
+      foreach centre $centres position $positions {
+        if {abs($centre - $position) > 30.0} {
+          lappend problems [format "%s east tap at y %.1f um is %.1f um from its plan at %.1f um" \
+            $rail $centre [expr {abs($centre - $position)}] $position]
         }
       }
     }
