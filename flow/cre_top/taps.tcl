@@ -32,13 +32,13 @@ proc straps {net layer} {
   return $found
 }
 
-# The strap nearest to a target position, of those at least 8 um wide that
-# reach the ring
-proc nearest {found target reach} {
+# The strap nearest to a target position, of those inside the core that reach
+# the ring. The ring's own sides lie outside the core and never take a tap.
+proc nearest {found target reach core_low core_high} {
   set best {}
   foreach strap $found {
     lassign $strap low high end
-    if {$high - $low < [ord::microns_to_dbu 8.0] || $end < $reach} continue
+    if {$low < $core_low || $high > $core_high || $end < $reach} continue
     set distance [expr {abs(($low + $high) / 2 - $target)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance $low $high]
@@ -57,8 +57,8 @@ proc add_pin {bterm layer x0 y0 x1 y1} {
 # Tap positions
 # -----------------------------------------------------------------------------
 # North taps lie at a sixth, a half and five sixths of the width. East taps of
-# VDD_CH and VSS lie at a third and two thirds of the partition row, those of
-# VDD_AON in the middle of the south band and of the row.
+# VDD_CH lie at a third and two thirds of the partition row, those of VSS 60 um
+# higher, and those of VDD_AON in the middle of the south band and of the row.
 set row_y0 [expr {[$core yMax]}]
 set row_y1 [expr {[$core yMin]}]
 foreach inst [$block getInsts] {
@@ -82,7 +82,8 @@ set east [dict create \
 # A north tap carries a TopMetal1 strap of its rail on to the die edge, across
 # the TopMetal2 sides of the other rings, and ends in a TopMetal2 pin over it.
 # An east tap carries a TopMetal2 strap on to the edge across the TopMetal1
-# sides of the rings, and that extension is the pin.
+# sides of the rings, and that extension is the pin. The pin is as tall as its
+# strap, which leaves VDD_AON's east pins 4 um by 4 um.
 foreach name {VDD_CH VDD_AON VSS} {
   set net [$block findNet $name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -92,7 +93,7 @@ foreach name {VDD_CH VDD_AON VSS} {
 
   set vertical [straps $net $tm1]
   foreach target $north {
-    lassign [nearest $vertical $target [$core yMax]] x0 x1
+    lassign [nearest $vertical $target [$core yMax] [$core xMin] [$core xMax]] x0 x1
     if {$x0 eq ""} {
       utl::error FLW 971 "No TopMetal1 strap of $name for a north tap."
     }
@@ -110,7 +111,7 @@ foreach name {VDD_CH VDD_AON VSS} {
 
   set horizontal [straps $net $tm2]
   foreach target [dict get $east $name] {
-    lassign [nearest $horizontal $target [$core xMax]] y0 y1
+    lassign [nearest $horizontal $target [$core xMax] [$core yMin] [$core yMax]] y0 y1
     if {$y0 eq ""} {
       utl::error FLW 972 "No TopMetal2 strap of $name for an east tap."
     }
