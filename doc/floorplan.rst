@@ -299,6 +299,43 @@ or 390 with the page pointers, which is 51% or 68% of the 570 inner tracks. The 
 top, and a partition keep-out wider than a few microns lowers their capacity
 further. The first global route of the top replaces these figures.
 
+Power grid and taps
+-------------------
+
+Each rail has a ring of 12 um on TopMetal1 and TopMetal2, and the rings stand
+3 um apart from 4 um outside the core. TopMetal1 runs north to south in
+groups of VDD_CH (10 um), VSS (10 um) and VDD_AON (8 um), 4 um apart, every
+sixteenth of the partition step (58.75 um), with one group in the middle of
+every channel. TopMetal2 runs east to west over the whole core every 60 um,
+with straps of VDD_CH (16 um), VSS (20 um) and VDD_AON (4 um), 6.66 um apart.
+The routing stage widens the VSS straps over the partition row and adds VSS
+straps on TopMetal1 where a gap allows.
+
+Each rail enters at three north and two east taps on TopMetal2. A north tap
+carries the rail's TopMetal1 strap nearest to a sixth, a half or five sixths
+of the die width on to the north edge, and ends in a pin 8 um deep over it.
+An east tap carries the rail's TopMetal2 strap nearest to the planned height
+on to the east edge, and its pin is 4 um deep and as tall as that strap. The
+east taps of VDD_CH and VSS feed the partition row. Those of VDD_AON feed the
+south band, which holds the clamps, crossbar, decoder link and re-encoder,
+and the middle of the row. The planned and built heights are given in the
+following table, for the die of 4,025.28 x 2,067.66 um, whose core starts
+56.70 um above its south edge and whose partition row runs from 510.30 to
+1,682.10 um.
+
+=========  ===================================  ===================  =====================  ==========
+Rail       Planned height                       Planned              Built (centre)         Pin height
+=========  ===================================  ===================  =====================  ==========
+VDD_CH     a third and two thirds of the row    900.9, 1,291.5 um    908.03, 1,268.03 um    16 um
+VSS        60 um above those of VDD_CH          960.9, 1,351.5 um    932.69, 1,352.69 um    20 um
+VDD_AON    middle of the south band and of      283.5, 1,096.2 um    291.35, 1,071.35 um    4 um
+           the row
+=========  ===================================  ===================  =====================  ==========
+
+Since every rail has a strap every 60 um, an east tap stands at most 30 um
+from its planned height, and ``make check-targets`` fails a tap that stands
+farther.
+
 IR drop
 =======
 

@@ -110,7 +110,23 @@ VDD_AON    3             2            the top, its SRAMs and every clamp
 VSS        3             2            both domains, joined in metal
 =========  ============  ===========  =========================================
 
-The east taps of VDD_CH and VSS lie within the height of the partition row.
+The taps lie on the north and east edges. Their centres and sizes are given
+in the following table, measured from the south-west corner of the die of
+4,025.28 x 2,067.66 um.
+
+=========  ==================================  ====================  ====================
+Rail       North taps (x)                      East taps (y)         Width x height
+=========  ==================================  ====================  ====================
+VDD_CH     644.55, 1,995.80, 3,347.05 um       908.03, 1,268.03 um   north 10 x 8 um,
+                                                                     east 4 x 16 um
+VDD_AON    671.55, 2,022.80, 3,374.05 um       291.35, 1,071.35 um   north 8 x 8 um,
+                                                                     east 4 x 4 um
+VSS        658.55, 2,009.80, 3,361.05 um       932.69, 1,352.69 um   north 10 x 8 um,
+                                                                     east 4 x 20 um
+=========  ==================================  ====================  ====================
+
+The east taps of VDD_CH and VSS lie within the height of the partition row,
+and those of VDD_AON near the middle of the south band and of the row.
 
 Power sequence
 --------------
@@ -341,6 +357,9 @@ Level             Pin          Layer       Shapes
 ``cre_top``       VDD_AON      TopMetal2   5 taps, 3 north and 2 east
 ``cre_top``       VSS          TopMetal2   5 taps, 3 north and 2 east
 ================  ===========  ==========  ====================================
+
+The top's abstract gives each tap at the position and size listed under
+Supply taps.
 
 The abstracts carry no antenna values, so a chip's antenna check sees neither
 the gate area behind a pin nor the diffusion of a driver. Inside the top,

@@ -112,3 +112,4 @@ top_place_29,69ca192,cre_top,placement and tree on the partition of channel_rout
 top_place_29b,69ca192,cre_top,placement with the bins fixed,,,,,,,run 29 floorplan in a folder of its own with GLOBAL_PLACEMENT_ARGS=-bin_grid_count 512 (512 x 512 bins): GPL-0305 divergence in the first placement and again in the second (the first run without the setting)
 top_place_30,9c10319,cre_top,placement on the partition of channel_route_11,0.061,0.0,0.002,,,,run 30: make top-place NUM_CORES=8 with the core kept at least twice as wide as tall (3909.12 x 1954.26 um; die 4025.28 x 2067.66 um): 512 x 256 bins as in run 27; placement repair ended at +0.061 ns with no violating endpoint (run 27 +0.051 ns)
 top_grt_30,9c10319,cre_top,global route on the partition of channel_route_11,-0.004,-0.0,0.112,0,,,run 30: make top-grt NUM_CORES=8 after top_place_30; tree stage 0.00 ns setup (run 27 -0.15 ns); global route 35 min with no overflow and 0 antenna violations after the antenna rounds; setup -0.004 ns and hold +0.112 ns at global route (run 27 -0.034 and +0.088 ns); not routed in detail
+top_taps_1,2be96ab,cre_top,floorplan on early partition views,,,,,,,make top-floorplan NUM_CORES=4 CHANNEL_VIEWS=build/cre_channel_early (die 4025.28 x 2067.66 um): VDD_AON east taps moved from the ring sides at y 31.70 and 2035.96 um to 4 um straps at 291.35 and 1071.35 um (plan 283.50 and 1096.20 um); VDD_CH 908.03 and 1268.03 um and VSS 932.69 and 1352.69 um unchanged; make check-targets east tap positions FAIL before and PASS after (runs/top_taps_1.rst)
