@@ -30,7 +30,8 @@ Item                   Obligation
                        100 ps.
 Resets                 Each reset is held low for at least four rising edges of
                        its own clock, with that clock running. At power-on
-                       both resets are asserted together.
+                       both resets are asserted together and may be released
+                       in either order.
 ``rst_core_n``         Also resets the channel sequencers and the LDPC
                        decoder, so that no read word, status or decoder return
                        from before a core reset is delivered after it.

@@ -417,9 +417,14 @@ START and the end of the active walk              START is queued if a place is 
 Resets at the ports
 ===================
 
-While ``rst_core_n`` is asserted, every ``clk_core`` stream output's
-``valid`` and every ``ready`` is low, ``vdd_ch_req`` is low, and bitmap
-accesses are answered with SLVERR. While ``rst_cfg_n`` is asserted, the
-AXI4-Lite ``ready`` and ``valid`` outputs are low and ``irq`` is low. The
+Each reset pin passes a two-stage synchronizer, so its domain is in reset
+from the second or third edge of the domain's clock after the pin falls until
+the second or third edge after it rises. While the ``clk_core`` domain is in
+reset, every ``clk_core`` stream output's ``valid`` and every ``ready`` is
+low, and bitmap accesses are answered with SLVERR. ``vdd_ch_req`` falls at
+once when ``rst_core_n`` falls, and stays low until the domain has left
+reset. While the ``clk_cfg`` domain is in reset, the AXI4-Lite ``ready`` and
+``valid`` outputs are low and ``irq`` is low. An output of a domain can
+change again at the edge after the one at which the domain leaves reset. The
 first transfer after a reset ends is accepted in the first cycle in which
 the port's ``ready`` is high.

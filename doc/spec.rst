@@ -104,21 +104,27 @@ Reset                   Effect
                         and bitmaps are kept. Programs that the reset cut are
                         logged as skipped. After the reset the engine powers
                         the partitions up again and walks the active bitmap
-                        from row 0.
+                        from row 0. A BIST run ends with ``BIST_STATUS``
+                        cleared and no ``IRQ.BIST``.
 ``rst_cfg_n`` alone     Clears the AXI4-Lite interface, the interrupt enables
                         and status, and any bitmap access in progress. Page
                         pointers, completion log, window state and bitmaps
-                        are kept. The window is paused: no new read is issued
-                        and no new grant is given until the host writes
-                        ``CTRL.RESUME``. Transfers already granted finish.
+                        are kept. An active window is paused: no new read is
+                        issued and no new grant is given until the host
+                        writes ``CTRL.RESUME``. Transfers already granted
+                        finish. A BIST run goes on and reports its result
+                        in ``BIST_STATUS``, with ``IRQ.BIST`` unless it ends
+                        during the reset.
 both                    Every register takes its reset value.
 ======================  ======================================================
 
-No port accepts a transfer while the logic behind it is in reset. While its
-domain is in reset, every ``ready`` output of that domain is low, and every
-``valid`` output is low. The chip resets the channel sequencers and the LDPC
-decoder with ``rst_core_n`` (see the integration notes), so no read word,
-status or decoder return of before the reset is delivered after it.
+No port accepts a transfer while the logic behind it is in reset. Every
+``ready`` and ``valid`` output of a domain is low while the domain is in
+reset. The edges at which this starts and ends are given in the interface
+specification, section Resets at the ports. The chip resets the channel
+sequencers and the LDPC decoder with ``rst_core_n`` (see the integration
+notes), so no read word, status or decoder return of before the reset is
+delivered after it.
 
 Each domain sees the other's reset. While the core is in reset, the
 ``clk_cfg`` side realigns its copies of the core's toggles to their reset
