@@ -38,14 +38,17 @@ Resets                 Each reset is held low for at least four rising edges of
 READ                   The channel sequencer delivers exactly 72 words on
                        ``ch*_rd`` for every READ, in command order.
 PROGRAM                The sequencer returns one program status for every
-                       PROGRAM, with its tag, in program order.
+                       PROGRAM that it does not cancel, with its tag, in
+                       program order. A program cancelled with ``pg_abort``
+                       has no status.
 ``ch*_pg_abort``       The sequencer cancels the program whose last word
                        carries ``pg_abort``. The page stays erased.
 ``dec_tx_abort``       The decoder drops the codeword whose last word carries
                        ``dec_tx_abort`` and returns nothing for it.
-Decoder return         The decoder returns 64 words for every codeword that it
-                       accepts, with the codeword's tag, and ``dec_rx_fail``
-                       with the last word when it cannot correct it.
+Decoder return         The decoder returns every codeword that it accepts, in
+                       any order, as 64 words with the codeword's tag, and
+                       ``dec_rx_fail`` with the last word when it cannot
+                       correct it.
 ``vdd_ch_pgood``       Falls at least 1 us before VDD_CH leaves its operating
                        range, and rises only once VDD_CH is in range.
 ``vdd_ch_req``         The board switches VDD_CH on while it is high and may

@@ -210,9 +210,9 @@ Bits         Field
 ===========  ===================================================================
 
 Statuses on ``ch*_sts_data`` have the format of the following table. The
-sequencer sends one status for each PROGRAM, in program order. A status of
-another kind, or with a tag that has no entry in PROGRAM state, is accepted
-and ignored, and counted in ``STATUS.IGNORED``.
+sequencer sends one status for each PROGRAM that it does not cancel, in
+program order. A status of another kind, or with a tag that has no entry in
+PROGRAM state, is accepted and ignored, and counted in ``STATUS.IGNORED``.
 
 ===========  ===================================================================
 Bits         Field

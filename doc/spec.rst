@@ -783,7 +783,8 @@ Command and status
 Commands and statuses are 40-bit words, whose formats are given in
 the interface specification, section Command and status. The scheduler sends a READ for each accepted descriptor,
 and the crossbar a PROGRAM for each grant to a channel. The sequencer returns
-one program status for each PROGRAM, with its tag, in program order.
+one program status for each PROGRAM that it does not cancel, with its tag, in
+program order.
 
 Owed read words
 ---------------
