@@ -339,16 +339,16 @@ accepted.
 A granted slot is waiting from its grant until its word 0 is accepted on
 ``ob``. At most one slot waits, so the next request is raised only after word
 0 of the last granted slot has been accepted, and at most two granted slots
-(the streaming slot and the waiting one) have a word left to send. The top
-may grant a request in any cycle after it is raised, also while the previous
-stream runs. The partition starts to read the waiting slot in the cycle in
-which the last read of the streaming slot is issued, and loads the waiting
-slot's key as its first word leaves the SRAM. With ``ob_ready`` high, word 0
-of the waiting slot is therefore sent in the cycle after word 71 of the
-streaming slot is accepted, provided that ``gnt_valid`` came at least 4
-cycles before that acceptance. A later grant gives its first word 5 cycles
-after ``gnt_valid``, and never before word 71 of the previous stream has
-been accepted.
+(the streaming slot and the waiting one) have a word left to send. The top may
+grant a request in any cycle in which ``req_valid`` is high, the first
+included, also while the previous stream runs. The partition starts to read
+the waiting slot in the cycle in which the last read of the streaming slot is
+issued, and loads the waiting slot's key as its first word leaves the SRAM.
+With ``ob_ready`` high, word 0 of the waiting slot is therefore sent in the
+cycle after word 71 of the streaming slot is accepted, provided that
+``gnt_valid`` came at least 4 cycles before that acceptance. A later grant
+gives its first word 5 cycles after ``gnt_valid``, and never before word 71 of
+the previous stream has been accepted.
 
 ``idle`` is high when no slot is reserved and no descriptor is waiting, and
 during reset. ``req_valid`` rises two cycles after ``vd_valid`` when no
