@@ -405,7 +405,9 @@ The models needed the following rules, which the specification must state.
    or reset drops one of its entries.
 #. **Pause.** Retried reads also wait for ``CTRL.RESUME``. Statuses, decoder
    returns and clears continue while paused.
-#. **Target pages per page.** A page costs at most two target pages between
-   resets and VDD_CH losses. A loss drops the retry flag with the entry, and
-   a core reset logs the cut pages as SKIPPED, so across them a page can
-   cost more.
+#. **Target pages per page.** A page is programmed to at most two target
+   pages between core resets. A VDD_CH loss frees every entry in READ that is
+   not a retry and keeps a retry with its flag, and a core reset logs the cut
+   pages as SKIPPED, so only across a core reset can a page take more. The
+   model frees a retry at a loss as well, so it checks the bound between
+   losses only.

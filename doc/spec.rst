@@ -598,15 +598,16 @@ the channel named in the entry (``LOG_DATA1[17:16]``).
 A first program failure re-issues the page. Its entry goes back to READ with
 the retry flag set, the scheduler sends a new descriptor and read command for
 the same source page, and the codeword is programmed to the page that the
-next grant allocates. Between core resets and VDD_CH losses a page therefore
-costs at most two target pages. A core reset makes a cut program SKIPPED, and
-a loss drops the retry flag of an entry in READ, so across them a page can
-take more.
+next grant allocates. Between core resets a page is therefore programmed to
+at most two target pages. A core reset clears the table and makes a cut
+program SKIPPED, so only across a core reset can a page take more.
 
-When VDD_CH is lost, every entry in READ is freed without an outcome, and its
-bit stays set. Entries in DECODE, ENCODE and PROGRAM continue. When the core
-is reset, the whole table is cleared. Programs cut by a core reset are logged
-by the ``clk_cfg`` side as SKIPPED (see page allocation).
+When VDD_CH is lost, every entry in READ that is not a retry is freed without
+an outcome, and its bit stays set. A retry keeps its entry and its flag, and
+its page is read again after power-up. Entries in DECODE, ENCODE and PROGRAM
+continue. When the core is reset, the whole table is cleared. Programs cut by
+a core reset are logged by the ``clk_cfg`` side as SKIPPED (see page
+allocation).
 
 Bitmap clears
 -------------
@@ -805,7 +806,7 @@ the units were built and are checked by the top bench.
 * ``program_issued`` and ``decode_issued`` mark the cycle in which the source's
   last word enters the crossbar's or decoder link's source register. A stream
   that a VDD_CH loss cuts still belongs to an entry in READ, which the loss
-  frees, so no separate abort event is needed.
+  frees or, for a retry, queues again, so no separate abort event is needed.
 * The first program word leaves only after the PROGRAM command has been
   accepted at the command port. The command merge takes READ and PROGRAM
   commands in turn.
@@ -816,9 +817,6 @@ the units were built and are checked by the top bench.
   is withdrawn, and the READ of a taken one waits for ``CTRL.RESUME``. STOP
   withdraws walk descriptors only, and retries continue. A withdrawn entry is
   freed, or waits for re-issue if it is a retry.
-* A retry that waits for re-issue, or a READ entry that is already a retry,
-  survives a VDD_CH loss and stays queued, so a page never uses more than two
-  target pages.
 * The re-encoder accumulates the syndrome of the data part while it streams
   the data out, and forms each parity word as it is sent, so it stores no
   parity.
