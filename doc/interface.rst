@@ -232,7 +232,9 @@ Registers
 Every register is 32 bits wide. A write with ``s_axi_wstrb`` other than
 4'b1111, or to an address that is not listed, has no effect and is answered
 with SLVERR. A read of an address that is not listed returns 0 with SLVERR.
-Bits that are not listed read as 0.
+An address that is not a multiple of 4 is not listed. A write to a read-only
+register, and a read of a write-only register (which returns 0), are
+answered with OKAY and have no effect. Bits that are not listed read as 0.
 
 The registers are listed in the following table.
 
@@ -346,7 +348,8 @@ DATA1 [30:28]   kind: 1 RELOCATED, 2 DECODE_FAILED, 3 PROGRAM_FAILED,
                 4 SKIPPED
 ==============  =============================================================
 
-Reading ``LOG_DATA0`` or ``LOG_DATA1`` of an empty log returns 0.
+Reading ``LOG_DATA0`` or ``LOG_DATA1`` of an empty log returns 0, and a
+write of ``LOG_POP`` to an empty log has no effect.
 
 BIST_STATUS
 -----------

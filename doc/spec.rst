@@ -498,7 +498,9 @@ alternately. Bit ``b`` of row ``r`` is page index ``k = 32 r + b``. Its source
 channel is ``k mod 4`` and its source page address is
 ``SRC_BASE + (k >> 2)``, where ``SRC_BASE`` is the bitmap's own base register.
 A row therefore covers eight pages on each channel, and a walk keeps all four
-channels busy.
+channels busy. The base register of a bitmap is written only while the host
+owns that bitmap. Every read, a retry included, takes the base as it stands
+when the read is issued, so a write during a window would copy another page.
 
 Each bitmap is owned by the host or by the engine. The host can read and write
 only a bitmap that it owns, and gets SLVERR otherwise. ``CTRL.START`` hands a
