@@ -234,6 +234,22 @@ Ports                              Clock       Budget
 
 Scan chains 0 to 18 shift on ``clk_core`` and chain 19 on ``clk_cfg``.
 
+Host programming
+================
+
+Completion log
+--------------
+
+Only failed pages and SKIPPED entries raise an interrupt (``IRQ.PAGE_FAILED``
+and ``IRQ.SKIPPED``), and no interrupt announces a RELOCATED entry. The host
+polls ``LOG_COUNT`` and drains the log during a window. Four channels at 72
+cycles per codeword end one page every 18 ``clk_core`` cycles, so the host
+must read ``LOG_DATA0`` and ``LOG_DATA1`` and write ``LOG_POP`` within 9
+``clk_cfg`` cycles per entry to keep that rate. A register access takes three
+``clk_cfg`` cycles, so this leaves no gap between accesses made one after
+another. A slower host slows relocation to its own rate, and a full log stops
+it, with nothing lost.
+
 Test
 ====
 
