@@ -1010,8 +1010,8 @@ IR drop
 -------
 
 The limit is 2% on each rail at 1.25 times the peak-workload power, which is
-1.6% at the workload power that sign-off uses. It is shared as 0.6% inside
-the partition and 1.0% in the top, because the drops add along VDD_CH and
+1.6% at the workload power that sign-off uses. It is shared as 0.3% inside
+the partition and 1.3% in the top, because the drops add along VDD_CH and
 VSS.
 
 Unit interfaces
