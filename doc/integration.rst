@@ -30,21 +30,25 @@ Item                   Obligation
                        100 ps.
 Resets                 Each reset is held low for at least four rising edges of
                        its own clock, with that clock running. At power-on
-                       both resets are asserted together.
+                       both resets are asserted together and may be released
+                       in either order.
 ``rst_core_n``         Also resets the channel sequencers and the LDPC
                        decoder, so that no read word, status or decoder return
                        from before a core reset is delivered after it.
 READ                   The channel sequencer delivers exactly 72 words on
                        ``ch*_rd`` for every READ, in command order.
 PROGRAM                The sequencer returns one program status for every
-                       PROGRAM, with its tag, in program order.
+                       PROGRAM that it does not cancel, with its tag, in
+                       program order. A program cancelled with ``pg_abort``
+                       has no status.
 ``ch*_pg_abort``       The sequencer cancels the program whose last word
                        carries ``pg_abort``. The page stays erased.
 ``dec_tx_abort``       The decoder drops the codeword whose last word carries
                        ``dec_tx_abort`` and returns nothing for it.
-Decoder return         The decoder returns 64 words for every codeword that it
-                       accepts, with the codeword's tag, and ``dec_rx_fail``
-                       with the last word when it cannot correct it.
+Decoder return         The decoder returns every codeword that it accepts, in
+                       any order, as 64 words with the codeword's tag, and
+                       ``dec_rx_fail`` with the last word when it cannot
+                       correct it.
 ``vdd_ch_pgood``       Falls at least 1 us before VDD_CH leaves its operating
                        range, and rises only once VDD_CH is in range.
 ``vdd_ch_req``         The board switches VDD_CH on while it is high and may
@@ -245,6 +249,22 @@ Ports                              Clock       Budget
 =================================  ==========  ================================
 
 Scan chains 0 to 18 shift on ``clk_core`` and chain 19 on ``clk_cfg``.
+
+Host programming
+================
+
+Completion log
+--------------
+
+Only failed pages and SKIPPED entries raise an interrupt (``IRQ.PAGE_FAILED``
+and ``IRQ.SKIPPED``), and no interrupt announces a RELOCATED entry. The host
+polls ``LOG_COUNT`` and drains the log during a window. Four channels at 72
+cycles per codeword end one page every 18 ``clk_core`` cycles, so the host
+must read ``LOG_DATA0`` and ``LOG_DATA1`` and write ``LOG_POP`` within 9
+``clk_cfg`` cycles per entry to keep that rate. A register access takes three
+``clk_cfg`` cycles, so this leaves no gap between accesses made one after
+another. A slower host slows relocation to its own rate, and a full log stops
+it, with nothing lost.
 
 Test
 ====

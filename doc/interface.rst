@@ -210,9 +210,9 @@ Bits         Field
 ===========  ===================================================================
 
 Statuses on ``ch*_sts_data`` have the format of the following table. The
-sequencer sends one status for each PROGRAM, in program order. A status of
-another kind, or with a tag that has no entry in PROGRAM state, is accepted
-and ignored, and counted in ``STATUS.IGNORED``.
+sequencer sends one status for each PROGRAM that it does not cancel, in
+program order. A status of another kind, or with a tag that has no entry in
+PROGRAM state, is accepted and ignored, and counted in ``STATUS.IGNORED``.
 
 ===========  ===================================================================
 Bits         Field
@@ -232,7 +232,9 @@ Registers
 Every register is 32 bits wide. A write with ``s_axi_wstrb`` other than
 4'b1111, or to an address that is not listed, has no effect and is answered
 with SLVERR. A read of an address that is not listed returns 0 with SLVERR.
-Bits that are not listed read as 0.
+An address that is not a multiple of 4 is not listed. A write to a read-only
+register, and a read of a write-only register (which returns 0), are
+answered with OKAY and have no effect. Bits that are not listed read as 0.
 
 The registers are listed in the following table.
 
@@ -346,7 +348,8 @@ DATA1 [30:28]   kind: 1 RELOCATED, 2 DECODE_FAILED, 3 PROGRAM_FAILED,
                 4 SKIPPED
 ==============  =============================================================
 
-Reading ``LOG_DATA0`` or ``LOG_DATA1`` of an empty log returns 0.
+Reading ``LOG_DATA0`` or ``LOG_DATA1`` of an empty log returns 0, and a
+write of ``LOG_POP`` to an empty log has no effect.
 
 BIST_STATUS
 -----------
@@ -417,9 +420,14 @@ START and the end of the active walk              START is queued if a place is 
 Resets at the ports
 ===================
 
-While ``rst_core_n`` is asserted, every ``clk_core`` stream output's
-``valid`` and every ``ready`` is low, ``vdd_ch_req`` is low, and bitmap
-accesses are answered with SLVERR. While ``rst_cfg_n`` is asserted, the
-AXI4-Lite ``ready`` and ``valid`` outputs are low and ``irq`` is low. The
+Each reset pin passes a two-stage synchronizer, so its domain is in reset
+from the second or third edge of the domain's clock after the pin falls until
+the second or third edge after it rises. While the ``clk_core`` domain is in
+reset, every ``clk_core`` stream output's ``valid`` and every ``ready`` is
+low, and bitmap accesses are answered with SLVERR. ``vdd_ch_req`` falls at
+once when ``rst_core_n`` falls, and stays low until the domain has left
+reset. While the ``clk_cfg`` domain is in reset, the AXI4-Lite ``ready`` and
+``valid`` outputs are low and ``irq`` is low. An output of a domain can
+change again at the edge after the one at which the domain leaves reset. The
 first transfer after a reset ends is accepted in the first cycle in which
 the port's ``ready`` is high.

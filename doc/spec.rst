@@ -104,21 +104,27 @@ Reset                   Effect
                         and bitmaps are kept. Programs that the reset cut are
                         logged as skipped. After the reset the engine powers
                         the partitions up again and walks the active bitmap
-                        from row 0.
+                        from row 0. A BIST run ends with ``BIST_STATUS``
+                        cleared and no ``IRQ.BIST``.
 ``rst_cfg_n`` alone     Clears the AXI4-Lite interface, the interrupt enables
                         and status, and any bitmap access in progress. Page
                         pointers, completion log, window state and bitmaps
-                        are kept. The window is paused: no new read is issued
-                        and no new grant is given until the host writes
-                        ``CTRL.RESUME``. Transfers already granted finish.
+                        are kept. An active window is paused: no new read is
+                        issued and no new grant is given until the host
+                        writes ``CTRL.RESUME``. Transfers already granted
+                        finish. A BIST run goes on and reports its result
+                        in ``BIST_STATUS``, with ``IRQ.BIST`` unless it ends
+                        during the reset.
 both                    Every register takes its reset value.
 ======================  ======================================================
 
-No port accepts a transfer while the logic behind it is in reset. While its
-domain is in reset, every ``ready`` output of that domain is low, and every
-``valid`` output is low. The chip resets the channel sequencers and the LDPC
-decoder with ``rst_core_n`` (see the integration notes), so no read word,
-status or decoder return of before the reset is delivered after it.
+No port accepts a transfer while the logic behind it is in reset. Every
+``ready`` and ``valid`` output of a domain is low while the domain is in
+reset. The edges at which this starts and ends are given in the interface
+specification, section Resets at the ports. The chip resets the channel
+sequencers and the LDPC decoder with ``rst_core_n`` (see the integration
+notes), so no read word, status or decoder return of before the reset is
+delivered after it.
 
 Each domain sees the other's reset. While the core is in reset, the
 ``clk_cfg`` side realigns its copies of the core's toggles to their reset
@@ -333,16 +339,16 @@ accepted.
 A granted slot is waiting from its grant until its word 0 is accepted on
 ``ob``. At most one slot waits, so the next request is raised only after word
 0 of the last granted slot has been accepted, and at most two granted slots
-(the streaming slot and the waiting one) have a word left to send. The top
-may grant a request in any cycle after it is raised, also while the previous
-stream runs. The partition starts to read the waiting slot in the cycle in
-which the last read of the streaming slot is issued, and loads the waiting
-slot's key as its first word leaves the SRAM. With ``ob_ready`` high, word 0
-of the waiting slot is therefore sent in the cycle after word 71 of the
-streaming slot is accepted, provided that ``gnt_valid`` came at least 4
-cycles before that acceptance. A later grant gives its first word 5 cycles
-after ``gnt_valid``, and never before word 71 of the previous stream has
-been accepted.
+(the streaming slot and the waiting one) have a word left to send. The top may
+grant a request in any cycle in which ``req_valid`` is high, the first
+included, also while the previous stream runs. The partition starts to read
+the waiting slot in the cycle in which the last read of the streaming slot is
+issued, and loads the waiting slot's key as its first word leaves the SRAM.
+With ``ob_ready`` high, word 0 of the waiting slot is therefore sent in the
+cycle after word 71 of the streaming slot is accepted, provided that
+``gnt_valid`` came at least 4 cycles before that acceptance. A later grant
+gives its first word 5 cycles after ``gnt_valid``, and never before word 71 of
+the previous stream has been accepted.
 
 ``idle`` is high when no slot is reserved and no descriptor is waiting, and
 during reset. ``req_valid`` rises two cycles after ``vd_valid`` when no
@@ -492,7 +498,9 @@ alternately. Bit ``b`` of row ``r`` is page index ``k = 32 r + b``. Its source
 channel is ``k mod 4`` and its source page address is
 ``SRC_BASE + (k >> 2)``, where ``SRC_BASE`` is the bitmap's own base register.
 A row therefore covers eight pages on each channel, and a walk keeps all four
-channels busy.
+channels busy. The base register of a bitmap is written only while the host
+owns that bitmap. Every read, a retry included, takes the base as it stands
+when the read is issued, so a write during a window would copy another page.
 
 Each bitmap is owned by the host or by the engine. The host can read and write
 only a bitmap that it owns, and gets SLVERR otherwise. ``CTRL.START`` hands a
@@ -592,15 +600,16 @@ the channel named in the entry (``LOG_DATA1[17:16]``).
 A first program failure re-issues the page. Its entry goes back to READ with
 the retry flag set, the scheduler sends a new descriptor and read command for
 the same source page, and the codeword is programmed to the page that the
-next grant allocates. Between core resets and VDD_CH losses a page therefore
-costs at most two target pages. A core reset makes a cut program SKIPPED, and
-a loss drops the retry flag of an entry in READ, so across them a page can
-take more.
+next grant allocates. Between core resets a page is therefore programmed to
+at most two target pages. A core reset clears the table and makes a cut
+program SKIPPED, so only across a core reset can a page take more.
 
-When VDD_CH is lost, every entry in READ is freed without an outcome, and its
-bit stays set. Entries in DECODE, ENCODE and PROGRAM continue. When the core
-is reset, the whole table is cleared. Programs cut by a core reset are logged
-by the ``clk_cfg`` side as SKIPPED (see page allocation).
+When VDD_CH is lost, every entry in READ that is not a retry is freed without
+an outcome, and its bit stays set. A retry keeps its entry and its flag, and
+its page is read again after power-up. Entries in DECODE, ENCODE and PROGRAM
+continue. When the core is reset, the whole table is cleared. Programs cut by
+a core reset are logged by the ``clk_cfg`` side as SKIPPED (see page
+allocation).
 
 Bitmap clears
 -------------
@@ -777,7 +786,8 @@ Command and status
 Commands and statuses are 40-bit words, whose formats are given in
 the interface specification, section Command and status. The scheduler sends a READ for each accepted descriptor,
 and the crossbar a PROGRAM for each grant to a channel. The sequencer returns
-one program status for each PROGRAM, with its tag, in program order.
+one program status for each PROGRAM that it does not cancel, with its tag, in
+program order.
 
 Owed read words
 ---------------
@@ -798,7 +808,7 @@ the units were built and are checked by the top bench.
 * ``program_issued`` and ``decode_issued`` mark the cycle in which the source's
   last word enters the crossbar's or decoder link's source register. A stream
   that a VDD_CH loss cuts still belongs to an entry in READ, which the loss
-  frees, so no separate abort event is needed.
+  frees or, for a retry, queues again, so no separate abort event is needed.
 * The first program word leaves only after the PROGRAM command has been
   accepted at the command port. The command merge takes READ and PROGRAM
   commands in turn.
@@ -809,9 +819,6 @@ the units were built and are checked by the top bench.
   is withdrawn, and the READ of a taken one waits for ``CTRL.RESUME``. STOP
   withdraws walk descriptors only, and retries continue. A withdrawn entry is
   freed, or waits for re-issue if it is a retry.
-* A retry that waits for re-issue, or a READ entry that is already a retry,
-  survives a VDD_CH loss and stays queued, so a page never uses more than two
-  target pages.
 * The re-encoder accumulates the syndrome of the data part while it streams
   the data out, and forms each parity word as it is sent, so it stores no
   parity.
@@ -1003,8 +1010,8 @@ IR drop
 -------
 
 The limit is 2% on each rail at 1.25 times the peak-workload power, which is
-1.6% at the workload power that sign-off uses. It is shared as 0.6% inside
-the partition and 1.0% in the top, because the drops add along VDD_CH and
+1.6% at the workload power that sign-off uses. It is shared as 0.3% inside
+the partition and 1.3% in the top, because the drops add along VDD_CH and
 VSS.
 
 Unit interfaces
