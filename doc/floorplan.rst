@@ -373,8 +373,8 @@ the following table.
 =====================  ==========  ==========  ================================
 Level                  Share       At 1.2 V    Rails
 =====================  ==========  ==========  ================================
-Partition              0.6%        7.2 mV      VDD_CH, VSS
-Top                    1.0%        12.0 mV     VDD_CH, VDD_AON, VSS
+Partition              0.3%        3.6 mV      VDD_CH, VSS
+Top                    1.3%        15.6 mV     VDD_CH, VDD_AON, VSS
 Sum at workload        1.6%        19.2 mV
 At 1.25 x workload     2.0%        24.0 mV
 =====================  ==========  ==========  ================================
@@ -389,5 +389,5 @@ own supply pins at the nominal voltage, so each sees only its share.
 The top takes the larger share because it carries the current of all four
 partitions along the row on TopMetal2 from taps on two edges, while inside a
 partition the current reaches every cell from TopMetal1 straps spread over
-its whole area. VDD_AON exists only in the top and is held to the top's 1.0%.
+its whole area. VDD_AON exists only in the top and is held to the top's 1.3%.
 The drops come from the IR maps of the first full pass.
