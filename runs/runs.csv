@@ -90,11 +90,11 @@ top_route_6,9fd29d9,cre_top,detailed route and finishing,-0.925,-56.2,-0.198,,0,
 handoff_1,ed4ce9c,both,hand-off views,,,,,,,make handoff -j 3 HANDOFF_THREADS=4 on the flow top of run 24 (top_route_6) and the partition of channel_route_7: RESULT PASS 26 views; GDS of both levels stand alone (SRAMs merged from the kit; same polygons and labels as the routed layouts); supply pins on TopMetal1 and TopMetal2; netlists fully annotated by the typical SPEF; pin order equals doc/pin_order.csv; 7 minutes
 gatesim_6,42e40c0,cre_top,gate-level simulation (tool row tried again),,,,,,,signoff run --only gatesim on the flow top of run 24: open on the tool row; the synthesized netlist fails from seeds 1 and 2 and all ones at word_count_step in partition 1; the final netlist from seed 3 and all ones at verdict_latency in partition 0; both at the first partition clock edge after random partition starts
 top_route_7,f96cc06,cre_top,detailed route with the sizing repair,-0.483,,-0.064,,0,,run 25: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 then the finishing targets at 4 threads; repair on the extraction of a copy: 87 cells resized and 60 hold buffers (+0.059 setup +0.080 hold before rerouting); electrical step stopped at a top port (FLW-1094) and with it the shift-hold cells; 381 changed cells legalised with neighbours free (largest move 25.6 um); 814 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 3 h 09 min beside run 26
-top_signoff_6,f96cc06,cre_top,sign-off of run 25 (timing electrical routing clocks only),-0.489,-5.9,-0.155,,,,signoff run --only parasitics,slack,electrical,clocks,routing -j 4 on a copy of run 25's final files: setup 56 of 14493 endpoints (u_xbar head into partition 0 gnt_page[16]); hold func fast -0.046 on dec_rx_data[39]; shift hold -0.091 -0.144 -0.155 on vdd_ch_pgood; 20 slew and 10 capacitance pins at slow (place29688 974.7 fF); routing pass with no minimum-area marker; parasitics and clocks pass; DRC LVS IR and the rest not run
+top_signoff_6,f96cc06,cre_top,sign-off of run 25 (timing electrical routing clocks only),-0.489,-5.9,-0.155,,,,"signoff run --only parasitics,slack,electrical,clocks,routing -j 4 on a copy of run 25's final files: setup 56 of 14493 endpoints (u_xbar head into partition 0 gnt_page[16]); hold func fast -0.046 on dec_rx_data[39]; shift hold -0.091 -0.144 -0.155 on vdd_ch_pgood; 20 slew and 10 capacitance pins at slow (place29688 974.7 fF); routing pass with no minimum-area marker; parasitics and clocks pass; DRC LVS IR and the rest not run"
 top_route_8,eedefc7,cre_top,detailed route with the sizing repair,-0.561,,0.014,,0,,run 26: the flow's routing stage of commit eedefc7 (do-5_2_route at 12 threads in its own folder beside run 25 then the finishing targets at 12) from run 21's global route; 3 shift-hold cells; 118 cells resized; 60 hold buffers; 7 drivers sized up 7 SRAM outputs buffered 5 nets split; +0.079 setup and hold before rerouting; 186 changed cells legalised (largest move 616 um for a split repeater asked for in a channel); 992 nets rerouted to 0 violations and three antenna rounds; figures by the flow's scaled extraction; stage 2 h 47 min; the flow's top in build/cre_top since
 targets_26,10d9288,both,measured targets,,,,,,,make check-targets on the flow's top of run 26 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.889 0.818 0.850 0.635 ns (top flops on clk_core 3.655 to 4.369 ns; latest port flop u_bist_ctrl/state[1] 4.282 ns); floorplan supply clamp and pin targets pass
 flat_sta_3,10d9288,both,flat timing,-0.390,-23.9,-0.172,,,,make flat-sta on the flow's top of run 26 and channel_route_7: RESULT FAIL; func setup -0.390 flat against -0.611 in the view session; hold func -0.039 typ -0.074 fast and shift -0.039 typ -0.172 fast flat against +0.117 +0.012 and -0.044 with the views; partition outputs -0.014 hold at fast flat
-top_signoff_7,eedefc7,cre_top,sign-off of run 26 (in parts),-0.612,-9.5,-0.044,,0,,signoff run with --only parasitics,slack,electrical,clocks,routing -j 13 then --only lvs,antenna,ir -j 8 and --only drc -j 7 on build/cre_top_r26: setup 69 of 14493 endpoints (dec_rx_last into u_reencoder/dec_rx_ready through a port hold buffer); func hold met; shift hold -0.044 at fast on rst_core_n; 2 slew (reencoder SRAM A_DIN[15] 0.616 A_DIN[60] 0.5958 ns) and 1 capacitance pin (A_DOUT[45] 67.49 fF); routing antennas parasitics clocks LVS pass; IR VDD_CH 1.249% VSS 1.263% VDD_AON 1.267%; DRC 3 of 3 decks pass (density not checked); other checks not run
+top_signoff_7,eedefc7,cre_top,sign-off of run 26 (in parts),-0.612,-9.5,-0.044,,0,,"signoff run with --only parasitics,slack,electrical,clocks,routing -j 13 then --only lvs,antenna,ir -j 8 and --only drc -j 7 on build/cre_top_r26: setup 69 of 14493 endpoints (dec_rx_last into u_reencoder/dec_rx_ready through a port hold buffer); func hold met; shift hold -0.044 at fast on rst_core_n; 2 slew (reencoder SRAM A_DIN[15] 0.616 A_DIN[60] 0.5958 ns) and 1 capacitance pin (A_DOUT[45] 67.49 fF); routing antennas parasitics clocks LVS pass; IR VDD_CH 1.249% VSS 1.263% VDD_AON 1.267%; DRC 3 of 3 decks pass (density not checked); other checks not run"
 top_route_9,b73189a,cre_top,detailed route with the repair of two rounds,-0.133,,0.079,,0,,run 27: make top-final NUM_CORES=8 TOP_ROUTE_CORES=12 (started at 2e47af4; the routing session read the repair of b73189a); routing stage 2 h 59 min; clock across the levels: 7 partition delay stages and 29 balance stages faster; round 1: 101 cells resized 75 hold delay cells at endpoints 11 SRAM pins buffered for margins; -0.367 ns after rerouting; round 2: 39 resized 54 hold cells; figures by the flow's scaled extraction after round 2
 targets_27,b73189a,both,measured targets,,,,,,,make check-targets on the flow's top of run 27 and channel_route_7: RESULT FAIL on partition utilization 51.08% and clock skew across levels 0.466 0.504 0.497 0.623 ns (partition clock pins 2.434 2.396 2.403 2.277 ns; top flops on clk_core 3.673 to 4.358 ns; latest port flop u_pwrseq/state[2] 4.281 ns); floorplan supply clamp and pin targets pass
 flat_sta_4,b73189a,both,flat timing,-0.213,-5.0,0.030,,,,make flat-sta on the flow's top of run 27 and channel_route_7: RESULT FAIL on setup alone; func setup -0.213 flat (into a partition) against -0.177 in the view session; hold met flat in both modes at every corner (+0.030 ns at fast) against +0.075 func and +0.068 shift with the views
@@ -113,3 +113,4 @@ top_place_29b,69ca192,cre_top,placement with the bins fixed,,,,,,,run 29 floorpl
 top_place_30,9c10319,cre_top,placement on the partition of channel_route_11,0.061,0.0,0.002,,,,run 30: make top-place NUM_CORES=8 with the core kept at least twice as wide as tall (3909.12 x 1954.26 um; die 4025.28 x 2067.66 um): 512 x 256 bins as in run 27; placement repair ended at +0.061 ns with no violating endpoint (run 27 +0.051 ns)
 top_grt_30,9c10319,cre_top,global route on the partition of channel_route_11,-0.004,-0.0,0.112,0,,,run 30: make top-grt NUM_CORES=8 after top_place_30; tree stage 0.00 ns setup (run 27 -0.15 ns); global route 35 min with no overflow and 0 antenna violations after the antenna rounds; setup -0.004 ns and hold +0.112 ns at global route (run 27 -0.034 and +0.088 ns); not routed in detail
 top_taps_1,2be96ab,cre_top,floorplan on early partition views,,,,,,,make top-floorplan NUM_CORES=4 CHANNEL_VIEWS=build/cre_channel_early (die 4025.28 x 2067.66 um): VDD_AON east taps moved from the ring sides at y 31.70 and 2035.96 um to 4 um straps at 291.35 and 1071.35 um (plan 283.50 and 1096.20 um); VDD_CH 908.03 and 1268.03 um and VSS 932.69 and 1352.69 um unchanged; make check-targets east tap positions FAIL before and PASS after (runs/top_taps_1.rst)
+channel_route_12,6fef279,cre_channel,routed (sign-off),0.186,0.00,0.074,0,0,345450,"make channel NUM_CORES=4 at 6fef279 with the read-stream port budgets (rd_data and rd_valid 3.7 ns, rd_ready 3.9 ns) on a new machine: SIGNOFF PASS (30 checks; signoff run -j 6); the layout and all 16 recorded figures equal channel_route_11's (the read-stream ports do not bind); mutants passes with one control survivor (cre_slot_buffer.sv line 54, held_address_q[0] == write_address[0] stuck at 1 in write_new), which only holds a new word one cycle longer"
