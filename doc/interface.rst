@@ -65,10 +65,11 @@ since the page was allocated, which is always the case when the write
 follows its PROGRAM. It is logged as SKIPPED instead, and the next PROGRAM
 names a page from the host's value. When two PROGRAMs are cancelled
 together, both PROGRAMs come before both abort words, and the next PROGRAM
-names the first of their pages that was given back. A PROGRAM offered on
-``cmd`` is never withdrawn. The sequencer must accept a command without
-waiting for ``pg_last`` of an earlier PROGRAM, because an abort word can
-wait for the acceptance of a later PROGRAM.
+names the first of their pages that was given back. A PROGRAM that follows
+an abort word is offered only after that abort word has been taken on
+``pg``. A PROGRAM offered on ``cmd`` is never withdrawn. The sequencer must
+accept a command without waiting for ``pg_last`` of an earlier PROGRAM,
+because an abort word can wait for the acceptance of a later PROGRAM.
 
 Decoder link ports
 ------------------

@@ -689,9 +689,13 @@ accepted, the abort word of the current grant waits for that acceptance, so
 the sequencer sees both PROGRAMs before both abort words and never a
 PROGRAM between two abort words of one loss.
 
-A channel gives no new grant while it holds a cut grant, and none before the
-last give-back has been acknowledged, because a later page given out before
-the give-back would be allocated again.
+A cut grant whose PROGRAM was sent is held until its abort word has been
+taken on ``pg``, and its page is given back only then. A channel gives no new
+grant while it holds a cut grant, and none before the last give-back has been
+acknowledged, because a later page given out before the give-back would be
+allocated again. The next PROGRAM of the channel, the re-encoder's included,
+is therefore offered on ``cmd`` only after the last abort word of the loss
+has been taken.
 
 A partition grant is never followed by a re-encoder grant, so the cut grants
 of a channel always hold its newest pages, and ``NEXT_PAGE`` returns to the

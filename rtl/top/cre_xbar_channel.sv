@@ -73,6 +73,7 @@ module cre_xbar_channel (
   logic [1:0]  entry_closed;
   logic [1:0]  entry_lost;
   logic [1:0]  entry_aborted;
+  logic        abort_taken;
 
   logic        current_valid;
   logic [2:0]  current_source;
@@ -221,9 +222,23 @@ module cre_xbar_channel (
 
   // Cut grants end in grant order: an abort word if the PROGRAM went out,
   // then the page is given back.
-  assign returning = current_valid & entry_lost[head] & (~entry_queued[head] | entry_aborted[head])
+  assign returning = current_valid & entry_lost[head] & (~entry_queued[head] | abort_taken)
                    & ~alloc_busy;
   assign pop       = (word_valid & selected_last) | returning;
+
+  // A cut grant is held until its abort word has left on pg, so that no
+  // grant or PROGRAM passes it. Abort words leave in grant order and only
+  // the head pushes one, so the word taken is always the head's. The
+  // handshake is registered here to keep pg_ready off the grant logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_taken <= 1'b0;
+    end else if (pop) begin
+      abort_taken <= 1'b0;
+    end else if (pg_valid && pg_ready && pg_abort) begin
+      abort_taken <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,6 +480,23 @@ module cre_xbar_channel (
 
   abort_before_last: assert property (@(posedge clk) disable iff (in_reset)
     abort_valid |-> (words < 7'd72));
+
+  // Abort words still in the port
+  logic [1:0] aborts_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aborts_waiting <= '0;
+    end else begin
+      aborts_waiting <= aborts_waiting + {1'b0, abort_valid} - {1'b0, pg_valid & pg_ready & pg_abort};
+    end
+  end
+
+  abort_taken_first: assert property (@(posedge clk) disable iff (in_reset)
+    (granting || returning || load_program) |-> (aborts_waiting == 2'd0));
+
+  abort_of_head: assert property (@(posedge clk) disable iff (in_reset)
+    (pg_valid && pg_ready && pg_abort) |-> (current_valid && entry_aborted[head] && !abort_taken));
 
   // Cut grants end with their abort words after every PROGRAM
   logic aborted_since_loss;
