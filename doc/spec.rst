@@ -835,9 +835,12 @@ the units were built and are checked by the top bench.
   replaced, which holds when the host writes ``NEXT_PAGE`` at most once while
   a grant of the old range is open.
 * VDD_CH is needed while ``(power_request and not window_done) or
-  bist_power_request``. Power-down also needs every partition idle. A new
-  power-up waits for ``vdd_ch_pgood`` to be low, and a fall of power-good
-  counts as a loss from the settling step onwards.
+  bist_power_request``. Power-down also needs every partition idle. A
+  power-up that finds ``vdd_ch_pgood`` already high, because the board kept
+  VDD_CH on or has not yet switched it off, goes on to the settling count at
+  once. A fall of power-good counts as a loss from the settling step onwards,
+  so a supply that is still going down ends that power-up as a loss, and the
+  next power-up starts when power-good rises again.
 
 Toggles between the domains follow one rule. A receiver realigns its copy to
 the reset value while the sender's domain is in reset. The ``clk_cfg``

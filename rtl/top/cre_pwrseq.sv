@@ -120,8 +120,10 @@ module cre_pwrseq (
       end else begin
         case (state)
           OFF: begin
-            // The previous power-down is complete only once power good fell.
-            if (need && !pgood) begin
+            // Power good may still be high from the last window, since the
+            // board need not switch VDD_CH off. The settling count then runs at
+            // once, and a fall of power good in it counts as a loss.
+            if (need) begin
               state     <= REQUEST;
               request_q <= 1'b1;
             end
