@@ -787,7 +787,9 @@ owed by every issued read, adding 72 when a READ is accepted at the command
 port. While VDD_CH is on, ``ch*_rd_ready`` follows the partition's
 ``rd_ready``. After VDD_CH is lost, the top accepts and discards the owed
 words, and gives no partition a new descriptor until every channel owes
-nothing and no READ waits at a command port.
+nothing and no READ waits at a command port. A READ that is offered or
+accepted while the partitions are not powered is one whose descriptor was
+taken before the loss, so its 72 words are discarded in the same way.
 
 Sequencing details
 ------------------

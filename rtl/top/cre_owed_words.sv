@@ -7,6 +7,7 @@ module cre_owed_words (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        power_loss,
+  input  logic        powered,
 
   // Channel ports
   input  logic        cmd_valid,
@@ -27,6 +28,7 @@ module cre_owed_words (
   logic       word_taken;
   logic       read_waiting;
   logic       pending;
+  logic       stale_read;
   logic       discard;
 
   // Seven slots hold at most 504 owed words
@@ -38,13 +40,19 @@ module cre_owed_words (
   // A read still held at the command port will be owed too
   assign pending = (owed_next != 9'd0) | (read_waiting & ~cmd_ready);
 
+  // The command merge can take a READ in the loss cycle and offer it after
+  // the loss, so a READ seen at the port while the partitions are not powered
+  // starts a discard of its own. No READ of a new descriptor is sent before
+  // power-up.
+  assign stale_read = read_waiting & ~powered;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owed    <= '0;
       discard <= 1'b0;
     end else begin
       owed    <= owed_next;
-      discard <= (discard | power_loss) & pending;
+      discard <= (discard | power_loss | stale_read) & pending;
     end
   end
 
@@ -61,5 +69,8 @@ module cre_owed_words (
 
   no_word_unowed: assert property (@(posedge clk) disable iff (in_reset)
     word_taken |-> (owed != 9'd0));
+
+  stale_read_discarded: assert property (@(posedge clk) disable iff (in_reset)
+    read_sent && !powered |=> discard);
 
 endmodule

@@ -611,6 +611,7 @@ module cre_top (
       .clk           (clk_core),
       .rst_n         (core_rst_n),
       .power_loss    (power_loss),
+      .powered       (powered),
       .cmd_valid     (cmd_valid[i]),
       .cmd_ready     (cmd_ready[i]),
       .cmd_opcode    (cmd_data[40*i+36 +: 4]),
