@@ -370,8 +370,12 @@ Bitmap window
 
 A read or write of ``BITMAPb[r]`` reaches row ``r`` of bitmap ``b`` when the
 host owns it, and is answered with SLVERR otherwise. The access crosses to
-``clk_core`` and takes a few cycles. If the core is in reset, or enters
-reset while the access waits, it is answered with SLVERR and has no effect.
+``clk_core`` and takes a few cycles. If the core is in reset when the access
+starts, or enters reset before it has carried the access out, the access is
+answered with SLVERR and has no effect. An access that the core carried out
+before its reset asserted is answered OKAY, with the row for a read. A write
+answered OKAY has therefore always written its row, and one answered SLVERR
+never has.
 While ``BIST_STATUS.BUSY`` is set, the bitmap SRAMs belong to their march
 engines, and every bitmap access is answered with SLVERR and has no effect.
 
@@ -418,8 +422,8 @@ Resets at the ports
 ===================
 
 While ``rst_core_n`` is asserted, every ``clk_core`` stream output's
-``valid`` and every ``ready`` is low, ``vdd_ch_req`` is low, and bitmap
-accesses are answered with SLVERR. While ``rst_cfg_n`` is asserted, the
-AXI4-Lite ``ready`` and ``valid`` outputs are low and ``irq`` is low. The
+``valid`` and every ``ready`` is low, ``vdd_ch_req`` is low, and a bitmap
+access that starts is answered with SLVERR. While ``rst_cfg_n`` is asserted,
+the AXI4-Lite ``ready`` and ``valid`` outputs are low and ``irq`` is low. The
 first transfer after a reset ends is accepted in the first cycle in which
 the port's ``ready`` is high.

@@ -122,7 +122,7 @@ status or decoder return of before the reset is delivered after it.
 
 Each domain sees the other's reset. While the core is in reset, the
 ``clk_cfg`` side realigns its copies of the core's toggles to their reset
-value, and answers a bitmap access that waits on the core with SLVERR. The
+value, and answers with SLVERR a bitmap access not yet carried out. The
 ``clk_cfg`` copies are on the retained reset, so a reset of ``clk_cfg`` alone
 neither takes nor loses a core event, and an event that the core sent during
 it is taken when it ends. An event whose effect must survive a core reset is

@@ -426,7 +426,7 @@ module cre_axi_regs (
   assign bmp_start_read = rd_bitmap_wait_q;
   assign bmp_start_sel  = bmp_start_read ? ar_addr_q[13] : aw_addr_q[13];
   assign bmp_refused    = bmp_start & (core_in_reset | owner[bmp_start_sel] | bist_busy);
-  assign bmp_failed     = bmp_refused | (bmp_req_q & core_in_reset);
+  assign bmp_failed     = bmp_refused | (bmp_req_q & core_in_reset & ~bmp_ack);
   assign bmp_finished   = bmp_req_q & (core_in_reset | bmp_ack);
 
   assign bmp_read_response  = (bmp_refused & bmp_start_read) | (bmp_finished & bmp_for_read_q);

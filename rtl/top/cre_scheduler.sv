@@ -6,6 +6,7 @@
 module cre_scheduler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_cfg_n,
   input  logic         test_mode,
   input  logic         scan_en,
 
@@ -407,24 +408,21 @@ module cre_scheduler (
 
   host_state_t host_state;
   logic        host_valid;
+  logic        host_done;
 
   assign host_valid = (host_state == HOST_IDLE) & bmp_req & ~bmp_ack;
+  assign host_done  = (host_grant[bmp_sel] & host_valid & bmp_write) | (host_state == HOST_CAPTURE);
 
+  // The core reset parks the port in HOST_ACK, which waits for the request to
+  // fall, so no host access reaches a bitmap while the core is in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_state <= HOST_IDLE;
-      bmp_ack    <= 1'b0;
-      bmp_rdata  <= '0;
+      host_state <= HOST_ACK;
     end else begin
       case (host_state)
         HOST_IDLE: begin
           if (host_grant[bmp_sel] && host_valid) begin
-            if (bmp_write) begin
-              host_state <= HOST_ACK;
-              bmp_ack    <= 1'b1;
-            end else begin
-              host_state <= HOST_WAIT;
-            end
+            host_state <= bmp_write ? HOST_ACK : HOST_WAIT;
           end
         end
         HOST_WAIT: begin
@@ -432,21 +430,42 @@ module cre_scheduler (
         end
         HOST_CAPTURE: begin
           host_state <= HOST_ACK;
-          bmp_ack    <= 1'b1;
-          bmp_rdata  <= bitmap_dout[bmp_sel];
         end
         HOST_ACK: begin
           if (!bmp_req) begin
             host_state <= HOST_IDLE;
-            bmp_ack    <= 1'b0;
           end
         end
         default: begin
-          host_state <= HOST_IDLE;
+          host_state <= HOST_ACK;
         end
       endcase
     end
   end
+
+  // Acknowledge and read data
+  // These follow the clk_cfg reset and not the core reset, so an access done
+  // at the edge on which a core reset asserts is still acknowledged, and the
+  // host is answered OKAY for a row that was written.
+  always_ff @(posedge clk or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      bmp_ack   <= 1'b0;
+      bmp_rdata <= '0;
+    end else begin
+      if (host_done) begin
+        bmp_ack <= 1'b1;
+      end else if (!bmp_req) begin
+        bmp_ack <= 1'b0;
+      end
+      if (host_state == HOST_CAPTURE) begin
+        bmp_rdata <= bitmap_dout[bmp_sel];
+      end
+    end
+  end
+
+  // Every access made is acknowledged, also across a core reset
+  access_acknowledged: assert property (@(posedge clk) disable iff (!rst_cfg_n)
+    host_done |=> bmp_ack);
 
   // ---------------------------------------------------------------------------
   // Bitmap SRAMs

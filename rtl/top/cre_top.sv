@@ -634,6 +634,7 @@ module cre_top (
   cre_scheduler u_scheduler (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .rst_cfg_n             (cfg_rst_n),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .walk_valid            (walk_valid),
