@@ -30,7 +30,8 @@ Item                   Obligation
                        100 ps.
 Resets                 Each reset is held low for at least four rising edges of
                        its own clock, with that clock running. At power-on
-                       both resets are asserted together.
+                       both resets are low together for at least three
+                       ``clk_cfg`` cycles.
 ``rst_core_n``         Also resets the channel sequencers and the LDPC
                        decoder, so that no read word, status or decoder return
                        from before a core reset is delivered after it.
@@ -82,6 +83,21 @@ Both                   Clears every register, including the page pointers,
 
 While a domain is in reset, every ``ready`` and ``valid`` output of that
 domain is low.
+
+The page pointers, the completion log and the window state are cleared only
+by a reset of both. A ``clk_cfg`` register takes the two synchronized resets
+and clears this state when it finds both asserted. A synchronizer passes a
+pin change on one to two periods of its own clock later, so the core reset
+follows its pin within one ``clk_cfg`` cycle and the ``clk_cfg`` reset within
+two. Both pins low together for at least three ``clk_cfg`` cycles (45.1 ns)
+count as a reset of both, because the later assertion takes at most two
+cycles and the register one more, while the earlier release takes at least
+half a cycle. A core reset that ends before a ``clk_cfg`` reset begins always
+counts as two resets of one domain. A ``clk_cfg`` reset followed by a core
+reset counts as two when at least two ``clk_cfg`` cycles pass from the rise
+of ``rst_cfg_n`` to the fall of ``rst_core_n``, because the ``clk_cfg`` reset
+is released up to two cycles after its pin. Resets that come closer than
+these bounds can count either way.
 
 Power
 =====

@@ -89,8 +89,14 @@ partitions are isolated and reset at the second or third ``clk_core`` edge
 after ``rst_core_n`` falls.
 
 A third reset, the retained reset, clears the page pointers, the completion
-log and the window state. It is asserted only while both ``rst_core_n`` and
-``rst_cfg_n`` are low, so a reset of one domain alone never loses them.
+log and the window state. It is a ``clk_cfg`` register that samples the two
+synchronized resets, so neither pin reaches a gate. It asserts at the first
+``clk_cfg`` edge that finds both synchronized resets asserted, and releases at
+the first that finds either of them released. A reset of one domain alone
+therefore never loses the retained state, and after a reset of both the
+retained registers are released before the host can first write them. The
+integration notes give how long both pins must be low together to count as a
+reset of both.
 
 The effect of each reset alone is given in the following table.
 

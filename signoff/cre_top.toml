@@ -104,19 +104,21 @@ scheme = "synchroniser"
 from   = ["vdd_ch_pgood"]
 reason = "board power-good of VDD_CH, asynchronous to both clocks"
 
-# The clamps and partition resets follow the synchronized core reset, so in
-# operation the raw resets reach only the first stages of their synchronizers.
+# The clamps and partition resets follow the synchronized core reset, and the
+# retained reset is a clk_cfg register of both synchronized resets, so in
+# operation each raw reset reaches only the first stage of its own
+# synchronizer (u_core_reset_sync, u_cfg_reset_sync) and no gate.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "asynchronous pins, asserted and released through a two-stage synchronizer in each domain; the clamps and partition resets follow the synchronized core reset (specification, Resets)"
+reason = "asynchronous pins, each asserted and released through the two-stage synchronizer of its own domain (u_core_reset_sync, u_cfg_reset_sync); the clamps and partition resets follow the synchronized core reset, and the retained reset is a clk_cfg register that samples both synchronized resets, a timed path between the related clocks (specification, Resets)"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
-reason = "in test mode the tester drives both resets as static inputs and every internal reset bypasses its synchronizer"
+reason = "in test mode the tester drives both resets as static inputs, every internal reset bypasses its synchronizer, and the retained reset is the OR of the two pins"
 
 # -----------------------------------------------------------------------------
 # Coverage

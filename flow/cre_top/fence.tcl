@@ -40,7 +40,7 @@ if {[$block findRegion north_band] eq "NULL"} {
     [expr {[$core yMax] - [ord::microns_to_dbu 40.0]}]
   set group [odb::dbGroup_create $region north_band]
 
-  set patterns {u_axi_regs/* u_pwrseq/* u_bist_ctrl/* u_cfg_reset_sync/* u_retained_reset_sync/*
+  set patterns {u_axi_regs/* u_pwrseq/* u_bist_ctrl/* u_cfg_reset_sync/* retained_released_q*
                 g_partition*u_clock_gate/* u_scheduler/g_bitmap*
                 u_scheduler/bmp_rdata* u_scheduler/host_state*}
   set free_patterns {u_axi_regs/u_page_alloc/* u_axi_regs/u_window_ctrl/* u_pwrseq/u_*_copy/*

@@ -148,6 +148,7 @@ module cre_top (
   logic         core_rst_n;
   logic         cfg_rst_n;
   logic         retained_rst_n;
+  logic         retained_released_q;
   logic         core_released_q;
   logic         core_in_reset;
   logic         cfg_in_reset;
@@ -348,13 +349,17 @@ module cre_top (
     .sync_rst_n (cfg_rst_n)
   );
 
-  // The retained state is cleared only while both reset pins are low
-  cre_reset_sync u_retained_reset_sync (
-    .clk        (clk_cfg),
-    .rst_n      (rst_core_n | rst_cfg_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (retained_rst_n)
-  );
+  // Retained reset
+  // A clk_cfg register takes both synchronized resets, so no gate sees the raw
+  // pins, and a core reset that ends as a clk_cfg reset begins cannot pulse
+  // it. It asserts at the first clk_cfg edge that finds both asserted, and
+  // releases at the first that finds either released, no later than the
+  // first clk_cfg register that the host can write.
+  always_ff @(posedge clk_cfg) begin
+    retained_released_q <= core_rst_n | cfg_rst_n;
+  end
+
+  assign retained_rst_n = test_mode ? (core_rst_n | cfg_rst_n) : retained_released_q;
 
   // Core reset as data for clk_cfg
   // Only the clk_cfg units read this register, so it is placed beside them and
