@@ -38,7 +38,7 @@ UNITS = [
     ("Registers (AXI)", [r"u_axi_regs(\..*)?"]),
     ("Power sequencer", [r"u_pwrseq(\..*)?"]),
     ("Clamps", [r"g_partition\[\d+\]\.u_(input|output|idle)_clamp"]),
-    ("Rest", [r"", r"u_(core|cfg|retained)_reset_sync",
+    ("Rest", [r"", r"u_(core|cfg)_reset_sync",
               r"g_partition\[\d+\]\.u_clock_gate", r"g_partition\[\d+\]\.u_owed_words"]),
 ]
 
