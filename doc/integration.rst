@@ -30,8 +30,8 @@ Item                   Obligation
                        100 ps.
 Resets                 Each reset is held low for at least four rising edges of
                        its own clock, with that clock running. At power-on
-                       both resets are low together for at least three
-                       ``clk_cfg`` cycles.
+                       both resets are low together long enough to count as
+                       a reset of both.
 ``rst_core_n``         Also resets the channel sequencers and the LDPC
                        decoder, so that no read word, status or decoder return
                        from before a core reset is delivered after it.
