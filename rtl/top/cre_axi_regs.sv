@@ -42,6 +42,7 @@ module cre_axi_regs (
   output logic [47:0] src_base,
   output logic [7:0]  target_map,
   output logic [95:0] next_page,
+  output logic [3:0]  next_epoch,
   output logic [3:0]  range_end,
 
   // Page outcomes, status mark and log entry in one event
@@ -55,6 +56,7 @@ module cre_axi_regs (
   input  logic [3:0]  alloc_req,
   output logic [3:0]  alloc_ack,
   input  logic [3:0]  alloc_return,
+  input  logic [3:0]  alloc_epoch,
   input  logic        status_ignored,
   output logic        status_ignored_ack,
 
@@ -224,6 +226,7 @@ module cre_axi_regs (
   logic        start_refused_set;
   logic [3:0]  range_end_set;
   logic [95:0] last_page;
+  logic [99:0] next_pointer;
   logic        page_failed_set;
   logic        skipped_set;
   logic [4:0]  log_count;
@@ -286,6 +289,11 @@ module cre_axi_regs (
   for (genvar t = 0; t < 4; t++) begin : g_page_write
     assign host_write_next[t] = wr_register & (wr_index == 5'(8 + 2 * t));
     assign host_write_last[t] = wr_register & (wr_index == 5'(9 + 2 * t));
+  end
+
+  // The crossbar grants only up to LAST_PAGE, so it takes the low 24 bits
+  for (genvar t = 0; t < 4; t++) begin : g_grant_page
+    assign next_page[24*t +: 24] = next_pointer[25*t +: 24];
   end
 
   // Write response
@@ -357,13 +365,13 @@ module cre_axi_regs (
       REG_SRC_BASE0:   rd_value = {8'd0, src_base_q[0]};
       REG_SRC_BASE1:   rd_value = {8'd0, src_base_q[1]};
       REG_TARGET_MAP:  rd_value = {24'd0, target_map_q};
-      5'd8:            rd_value = {8'd0, next_page[23:0]};
+      5'd8:            rd_value = {7'd0, next_pointer[24:0]};
       5'd9:            rd_value = {8'd0, last_page[23:0]};
-      5'd10:           rd_value = {8'd0, next_page[47:24]};
+      5'd10:           rd_value = {7'd0, next_pointer[49:25]};
       5'd11:           rd_value = {8'd0, last_page[47:24]};
-      5'd12:           rd_value = {8'd0, next_page[71:48]};
+      5'd12:           rd_value = {7'd0, next_pointer[74:50]};
       5'd13:           rd_value = {8'd0, last_page[71:48]};
-      5'd14:           rd_value = {8'd0, next_page[95:72]};
+      5'd14:           rd_value = {7'd0, next_pointer[99:75]};
       5'd15:           rd_value = {8'd0, last_page[95:72]};
       REG_LOG_COUNT:   rd_value = {27'd0, log_count};
       REG_LOG_DATA0:   rd_value = log_data[31:0];
@@ -616,12 +624,14 @@ module cre_axi_regs (
     .host_write_next (host_write_next),
     .host_write_last (host_write_last),
     .host_wdata      (w_data_q[23:0]),
-    .next_page       (next_page),
+    .next_page       (next_pointer),
     .last_page       (last_page),
+    .next_epoch      (next_epoch),
     .range_end       (range_end),
     .alloc_req       (alloc_req),
     .alloc_ack       (alloc_ack),
     .alloc_return    (alloc_return),
+    .alloc_epoch     (alloc_epoch),
     .done_taken      (done_taken),
     .range_end_set   (range_end_set),
     .skip_valid      (skip_valid),

@@ -163,6 +163,7 @@ module cre_top (
   logic [47:0]  src_base;
   logic [7:0]   target_map;
   logic [95:0]  next_page;
+  logic [3:0]   next_epoch;
   logic [3:0]   range_end;
   logic         outcome_req;
   logic         outcome_ack;
@@ -172,6 +173,7 @@ module cre_top (
   logic [3:0]   alloc_req;
   logic [3:0]   alloc_ack;
   logic [3:0]   alloc_return;
+  logic [3:0]   alloc_epoch;
   logic         status_ignored;
   logic         status_ignored_ack;
   logic         table_empty;
@@ -408,6 +410,7 @@ module cre_top (
     .src_base           (src_base),
     .target_map         (target_map),
     .next_page          (next_page),
+    .next_epoch         (next_epoch),
     .range_end          (range_end),
     .outcome_req        (outcome_req),
     .outcome_ack        (outcome_ack),
@@ -417,6 +420,7 @@ module cre_top (
     .alloc_req          (alloc_req),
     .alloc_ack          (alloc_ack),
     .alloc_return       (alloc_return),
+    .alloc_epoch        (alloc_epoch),
     .status_ignored     (status_ignored),
     .status_ignored_ack (status_ignored_ack),
     .bmp_req            (bmp_req),
@@ -732,10 +736,12 @@ module cre_top (
     .reenc_data      (reenc_data),
     .reenc_last      (reenc_last),
     .next_page       (next_page),
+    .next_epoch      (next_epoch),
     .range_end       (range_end),
     .alloc_req       (alloc_req),
     .alloc_ack       (alloc_ack),
     .alloc_return    (alloc_return),
+    .alloc_epoch     (alloc_epoch),
     .read_cmd_valid  (read_cmd_valid),
     .read_cmd_ready  (read_cmd_ready),
     .read_cmd_data   (read_cmd_data),

@@ -47,10 +47,12 @@ module cre_xbar (
 
   // Page allocation
   input  logic [95:0]  next_page,
+  input  logic [3:0]   next_epoch,
   input  logic [3:0]   range_end,
   output logic [3:0]   alloc_req,
   input  logic [3:0]   alloc_ack,
   output logic [3:0]   alloc_return,
+  output logic [3:0]   alloc_epoch,
 
   // Read commands from the scheduler
   input  logic [3:0]   read_cmd_valid,
@@ -314,10 +316,12 @@ module cre_xbar (
       .source_ready   (channel_ready[t]),
       .reenc_take     (channel_reenc_take[t]),
       .next_page      (next_page[24*t +: 24]),
+      .next_epoch     (next_epoch[t]),
       .range_end      (range_end[t]),
       .alloc_req      (alloc_req[t]),
       .alloc_ack      (alloc_ack[t]),
       .alloc_return   (alloc_return[t]),
+      .alloc_epoch    (alloc_epoch[t]),
       .read_cmd_valid (read_cmd_valid[t]),
       .read_cmd_ready (read_cmd_ready[t]),
       .read_cmd_data  (read_cmd_data[40*t +: 40]),

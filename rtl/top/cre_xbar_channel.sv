@@ -27,10 +27,12 @@ module cre_xbar_channel (
 
   // Page allocation
   input  logic [23:0]  next_page,
+  input  logic         next_epoch,
   input  logic         range_end,
   output logic         alloc_req,
   input  logic         alloc_ack,
   output logic         alloc_return,
+  output logic         alloc_epoch,
 
   // Read commands of this channel
   input  logic         read_cmd_valid,
@@ -317,6 +319,16 @@ module cre_xbar_channel (
     .req   (alloc_req),
     .busy  (alloc_busy)
   );
+
+  // An allocation carries the epoch that its page was read in, so that the
+  // clk_cfg side applies it to that value across a host write of NEXT_PAGE.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_epoch <= 1'b0;
+    end else if (granting) begin
+      alloc_epoch <= next_epoch;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Command merge
