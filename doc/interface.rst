@@ -247,7 +247,7 @@ Offset    Name              Access  Function
 0x0014    ``SRC_BASE0``     RW      source page base of bitmap 0, bits [23:0]
 0x0018    ``SRC_BASE1``     RW      source page base of bitmap 1, bits [23:0]
 0x001C    ``TARGET_MAP``    RW      target channel of each source channel
-0x0020    ``NEXT_PAGE0``    RW      next target page of channel 0, bits [23:0]
+0x0020    ``NEXT_PAGE0``    RW      next target page of channel 0, bits [24:0]
 0x0024    ``LAST_PAGE0``    RW      last target page of channel 0, bits [23:0]
 0x0028    ``NEXT_PAGE1``    RW
 0x002C    ``LAST_PAGE1``    RW
@@ -269,6 +269,10 @@ Reset values are 0, except ``TARGET_MAP`` (0x0000_00E4, each channel onto
 itself) and ``LAST_PAGE*`` (0x00FF_FFFF). ``SRC_BASE*``, ``TARGET_MAP``,
 ``NEXT_PAGE*``, ``LAST_PAGE*``, the completion log and the window state are
 retained: they take their reset values only when both resets are asserted.
+
+``NEXT_PAGE*`` never wraps. Once page 0xFF_FFFF has been allocated it reads
+0x0100_0000, which is above any ``LAST_PAGE``, so the channel gives no grant
+and sets ``RANGE_END``. A host write sets bits [23:0] and clears bit 24.
 
 CTRL
 ----
@@ -407,6 +411,13 @@ Host write of ``NEXT_PAGE`` with a give-back      the host's value is kept, and 
                                                   before the write that is given back, in the same
                                                   cycle or later, is logged as a SKIPPED entry of
                                                   one page
+Host write of ``NEXT_PAGE`` with pages open       the channel gives no grant until every page
+                                                  allocated before the write has its status, is
+                                                  given back or is logged as SKIPPED, then grants
+                                                  from the host's value
+Core reset and host writes of ``NEXT_PAGE``       the reset's SKIPPED entry names the pages open at
+                                                  the reset, and the channel gives no grant until
+                                                  it is logged
 Outcomes of several pages in one cycle            one log entry each, in a free order
 Register read and write in one cycle              the read returns the value before the write
 ``LOG_POP`` and a ``LOG_DATA*`` read              the read returns the entry before the pop

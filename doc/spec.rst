@@ -151,8 +151,8 @@ reasons.
 * The page allocator takes its SKIPPED accounting on the rising edge of
   ``core_in_reset`` (``reset_entry``), which comes with the synchronized
   reset, and the extra cycle of high level adds no edge. Allocation and outcome events are not taken while
-  ``core_in_reset`` is set, so the counts that the SKIPPED entries name do
-  not change in the extra cycle.
+  ``core_in_reset`` is set, so the run that the SKIPPED entry names does not
+  change in the extra cycle.
 * ``core_in_reset`` is high for at least four ``clk_core`` cycles, so at
   least two ``clk_cfg`` edges see every core reset.
 
@@ -635,6 +635,11 @@ new range. Pages of a target channel are therefore programmed in grant order,
 and a codeword that went through the decoder takes the page that its own grant
 allocates, never one reserved earlier.
 
+``NEXT_PAGE`` is 25 bits wide and never wraps. Once page 0xFF_FFFF has been
+allocated it reads 0x0100_0000, which is above any ``LAST_PAGE``, so the
+channel stops there as at any range end and no page outside the host's range
+is programmed.
+
 For each grant the crossbar sends the program command on the target
 channel's ``cmd`` port before the first data word, then streams the 72 words
 on ``pg`` with ``pg_last`` on the last one. The command port is shared with
@@ -713,24 +718,45 @@ previous allocation has been acknowledged and its new ``NEXT_PAGE`` compared
 with ``LAST_PAGE``, and the waiting grant has about 68 cycles before it is
 needed, so this costs no throughput.
 
-A host write of ``NEXT_PAGE`` can meet open grants, since ``IRQ.RANGE_END``
-is raised while the last streams of the old range still run. A give-back
-must then not move the host's value. The ``clk_cfg`` side counts, for each
-channel, the open pages allocated since the last host write of
-``NEXT_PAGE``. Cut grants hold the channel's newest pages, so each give-back
-is counted against the newest open page. It decrements ``NEXT_PAGE`` while
-that count is above zero. Otherwise the give-back, or one that arrives in
-the cycle of the host write, is dropped and its page is logged as a SKIPPED
-entry of one page. The page is named from the value that the host write
-replaced, counting down for each dropped give-back, and ``IRQ.SKIPPED`` is
-set. While that entry waits for a log place, the channel takes no further
-allocation event. ``NEXT_PAGE`` thus returns to the host's value, or to the
-first cut page allocated from it.
+Each ``NEXT_PAGE`` has an epoch bit that flips at every host write of it.
+The crossbar reads the epoch with the page at the grant and sends it with
+the allocation, so the ``clk_cfg`` side applies the allocation to the value
+that it used. An allocation is never held on the ``clk_cfg`` side and is
+taken within two ``clk_cfg`` cycles of the page being read, while host
+writes of one register are at least three ``clk_cfg`` cycles apart, so one
+bit is enough. An allocation whose epoch differs from the current one, or
+that arrives in the cycle of the host write, took the value that the write
+replaced. It leaves the host's value in ``NEXT_PAGE``.
 
-The ``clk_cfg`` side also keeps, for each target channel, the page up to
-which statuses have been received. After a core reset it logs every page
-allocated and not yet reported as one SKIPPED entry (first page and count),
-and sets ``IRQ.SKIPPED``.
+The ``clk_cfg`` side counts, for each target channel, the open pages, which
+are allocated and not yet reported by a status, given back or logged as
+SKIPPED. Statuses end the oldest open page and give-backs the newest, so the
+open pages form one run of consecutive pages that ends at ``NEXT_PAGE``. A
+host write of ``NEXT_PAGE`` can meet open pages, since ``IRQ.RANGE_END`` is
+raised while the last streams of the old range still run. The run then
+belongs to the replaced range and ends at the value that the write replaced,
+and the channel gives no grant until every page of the run has been
+reported, given back or logged. A later host write leaves the run as it is.
+While the run belongs to a replaced range, events are applied as follows:
+
+* an allocation that took the replaced value extends the run,
+* a status ends the oldest page of the run,
+* a give-back, or one that arrives in the cycle of the host write, is
+  dropped. ``NEXT_PAGE`` keeps the host's value, the newest page of the run
+  is logged as a SKIPPED entry of one page, and ``IRQ.SKIPPED`` is set.
+  While that entry waits for a log place, the channel takes no further
+  give-back.
+
+Once the run has closed, grants resume from the host's value. Pages of two
+ranges are never open together, so the run is kept as a base page loaded at
+the host write and a 3-bit offset, and every SKIPPED entry names exactly the
+pages cut, whatever host writes lie between their allocation and the entry.
+
+After a core reset the ``clk_cfg`` side logs the open run as one SKIPPED
+entry (first page and count) and sets ``IRQ.SKIPPED``. The entry takes in a
+dropped give-back whose entry was still waiting. Its pages are those open at
+the reset, whatever host writes of ``NEXT_PAGE`` come before it is logged,
+and the channel gives no grant while it waits for a log place.
 
 A core reset between a grant and its first word resets the partition, the
 crossbar, the decoder link and the sequencers together. The grant, and a
@@ -828,12 +854,6 @@ the units were built and are checked by the top bench.
   while STOPPING or while BIST is busy.
 * ``RANGE_END`` is set on the rising edge of ``NEXT_PAGE`` > ``LAST_PAGE``,
   whether an allocation or a host write caused it.
-* The SKIPPED entry after a core reset takes ``NEXT_PAGE`` minus its count as
-  its first page, so it names the right pages only if the host has not
-  rewritten ``NEXT_PAGE`` while those programs were outstanding. The pages
-  of dropped give-backs are named from the value that the last host write
-  replaced, which holds when the host writes ``NEXT_PAGE`` at most once while
-  a grant of the old range is open.
 * VDD_CH is needed while ``(power_request and not window_done) or
   bist_power_request``. Power-down also needs every partition idle. A new
   power-up waits for ``vdd_ch_pgood`` to be low, and a fall of power-good
@@ -1075,7 +1095,11 @@ Signal                                                 From                   Me
 ``window_active``                                      axi_regs               the engine owns a bitmap
 ``src_base[47:0]``                                     axi_regs               ``SRC_BASE0`` and ``SRC_BASE1``
 ``target_map[7:0]``                                    axi_regs               ``TARGET_MAP``
-``next_page[95:0]``                                    axi_regs               ``NEXT_PAGE*``
+``next_page[95:0]``                                    axi_regs               ``NEXT_PAGE*`` bits [23:0]
+``next_epoch[3:0]``                                    axi_regs               epoch of each ``NEXT_PAGE``, flips at every
+                                                                              host write
+``range_end[3:0]``                                     axi_regs               no grant: range end, a replaced range's
+                                                                              run open or a SKIPPED entry waiting
 ``last_page[95:0]``                                    axi_regs               ``LAST_PAGE*``
 ``bitmap_done_req``, ``_ack``                          scheduler              toggle: ``walk_bitmap`` is clear and
                                                                               unreferenced, give it back
@@ -1085,6 +1109,8 @@ Signal                                                 From                   Me
 ``alloc_req[3:0]``, ``_ack``, ``alloc_return[3:0]``    xbar                   toggle per target channel: +1 on
                                                                               ``NEXT_PAGE``, or -1 with ``alloc_return``
                                                                               (cut stream), dropped after a host write
+``alloc_epoch[3:0]``                                   xbar                   with ``alloc_req``: the epoch read with
+                                                                              the page at the grant
 ``table_empty``                                        scheduler              no in-flight entry
 ``status_ignored_req``, ``_ack``                       scheduler              toggle: one ignored status
 ``bmp_req``, ``bmp_ack``                               axi_regs, scheduler    four-phase host bitmap access, with
