@@ -61,8 +61,8 @@ proc set_port_budget {arrival max_delay names} {
 
 set core_arrival [at_mean_arrival clk_core]
 set budget       3.0
-set read_input   3.7
-set read_output  3.9
+set read_input   4.4
+set read_output  4.5
 set scan_budget  [expr {0.25 * $period}]
 
 # reset from the power sequencer

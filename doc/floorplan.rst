@@ -171,28 +171,29 @@ needs only a clock-to-Q or two gates and a setup time in its 4.27 ns. The
 split is checked by the flat timing across the hierarchy.
 
 The read stream has no top register. ``chN_rd_data`` and ``chN_rd_valid`` run
-from the top's pins through the input clamp to the partition, and the
-partition's ``rd_ready`` runs through the output clamp and an OR gate with
-the owed-word drain to ``chN_rd_ready``. The outside of these partition ports
-is therefore the top's port budget of 2.7 ns plus the top's own part, which
-the following table estimates.
+from the top's pins through an input buffer and the input clamp to the
+partition, and the partition's ``rd_ready`` runs through the output clamp and
+an OR gate with the owed-word drain to ``chN_rd_ready``. The outside of these
+partition ports is therefore the top's port budget of 2.7 ns, plus the top's
+path, plus the offset between the top's port reference (the mean arrival of
+``clk_core`` at the top's registers) and the mean arrival at the partition's
+registers. The following table gives them as measured on the top's global
+route of run 31, at the slow corner with placement parasitics, with a mean
+insertion of 1.49 ns inside the partition.
 
-======================================  =============  =============  ==========
-Segment                                 Read inputs    ``rd_ready``   Source
-======================================  =============  =============  ==========
-Top port budget                         2.7 ns         2.7 ns         specification
-Wire of up to 700 um, two buffers       0.50 ns        0.50 ns        estimate
-Clamp (``sg13g2_and2_1``)               0.20 ns        0.20 ns        estimate
-OR gate with the drain                  none           0.20 ns        estimate
-Clock skew across levels, half          0.30 ns        0.30 ns        sign-off
-                                                                      limit
-Partition budget                        3.7 ns         3.9 ns
-======================================  =============  =============  ==========
+=======  ==============  ==============  ==============  ==============
+Channel  Input path      Input outside   Output path     Output outside
+=======  ==============  ==============  ==============  ==============
+0        1.083 ns        4.330 ns        1.132 ns        3.552 ns
+1        0.933 ns        4.021 ns        0.893 ns        3.489 ns
+2        1.150 ns        4.134 ns        1.680 ns        4.391 ns
+3        0.887 ns        3.663 ns        1.308 ns        4.249 ns
+=======  ==============  ==============  ==============  ==============
 
-The partition keeps 3.57 ns for the read inputs, which reach the ingress
-registers through the accept logic, and 3.37 ns for ``rd_ready``, which comes
-from a register. The top's share is measured on the top's layout by the
-top's own timing of these paths.
+The partition is signed off with 4.4 ns outside ``rd_data`` and ``rd_valid``
+and 4.5 ns outside ``rd_ready``. It keeps 2.87 ns for the read inputs, which
+reach the ingress registers through the accept logic, and 2.77 ns for
+``rd_ready``, which comes from a register.
 
 Top
 ===

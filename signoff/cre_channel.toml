@@ -29,8 +29,8 @@ sdc  = ["constraints/cre_channel.shift.sdc"]
 # partition input from a register, so each side of a port has 3.0 ns of the
 # 7.518 ns cycle. The read stream is the exception: it runs from the top's
 # pins through the clamps unregistered, so its outside is the top's 2.7 ns
-# port budget plus the top's share. Scan and test ports get 25% of the clock,
-# as at the top.
+# port budget plus the top's share, as measured on the top's global route.
+# Scan and test ports get 25% of the clock, as at the top.
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
 modes      = ["func"]
@@ -46,12 +46,12 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name      = ["rd_data*", "rd_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 3.7]
+input_ns  = [0.0, 4.4]
 
 [[timing.port]]
 name      = ["rd_ready"]
 modes     = ["func"]
-output_ns = [0.0, 3.9]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name       = ["*"]
