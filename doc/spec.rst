@@ -710,7 +710,10 @@ the sequencer sees both PROGRAMs before both abort words and never a
 PROGRAM between two abort words of one loss.
 
 A cut grant whose PROGRAM was sent is held until its abort word has been
-taken on ``pg``, and its page is given back only then. A channel gives no new
+taken on ``pg``. The pages of a channel's cut grants are given back only once
+the last of them has been released, so ``NEXT_PAGE`` never drops below a page
+whose PROGRAM is still open, and a core reset at any moment logs exactly the
+pages that are neither programmed nor given back. A channel gives no new
 grant while it holds a cut grant, and none before the last give-back has been
 acknowledged, because a later page given out before the give-back would be
 allocated again. The next PROGRAM of the channel, the re-encoder's included,

@@ -76,6 +76,9 @@ module cre_xbar_channel (
   logic [1:0]  entry_lost;
   logic [1:0]  entry_aborted;
   logic        abort_taken;
+  logic        released;
+  logic        deferring;
+  logic        giveback_owed;
 
   logic        current_valid;
   logic [2:0]  current_source;
@@ -140,7 +143,7 @@ module cre_xbar_channel (
   // partition grant then always holds the channel's newest page, which can
   // be given back.
   assign grant_open = ~waiting & alloc_settled & ~alloc_busy & ~range_end & ~window_paused
-                    & ~any_lost & ~power_loss & (~current_valid | ~reenc_asking);
+                    & ~any_lost & ~giveback_owed & ~power_loss & (~current_valid | ~reenc_asking);
   assign considered = current_valid ? {1'b0, request[3:0]}
                     : reenc_asking  ? {request[4], 4'd0}
                     : request;
@@ -222,11 +225,14 @@ module cre_xbar_channel (
                        & ~entry_closed[ob_index] & ~entry_lost[ob_index]
                        & source_closed[entry_source[ob_index]];
 
-  // Cut grants end in grant order: an abort word if the PROGRAM went out,
-  // then the page is given back.
-  assign returning = current_valid & entry_lost[head] & (~entry_queued[head] | abort_taken)
-                   & ~alloc_busy;
-  assign pop       = (word_valid & selected_last) | returning;
+  // Cut grants end in grant order, each with an abort word if its PROGRAM
+  // went out. A give-back removes the newest open page, so the older of two
+  // cut grants leaves its give-back owed until the newer one is released,
+  // and NEXT_PAGE never drops below a page whose PROGRAM is still open.
+  assign released  = current_valid & entry_lost[head] & (~entry_queued[head] | abort_taken);
+  assign deferring = released & waiting & entry_lost[~head];
+  assign returning = ((released & ~deferring) | (giveback_owed & ~current_valid)) & ~alloc_busy;
+  assign pop       = (word_valid & selected_last) | deferring | (returning & current_valid);
 
   // A cut grant is held until its abort word has left on pg, so that no
   // grant or PROGRAM passes it. Abort words leave in grant order and only
@@ -239,6 +245,17 @@ module cre_xbar_channel (
       abort_taken <= 1'b0;
     end else if (pg_valid && pg_ready && pg_abort) begin
       abort_taken <= 1'b1;
+    end
+  end
+
+  // Owed give-back, sent after the newer grant's own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      giveback_owed <= 1'b0;
+    end else if (deferring) begin
+      giveback_owed <= 1'b1;
+    end else if (returning && !current_valid) begin
+      giveback_owed <= 1'b0;
     end
   end
 
@@ -503,6 +520,9 @@ module cre_xbar_channel (
       aborts_waiting <= aborts_waiting + {1'b0, abort_valid} - {1'b0, pg_valid & pg_ready & pg_abort};
     end
   end
+
+  giveback_after_last_cut: assert property (@(posedge clk) disable iff (in_reset)
+    returning |-> !waiting);
 
   abort_taken_first: assert property (@(posedge clk) disable iff (in_reset)
     (granting || returning || load_program) |-> (aborts_waiting == 2'd0));
