@@ -6,18 +6,40 @@
 # Repair before routing works on estimated wires, and a few routed nets come
 # out over Liberty's limits (an SRAM output pin's capacitance, for one). This
 # round extracts the routed wires, repairs slew and capacitance against them,
-# and reroutes only the nets that it touched. Timing is not repaired here: on
-# a run where this round split a scan-enable fanout net, the rerouted tree
-# lost 0.7 ns that the session's own timing did not show.
+# sizes the cells of the paths that miss setup, and reroutes only the nets
+# that it touched. Timing is repaired by sizing alone: on a run where this
+# round split a scan-enable fanout net, the rerouted tree lost 0.7 ns that the
+# session's own timing did not show.
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics
 # -----------------------------------------------------------------------------
+# Sign-off reads the nominal rules with the capacitance scaled by 1.12 at the
+# slow corner. The repair reads the same, since the flow's unscaled wires
+# passed +0.20 ns where sign-off read -0.069 ns (an SRAM enable behind
+# sg13g2_buf_1 fan-out buffers).
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set slow_spef $::env(RESULTS_DIR)/5_2_route_eco_slow.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_spef
-read_spef $eco_spef
+
+set in  [open $eco_spef r]
+set out [open $slow_spef w]
+set units 0
+while {[gets $in line] >= 0} {
+  if {[string match "\*C_UNIT *" $line]} {
+    set line "*C_UNIT 1.12 PF"
+    incr units
+  }
+  puts $out $line
+}
+close $in
+close $out
+if {$units != 1} {
+  utl::error FLW 961 "The extraction $eco_spef holds $units capacitance unit lines, not one."
+}
+read_spef $slow_spef
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -30,6 +52,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 detailed_placement
 
 # Nets on new, moved or resized cells lose their wires and are routed again.

@@ -125,9 +125,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# The last slew and capacitance misses are repaired on extracted wires.
+# The last slew, capacitance and setup misses are repaired on extracted wires.
 export POST_DETAIL_ROUTE_TCL        = $(CRE_FLOW)/common/eco_route.tcl
 export ECO_MARGIN                   = 10
+export ECO_SETUP_MARGIN             = 0.05
 
 # -----------------------------------------------------------------------------
 # Finishing
