@@ -113,6 +113,7 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_bitmap_write_after_abort:bist:after.the.write.of.[0-9a-f]+.that.followed.the.abort \
              top_giveback_compared_as_allocation:range_end:u_page_alloc.range_end_follows_pointers \
              top_range_end_next_page_zero:range_end:u_page_alloc.range_end_follows_pointers \
+             top_range_end_late_after_reset:core_reset:u_page_alloc.range_end_covers_pointers \
              top_outcome_pick_index:failures:u_outcome.lowest_failed_picked \
              top_outcome_pick_subtree:long_clear:dec_rx_fail.on.tag.2[89ab].and.logged.0.times.as.DECODE_FAILED \
              top_outcome_request_held:failures:u_completion_log.request_sampled \

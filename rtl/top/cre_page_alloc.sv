@@ -298,6 +298,15 @@ module cre_page_alloc (
     assign pending_next  = reset_entry ? (open_after & ~whole_take)
                                        : (~skip_take[t] & (skip_pending_q[t] | dropped));
 
+    // Grant stop causes without the log's events
+    logic open_held;
+    logic replaced_held;
+    logic pending_held;
+
+    assign open_held     = allocation | (returned ? count_above_one : (outstanding_q[t] != 8'd0));
+    assign replaced_held = (replaced_q[t] | host_write_next[t] | stale) & open_held;
+    assign pending_held  = reset_entry ? open_held : (skip_pending_q[t] | dropped);
+
     always_ff @(posedge clk_cfg or negedge rst_retained_n) begin
       if (!rst_retained_n) begin
         replaced_q[t]     <= 1'b0;
@@ -321,7 +330,9 @@ module cre_page_alloc (
     // The crossbar reads it within one clk_core period of a clk_cfg edge, so it
     // is registered from the pointers' next values. The comparison is made for
     // each step that an allocation can take, and the late allocation event
-    // only selects the result.
+    // only selects the result. A status mark or SKIPPED entry taken by the
+    // log is left out, because the log's accept arrives too late from clk_core.
+    // A stop that such a take ends therefore falls one cycle later.
     logic [24:0] base_page;
     logic [24:0] limit_page;
     logic        base_above;
@@ -347,7 +358,7 @@ module cre_page_alloc (
       if (!rst_retained_n) begin
         stop_q[t] <= 1'b0;
       end else begin
-        stop_q[t] <= range_end_next | replaced_next | pending_next;
+        stop_q[t] <= range_end_next | replaced_held | pending_held;
       end
     end
 
@@ -425,7 +436,17 @@ module cre_page_alloc (
   no_mark_while_skip_pending: assert property (@(posedge clk_cfg) disable iff (in_reset)
     ((done_taken & skip_pending_q) == 4'd0));
 
+  // The stop may stay one cycle longer after a take, never fall early
+  logic [3:0] stop_due;
+  logic [3:0] log_take;
+
+  assign stop_due = over | replaced_q | skip_pending_q;
+  assign log_take = done_taken | skip_take;
+
   range_end_follows_pointers: assert property (@(posedge clk_cfg) disable iff (in_reset)
-    (stop_q == (over | replaced_q | skip_pending_q)));
+    ((stop_q & ~$past(log_take)) == (stop_due & ~$past(log_take))));
+
+  range_end_covers_pointers: assert property (@(posedge clk_cfg) disable iff (in_reset)
+    ((stop_due & ~stop_q) == 4'd0));
 
 endmodule
