@@ -36,6 +36,7 @@ module cre_top_sequencer (
     int tag;
     int page;
     int record;
+    bit old_range;
   } program_t;
 
   typedef struct {
@@ -122,6 +123,9 @@ module cre_top_sequencer (
           range_first_page[ch] = page;
           abort_first[ch]      = -1;
           page_resync[ch]      = 0;
+          foreach (program_queue[i]) begin
+            program_queue[i].old_range = 1;
+          end
         end else if (page_resync[ch]) begin
           if (page < expected_next_page[ch]) begin
             bench_error($sformatf("ch%0d PROGRAM page %06h after a core reset reuses a page below %06h",
@@ -151,7 +155,7 @@ module cre_top_sequencer (
         record.ended   = 0;
         record.cycle   = cycle;
         programs.push_back(record);
-        program_queue.push_back('{tag: tag, page: page, record: programs.size() - 1});
+        program_queue.push_back('{tag: tag, page: page, record: programs.size() - 1, old_range: 0});
       end
       default: begin
         bench_error($sformatf("ch%0d command %010h has an unknown opcode", ch, command));
@@ -194,16 +198,17 @@ module cre_top_sequencer (
     void'(program_queue.pop_front());
     programs[head.record].ended = 1;
     sequencer_stream_source[ch] = -1;
-    if (!floor_resync[ch] && head.page < program_floor[ch]) begin
+    if (!floor_resync[ch] && head.page < program_floor[ch] && head.page != range_first_page[ch]) begin
       bench_error($sformatf("ch%0d stream of page %06h, below %06h, which already holds a programmed page",
                             ch, head.page, program_floor[ch]));
     end
     if (pg_abort) begin
       programs[head.record].outcome = PROGRAM_ABORTED;
-      if (abort_first[ch] < 0) begin
+      // A page allocated before a host write of NEXT_PAGE is not given back
+      if (abort_first[ch] < 0 && !head.old_range && host_next_page[ch] < 0) begin
         abort_first[ch] = head.page;
       end
-      if (program_queue.size() == 0) begin
+      if (program_queue.size() == 0 && abort_first[ch] >= 0) begin
         expected_next_page[ch] = abort_first[ch];
       end
       program_words = 0;

@@ -1120,6 +1120,372 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Page ledger
+  // ===========================================================================
+
+  // Target pages followed at the ports alone. Every host write of NEXT_PAGE
+  // opens a range, and every PROGRAM is placed in one: in the range that a
+  // write opened when it names the written value, else in the range of the
+  // channel's previous PROGRAM. A page of a range that a later write
+  // replaced cannot be given back, so it must be logged as SKIPPED once it
+  // is cut, and a SKIPPED page must be one that a grant held when it was cut.
+  localparam int LEDGER_UPDATE_CYCLES = 8;
+
+  typedef struct {
+    int     first;
+    int     last;
+    int     highest;
+    longint cycle;
+  } page_range_t;
+
+  typedef struct {
+    int     channel;
+    int     page;
+    int     range;
+    bit     aborted;
+    bit     cut;
+    bit     reported;
+    longint abort_cycle;
+    longint loss_cycle;
+    longint status_cycle;
+  } ledger_program_t;
+
+  page_range_t     page_ranges [4][$];
+  ledger_program_t ledger_programs [$];
+  int              ledger_open [4][$];
+  int              ledger_unreported [4][$];
+  int              ledger_range [4];
+  int              ledger_next [4];
+  int              ledger_rewind [4];
+  int              ledger_old_programs [4];
+  int              ledger_last_page [4];
+  bit              ledger_resync [4];
+  bit              ledger_reset_since_write [4];
+  bit              ledger_unseen [int];
+  longint          ledger_core_resets [$];
+  longint          ledger_loss_cycle;
+  bit              ledger_pgood;
+  bit              ledger_in_reset;
+  bit              ledger_address_taken;
+  bit              ledger_data_taken;
+  logic [15:0]     ledger_address;
+  logic [31:0]     ledger_data;
+  logic [3:0]      ledger_strobe;
+
+  // Both resets give the registers their reset values
+  function automatic void ledger_clear();
+    for (int t = 0; t < 4; t++) begin
+      page_ranges[t].delete();
+      page_ranges[t].push_back('{first: 0, last: 32'h00FF_FFFF, highest: -1, cycle: core_cycle});
+      ledger_open[t].delete();
+      ledger_unreported[t].delete();
+      ledger_range[t]        = 0;
+      ledger_next[t]         = 0;
+      ledger_rewind[t]       = -1;
+      ledger_old_programs[t] = 0;
+      ledger_last_page[t]    = 32'h00FF_FFFF;
+      ledger_resync[t]       = 0;
+      ledger_reset_since_write[t] = 0;
+    end
+    ledger_unseen.delete();
+    ledger_programs.delete();
+    ledger_core_resets.delete();
+    ledger_loss_cycle = -1;
+  endfunction
+
+  function automatic void ledger_host_write(input logic [15:0] address, input logic [31:0] data);
+    for (int t = 0; t < 4; t++) begin
+      if (address == next_page_register(t)) begin
+        page_ranges[t].push_back('{first: int'(data[23:0]), last: ledger_last_page[t], highest: -1,
+                                   cycle: core_cycle});
+        ledger_old_programs[t] = 0;
+        ledger_reset_since_write[t] = 0;
+      end
+      if (address == last_page_register(t)) begin
+        ledger_last_page[t] = int'(data[23:0]);
+        for (int k = ledger_range[t]; k < page_ranges[t].size(); k++) begin
+          if (page_ranges[t][k].last < ledger_last_page[t]) begin
+            page_ranges[t][k].last = ledger_last_page[t];
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ledger_program(input int t, input int page);
+    int range;
+    int newest;
+    bit continues;
+    range  = -1;
+    newest = page_ranges[t].size() - 1;
+    for (int k = newest; k > ledger_range[t] && range < 0; k--) begin
+      if (page_ranges[t][k].first == page) begin
+        range = k;
+      end
+    end
+
+    // Pages that grants held when a core reset cut them before their
+    // PROGRAM are skipped over by the next PROGRAM. A reset also drops the
+    // grants of the old range, so a written range then starts at once.
+    if (range < 0 && newest > ledger_range[t] && ledger_reset_since_write[t]
+        && page > page_ranges[t][newest].first && page <= page_ranges[t][newest].last) begin
+      range = newest;
+      ledger_mark_unseen(t, page_ranges[t][newest].first, page);
+    end else if (range < 0 && ledger_resync[t] && ledger_next[t] >= 0 && page > ledger_next[t]) begin
+      ledger_mark_unseen(t, ledger_next[t], page);
+    end
+
+    // Before the first page of a written range, only grants allocated before
+    // the write continue the old one, and a channel holds two grants at most.
+    if (range < 0) begin
+      range = ledger_range[t];
+      if (newest > range) begin
+        continues = page == ledger_next[t] || page == ledger_rewind[t];
+        foreach (ledger_open[t][i]) begin
+          continues |= ledger_programs[ledger_open[t][i]].page == page;
+        end
+        ledger_old_programs[t]++;
+        if (!continues || ledger_old_programs[t] > 2) begin
+          bench_error($sformatf("ch%0d PROGRAM page %06h follows the host write of %06h to NEXT_PAGE%0d, and the first page allocated after that write must be the host's value (the old range could continue only at %06h, by two grants at most)",
+                                t, page, page_ranges[t][newest].first, t, ledger_next[t]));
+          range = newest;
+        end
+      end
+    end
+
+    if (page < page_ranges[t][range].first || page > page_ranges[t][range].last) begin
+      bench_error($sformatf("ch%0d PROGRAM page %06h lies outside the range %06h to %06h that the host wrote to NEXT_PAGE%0d and LAST_PAGE%0d",
+                            t, page, page_ranges[t][range].first, page_ranges[t][range].last, t, t));
+    end
+    ledger_range[t]  = range;
+    ledger_resync[t] = 0;
+    if (page > page_ranges[t][range].highest) begin
+      page_ranges[t][range].highest = page;
+    end
+    ledger_next[t] = page + 1;
+    ledger_programs.push_back('{channel: t, page: page, range: range, aborted: 0, cut: 0, reported: 0,
+                                abort_cycle: 0, loss_cycle: -1, status_cycle: 0});
+    ledger_open[t].push_back(ledger_programs.size() - 1);
+  endfunction
+
+  function automatic void ledger_mark_unseen(input int t, input int first, input int page);
+    for (int p = first; p < page && p < first + 64; p++) begin
+      ledger_unseen[source_key(t, p)] = 1;
+    end
+  endfunction
+
+  // A cut page of the newest range is given back, and the next PROGRAM
+  // names the first of them again
+  function automatic void ledger_stream_end(input int t, input bit abort);
+    int index;
+    if (ledger_open[t].size() == 0) begin
+      return;
+    end
+    index = ledger_open[t].pop_front();
+    if (!abort) begin
+      ledger_unreported[t].push_back(index);
+      ledger_rewind[t] = -1;
+      return;
+    end
+    ledger_programs[index].aborted     = 1;
+    ledger_programs[index].abort_cycle = core_cycle;
+    ledger_programs[index].loss_cycle  = ledger_loss_cycle;
+    if (ledger_programs[index].range == page_ranges[t].size() - 1 && ledger_rewind[t] < 0) begin
+      ledger_rewind[t] = ledger_programs[index].page;
+    end
+    if (ledger_open[t].size() == 0 && ledger_rewind[t] >= 0) begin
+      ledger_next[t] = ledger_rewind[t];
+    end else if (ledger_open[t].size() == 0 && page_ranges[t].size() - 1 > ledger_range[t]) begin
+      ledger_next[t] = -1;
+    end
+  endfunction
+
+  function automatic void ledger_status(input int t, input int page);
+    foreach (ledger_unreported[t][i]) begin
+      if (ledger_programs[ledger_unreported[t][i]].page == page) begin
+        ledger_programs[ledger_unreported[t][i]].reported     = 1;
+        ledger_programs[ledger_unreported[t][i]].status_cycle = core_cycle;
+        ledger_unreported[t].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // A core reset cuts every PROGRAM whose status was not taken, and drops
+  // every grant, so a range written before it starts at the host's value
+  function automatic void ledger_core_reset();
+    for (int t = 0; t < 4; t++) begin
+      foreach (ledger_unreported[t][i]) begin
+        ledger_programs[ledger_unreported[t][i]].cut = 1;
+      end
+      foreach (ledger_open[t][i]) begin
+        ledger_programs[ledger_open[t][i]].cut = 1;
+      end
+      ledger_unreported[t].delete();
+      ledger_open[t].delete();
+      ledger_rewind[t]            = -1;
+      ledger_resync[t]            = 1;
+      ledger_reset_since_write[t] = 1;
+    end
+    ledger_core_resets.push_back(core_cycle);
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      ledger_address_taken = 0;
+      ledger_data_taken    = 0;
+    end else begin
+      if (s_axi_awvalid && s_axi_awready) begin
+        ledger_address       = s_axi_awaddr;
+        ledger_address_taken = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        ledger_data       = s_axi_wdata;
+        ledger_strobe     = s_axi_wstrb;
+        ledger_data_taken = 1;
+      end
+      if (ledger_address_taken && ledger_data_taken) begin
+        if (ledger_strobe == 4'hF) begin
+          ledger_host_write(ledger_address, ledger_data);
+        end
+        ledger_address_taken = 0;
+        ledger_data_taken    = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (!rst_cfg_n) begin
+        ledger_clear();
+      end else if (!ledger_in_reset) begin
+        ledger_core_reset();
+      end
+      ledger_in_reset = 1;
+    end else begin
+      ledger_in_reset = 0;
+      if (ledger_pgood && !vdd_ch_pgood) begin
+        ledger_loss_cycle = core_cycle;
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (sts_valid[t] && sts_ready[t] && sts_data[t][39:36] == 4'h2) begin
+          ledger_status(t, int'(sts_data[t][23:0]));
+        end
+        if (cmd_valid[t] && cmd_ready[t] && cmd_data[t][39:36] == 4'h2) begin
+          ledger_program(t, int'(cmd_data[t][23:0]));
+        end
+        if (pg_valid[t] && pg_ready[t] && pg_last[t]) begin
+          ledger_stream_end(t, pg_abort[t]);
+        end
+      end
+    end
+    ledger_pgood = vdd_ch_pgood;
+  end
+
+  function automatic bit ledger_renamed(input int index);
+    for (int j = index + 1; j < ledger_programs.size(); j++) begin
+      if (ledger_programs[j].channel == ledger_programs[index].channel
+          && ledger_programs[j].page == ledger_programs[index].page
+          && ledger_programs[j].range == ledger_programs[index].range) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit reset_after(input longint cycle);
+    foreach (ledger_core_resets[i]) begin
+      if (ledger_core_resets[i] >= cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A page that a grant held when a reset or a loss cut it: a PROGRAM cut by
+  // a core reset, one whose outcome a core reset dropped after its status, a
+  // cut page that a host write kept from being given back, a given-back page
+  // that a grant took again before a core reset, or one of the two pages
+  // above the highest PROGRAM of a range, which a grant can hold before its
+  // PROGRAM is sent
+  function automatic bit ledger_may_skip(input int t, input int page);
+    bit named;
+    int top;
+    named = 0;
+    foreach (ledger_programs[i]) begin
+      if (ledger_programs[i].channel != t || ledger_programs[i].page != page) begin
+        continue;
+      end
+      named = 1;
+      if (ledger_programs[i].cut) begin
+        return 1;
+      end
+      if (ledger_programs[i].reported && reset_after(ledger_programs[i].status_cycle)) begin
+        return 1;
+      end
+      if (ledger_programs[i].aborted && !ledger_renamed(i)) begin
+        if (ledger_programs[i].range + 1 < page_ranges[t].size()
+            && page_ranges[t][ledger_programs[i].range + 1].cycle <= ledger_programs[i].abort_cycle + LEDGER_UPDATE_CYCLES) begin
+          return 1;
+        end
+        if (reset_after(ledger_programs[i].abort_cycle)) begin
+          return 1;
+        end
+      end
+    end
+    if (named) begin
+      return 0;
+    end
+    if (ledger_unseen.exists(source_key(t, page))) begin
+      return 1;
+    end
+    foreach (page_ranges[t][k]) begin
+      top = page_ranges[t][k].highest < page_ranges[t][k].first ? page_ranges[t][k].first - 1 : page_ranges[t][k].highest;
+      if ((page == top + 1 || page == top + 2) && page <= page_ranges[t][k].last) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // SKIPPED entries name exactly the pages that were held and cut: each
+  // once, and every page that a host write kept from being given back
+  function automatic void ledger_check(input string what);
+    bit named [int];
+    int channel;
+    int key;
+    foreach (log_entries[i]) begin
+      if (log_entries[i].data1[30:28] != 3'(KIND_SKIPPED)) begin
+        continue;
+      end
+      channel = int'(log_entries[i].data1[17:16]);
+      for (int p = int'(log_entries[i].data0[23:0]); p < int'(log_entries[i].data0[23:0]) + int'(log_entries[i].data0[31:24]); p++) begin
+        key = source_key(channel, p);
+        if (named.exists(key)) begin
+          bench_error($sformatf("%s: SKIPPED entries name ch%0d page %06h twice", what, channel, p));
+        end
+        named[key] = 1;
+        if (!ledger_may_skip(channel, p)) begin
+          bench_error($sformatf("%s: SKIPPED names ch%0d page %06h, which no grant held when a reset or loss cut it",
+                                what, channel, p));
+        end
+      end
+    end
+    foreach (ledger_programs[i]) begin
+      int t;
+      int range;
+      t     = ledger_programs[i].channel;
+      range = ledger_programs[i].range;
+      if (ledger_programs[i].aborted && !ledger_renamed(i) && range + 1 < page_ranges[t].size()
+          && ledger_programs[i].loss_cycle >= 0 && page_ranges[t][range + 1].cycle <= ledger_programs[i].loss_cycle
+          && !named.exists(source_key(t, ledger_programs[i].page))) begin
+        bench_error($sformatf("%s: ch%0d page %06h, allocated before the host wrote %06h to NEXT_PAGE%0d and cut after that write, is neither given back nor logged as SKIPPED",
+                              what, t, ledger_programs[i].page, page_ranges[t][range + 1].first, t));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
   // Scoreboard
   // ===========================================================================
 
@@ -1393,6 +1759,9 @@ module cre_top_tb;
         if (!written && p < next_page_replaced[skipped_ranges[i].channel]) begin
           known = 1;
         end
+        if (ledger_may_skip(skipped_ranges[i].channel, p)) begin
+          known = 1;
+        end
         foreach (unseen_pages[j]) begin
           if (unseen_pages[j] == source_key(skipped_ranges[i].channel, p)) begin
             known = 1;
@@ -1486,6 +1855,7 @@ module cre_top_tb;
                         $sformatf("%s NEXT_PAGE%0d", what, t));
       end
     end
+    ledger_check(what);
   endtask
 
 
