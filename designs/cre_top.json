@@ -95,7 +95,10 @@
       "+test=bitmap_race",
       "+test=registers",
       "+test=range_end",
-      "+test=replay"
+      "+test=replay",
+      "+test=page_range_top",
+      "+test=next_page_write",
+      "+test=skipped_pages"
     ]
   },
   "spec": "doc/spec.rst",

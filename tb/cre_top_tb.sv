@@ -4134,6 +4134,438 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Page ranges and host writes of NEXT_PAGE
+  // ===========================================================================
+
+  // NEXT_PAGE0 stands two pages below the top of the page space, with
+  // LAST_PAGE0 at its reset value. After page FFFFFF the channel must give
+  // no grant until the host writes a new range. What NEXT_PAGE0 reads in
+  // between is left unchecked.
+  localparam int TOP_FIRST_PAGE = 32'hFF_FFFE;
+  localparam int TOP_NEW_RANGE  = 32'h10_0000;
+  localparam int TOP_WAIT       = 1500;
+
+  task automatic run_page_range_top();
+    logic [31:0] status;
+    reset_both();
+    setup_run(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 24; index += 4) begin
+      add_page(0, index, 0);
+    end
+    host_next_page[0] = TOP_FIRST_PAGE;
+    host_write(next_page_register(0), TOP_FIRST_PAGE);
+    host_write(last_page_register(0), 32'h00FF_FFFF);
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+
+    // the last two pages of the space, then nothing
+    wait_count(COUNT_PROGRAMS, 0, 2, "page_range_top");
+    wait_core(TOP_WAIT);
+    if (commands_program[0] != 2) begin
+      bench_error($sformatf("page_range_top: ch0 sent %0d PROGRAMs from NEXT_PAGE0 %06h with LAST_PAGE0 FFFFFF, expected 2 and no grant until a new range",
+                            commands_program[0], TOP_FIRST_PAGE));
+    end
+    host_read(REG_IRQ_STATUS, status);
+    if (!status[IRQ_RANGE_END]) begin
+      bench_error($sformatf("page_range_top: IRQ_STATUS %08h after page FFFFFF was allocated, RANGE_END0 not set", status));
+    end
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "page_range_top window waits for a range");
+
+    // grants resume from the new range
+    host_next_page[0] = TOP_NEW_RANGE;
+    host_write(next_page_register(0), TOP_NEW_RANGE);
+    host_write(last_page_register(0), TOP_NEW_RANGE + 255);
+    host_write(REG_IRQ_STATUS, 32'h1 << IRQ_RANGE_END);
+    wait_window_done(30000, "page_range_top");
+    wait_power_off(3000, "page_range_top");
+    expect_idle(32'h1, "page_range_top");
+    scoreboard(1, 1, "page_range_top");
+    if (commands_program[0] != 6) begin
+      bench_error($sformatf("page_range_top: %0d PROGRAMs on ch0, expected 2 below FFFFFF and 4 from %06h",
+                            commands_program[0], TOP_NEW_RANGE));
+    end
+  endtask
+
+  // Pages that SKIPPED entries of a channel name, against the pages cut
+  task automatic expect_skipped_pages(input int channel, input int expected [$], input string what);
+    int    named [int];
+    string names;
+    string wanted;
+    bit    differ;
+    foreach (log_entries[i]) begin
+      if (log_entries[i].data1[30:28] == 3'(KIND_SKIPPED) && int'(log_entries[i].data1[17:16]) == channel) begin
+        for (int p = 0; p < int'(log_entries[i].data0[31:24]); p++) begin
+          named[int'(log_entries[i].data0[23:0]) + p] = 1;
+        end
+      end
+    end
+    differ = named.size() != expected.size();
+    wanted = "";
+    foreach (expected[i]) begin
+      differ |= !named.exists(expected[i]);
+      wanted = {wanted, $sformatf(" %06h", expected[i])};
+    end
+    names = "";
+    foreach (named[page]) begin
+      names = {names, $sformatf(" %06h", page)};
+    end
+    if (differ) begin
+      bench_error($sformatf("%s: SKIPPED entries of ch%0d name pages%s, the pages allocated and cut were%s",
+                            what, channel, names == "" ? " none" : names, wanted));
+    end
+  endtask
+
+  // A host write of NEXT_PAGE of the target channel, noted for the
+  // sequencer model, whose next new page must be the written value
+  task automatic write_next_page(input int channel, input int page);
+    host_next_page[channel] = page;
+    host_write(next_page_register(channel), page);
+  endtask
+
+  task automatic wait_page_named(input int channel, input int page, input string what);
+    longint start;
+    start = core_cycle;
+    while (host_next_page[channel] >= 0 && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (host_next_page[channel] >= 0) begin
+      bench_error($sformatf("%s: no PROGRAM on ch%0d named %06h, written to NEXT_PAGE%0d", what, channel, page, channel));
+      host_next_page[channel] = -1;
+    end
+  endtask
+
+  // The stream of the first page of a written range has ended, so that the
+  // sequencer model can take the next range
+  task automatic wait_range_started(input int channel, input string what);
+    longint start;
+    start = core_cycle;
+    while (range_first_page[channel] >= 0 && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (range_first_page[channel] >= 0) begin
+      bench_error($sformatf("%s: the stream of ch%0d page %06h never ended", what, channel, range_first_page[channel]));
+      range_first_page[channel] = -1;
+    end
+  endtask
+
+  task automatic wait_stream_end(input int channel, input string what);
+    longint start;
+    start = core_cycle;
+    do begin
+      @(negedge clk_core);
+    end while (!(pg_valid[channel] && pg_ready[channel] && pg_last[channel] && !pg_abort[channel])
+               && core_cycle - start < 4000);
+    if (core_cycle - start >= 4000) begin
+      bench_error($sformatf("%s: no stream ended on ch%0d", what, channel));
+    end
+  endtask
+
+  // One cycle without a read word on the source channels and without
+  // pg_ready on the target. Whichever port paces the grants of the target
+  // then moves them by one cycle against clk_cfg.
+  task automatic slip_stream(input int target, input logic [3:0] sources);
+    @(negedge clk_core);
+    for (int c = 0; c < 4; c++) begin
+      rd_stall_percent[c] = sources[c] ? 100 : 0;
+    end
+    pg_stall_percent[target] = 100;
+    @(negedge clk_core);
+    rd_stall_percent = '{0, 0, 0, 0};
+    pg_stall_percent[target] = 0;
+  endtask
+
+  // A host write of NEXT_PAGE that starts in a given cycle, with the log
+  // drain held so that the bus is free for it
+  task automatic write_next_page_at(input int channel, input int page, input longint cycle);
+    stop_drain();
+    while (core_cycle < cycle) begin
+      @(posedge clk_core);
+    end
+    if (verbose) begin
+      $display("TRACE %0d write of %06h to NEXT_PAGE%0d", core_cycle, page, channel);
+    end
+    write_next_page(channel, page);
+    drain_enable = 1;
+  endtask
+
+  // (a) One source streams to channel 1 while the host writes NEXT_PAGE1 at
+  // every offset up to a codeword's length from the end of a stream, with
+  // the stream slipped by one cycle between writes, so that some write lands
+  // in the clk_cfg cycle in which an allocation arrives whose page was read
+  // before it. The sweep stops at the first error, which later steps would
+  // only repeat.
+  localparam int WRITE_STEPS = 72;
+
+  task automatic next_page_stream();
+    int     page;
+    longint reference;
+    scenario_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 4 * (2 * WRITE_STEPS + 24); index += 4) begin
+      add_page(0, index + 1, 0);
+    end
+    write_next_page(1, 32'h23_B000);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(1, 32'h23_B000, "next_page_write stream");
+    wait_range_started(1, "next_page_write stream");
+    for (int step = 0; step < WRITE_STEPS && error_count == 0; step++) begin
+      page = 32'h23_C000 + 32'h100 * step;
+      reference = core_cycle;
+      slip_stream(1, 4'b0010);
+      write_next_page_at(1, page, reference + step);
+      wait_page_named(1, page, "next_page_write stream");
+      wait_range_started(1, "next_page_write stream");
+    end
+    finish_scenario(1, "next_page_write stream");
+  endtask
+
+  // (b) Sources 0 and 2 stream to channel 0, so that its program port paces
+  // the grants and each waiting grant is given as the stream before it
+  // starts. The host writes NEXT_PAGE0 from 63 to 71 cycles after the end of
+  // a stream, around the next grant, with the stream as it runs and slipped
+  // by one cycle. VDD_CH falls 0 to 3 cycles after the write's response,
+  // while the stream of the page before runs and the waiting grant holds its
+  // PROGRAM. Pages cut after the write are logged as SKIPPED, and the next
+  // PROGRAM names the host's value.
+  localparam int LOSS_STEPS = 18;
+  localparam int LOSS_FIRST = 63;
+
+  task automatic next_page_loss();
+    int     page;
+    longint reference;
+    scenario_begin(8'hC4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 4 * 64; index += 2) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(0, 32'h23_D000);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(0, 32'h23_D000, "next_page_write loss");
+    for (int step = 0; step < LOSS_STEPS; step++) begin
+      page = 32'h23_E000 + 32'h100 * step;
+      wait_stream_end(0, "next_page_write loss");
+      reference = core_cycle;
+      if (step % 2 == 1) begin
+        slip_stream(0, 4'b0101);
+      end
+      write_next_page_at(0, page, reference + LOSS_FIRST + step / 2);
+      wait_core(step % 4);
+      u_power.cut(3);
+      wait_core(8);
+      wait_status_bit(STATUS_POWERED, 1, 4000, "next_page_write loss");
+      wait_page_named(0, page, "next_page_write loss");
+      wait_range_started(0, "next_page_write loss");
+    end
+    finish_scenario(0, "next_page_write loss");
+    $display("NOTE next_page_write loss: %0d abort words on ch0 after %0d losses", pg_aborts[0], LOSS_STEPS);
+  endtask
+
+  // (c) A core reset with the log full leaves the SKIPPED entry of channel 2
+  // waiting for a log place while the channel's next grant is given. The
+  // host writes NEXT_PAGE2 and then drains the log. That grant keeps the
+  // page that it read before the write, and the next one takes the host's
+  // value.
+  task automatic next_page_log_full();
+    longint      start;
+    logic [31:0] count;
+    int          codewords;
+    scenario_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 64; index += 4) begin
+      add_page(0, index, 0);
+    end
+    for (int index = 2; index < 12; index += 4) begin
+      add_page(0, index, 0);
+    end
+    program_delay[2] = 6000;
+    write_next_page(2, 32'h3D_C119);
+    load_rows(0);
+    start_window(0);
+    wait_count(COUNT_PROGRAMS, 2, 3, "next_page_write log_full");
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_LOG_COUNT, count);
+    end while (count < 16 && core_cycle - start < 20000);
+    wait_core(200);
+    codewords = rd_codewords[2];
+    pulse_core_reset();
+    program_delay[2] = 40;
+
+    // the channel's grant after the reset waits behind the SKIPPED entry
+    wait_status_bit(STATUS_POWERED, 1, 4000, "next_page_write log_full");
+    wait_count(COUNT_CODEWORDS, 2, codewords + 1, "next_page_write log_full");
+    wait_core(200);
+    write_next_page(2, 32'hA0_0000);
+    drain_enable = 1;
+    finish_scenario(0, "next_page_write log_full");
+    expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
+  endtask
+
+  task automatic run_next_page_write();
+    watchdog_cycles = 200000;
+    next_page_stream();
+    next_page_loss();
+    next_page_log_full();
+  endtask
+
+  // ===========================================================================
+  // SKIPPED pages across host writes of NEXT_PAGE
+  // ===========================================================================
+
+  // (a) Channel 2 programs six pages with their statuses held, the host
+  // writes NEXT_PAGE2 and three pages of the new range are programmed. The
+  // statuses of the first three pages are then taken and the core is reset
+  // at once, so the last three pages of each range are cut.
+  task automatic skipped_two_ranges();
+    int     cut [$];
+    longint start;
+    scenario_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 2; index < 36; index += 4) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(2, 32'h54_2781);
+    status_hold[2] = 1;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_count(COUNT_PROGRAMS, 2, 6, "skipped_pages two_ranges");
+    write_next_page(2, 32'h41_0000);
+    wait_count(COUNT_PROGRAMS, 2, 9, "skipped_pages two_ranges");
+    wait_core(400);
+    for (int status = 1; status <= 3; status++) begin
+      release_status(2, status);
+    end
+    start = core_cycle;
+    while (entries_of(KIND_RELOCATED, 2, -1) < 3 && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    pulse_core_reset();
+    status_hold[2] = 0;
+    repeat_allowed = 1;
+    finish_scenario(0, "skipped_pages two_ranges");
+    cut = '{32'h54_2784, 32'h54_2785, 32'h54_2786, 32'h41_0000, 32'h41_0001, 32'h41_0002};
+    expect_skipped_pages(2, cut, "skipped_pages two_ranges");
+  endtask
+
+  // One held status of the channel is offered, and taken as the given count
+  task automatic release_status(input int channel, input int count);
+    longint start;
+    @(negedge clk_core);
+    status_hold[channel] = 0;
+    @(negedge clk_core);
+    status_hold[channel] = 1;
+    start = core_cycle;
+    while (sts_taken[channel] < count && core_cycle - start < 2000) begin
+      @(negedge clk_core);
+    end
+    if (sts_taken[channel] < count) begin
+      bench_error($sformatf("skipped_pages: status %0d of ch%0d never taken", count, channel));
+    end
+  endtask
+
+  // (b) Channel 1 streams its first page through a slow program port. The
+  // host writes NEXT_PAGE1, the next grant takes the written value, and its
+  // PROGRAM is held on cmd while the host writes NEXT_PAGE1 again. VDD_CH
+  // then falls with both grants open, so both pages are cut after a write.
+  task automatic skipped_two_writes();
+    longint start;
+    scenario_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 1; index < 12; index += 4) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(1, 32'h6F_17A5);
+    pg_stall_percent[1] = 80;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(1, 32'h6F_17A5, "skipped_pages two_writes");
+    write_next_page(1, 32'h61_0000);
+    start = core_cycle;
+    do begin
+      @(negedge clk_core);
+      command_hold[1] = !(cmd_valid[1] && cmd_data[1][39:36] == 4'h1);
+    end while (!(cmd_valid[1] && cmd_data[1][39:36] == 4'h2) && core_cycle - start < 2000);
+    if (!cmd_valid[1] || cmd_data[1][23:0] != 24'h61_0000) begin
+      bench_error($sformatf("skipped_pages two_writes: ch1 offers %010h, expected the PROGRAM of 610000", cmd_data[1]));
+    end
+    host_write(next_page_register(1), 32'h62_0000);
+    @(negedge clk_core);
+    command_hold[1] = 0;
+    wait_page_named(1, 32'h61_0000, "skipped_pages two_writes");
+    host_next_page[1] = 32'h62_0000;
+    if (sequencer_open_programs[1] != 2) begin
+      bench_error($sformatf("skipped_pages two_writes: %0d PROGRAMs open on ch1 at the loss, expected 2",
+                            sequencer_open_programs[1]));
+    end
+    u_power.cut(3);
+    wait_core(8);
+    pg_stall_percent[1] = 0;
+    finish_scenario(0, "skipped_pages two_writes");
+    expect_skipped_pages(1, '{32'h6F_17A5, 32'h61_0000}, "skipped_pages two_writes");
+  endtask
+
+  // (c) The log is full, a status of channel 1 waits for a log place and the
+  // core is reset. The host writes NEXT_PAGE1 after the reset and then
+  // drains the log.
+  task automatic skipped_write_after_reset();
+    longint      start;
+    logic [31:0] count;
+    int          held;
+    scenario_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 64; index += 4) begin
+      add_page(0, index, 0);
+    end
+    add_page(0, 1, 0);
+    program_delay[1] = 2500;
+    write_next_page(1, 32'h77_9D46);
+    load_rows(0);
+    start_window(0);
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_LOG_COUNT, count);
+    end while (count < 16 && core_cycle - start < 20000);
+
+    // the status is taken and its outcome waits, or it waits at the port
+    held = 0;
+    start = core_cycle;
+    while (sts_taken[1] == 0 && held < 50 && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      held = (sts_valid[1] && !sts_ready[1]) ? held + 1 : 0;
+    end
+    if (sts_taken[1] == 0 && held < 50) begin
+      bench_error("skipped_pages write_after_reset: the status of ch1 page 779D46 never came");
+    end
+    wait_core(100);
+    expect_register(REG_LOG_COUNT, 32'd16, 32'hFFFF_FFFF, "skipped_pages write_after_reset log still full");
+    pulse_core_reset();
+    program_delay[1] = 40;
+    wait_core(16);
+    write_next_page(1, 32'hA0_0000);
+    drain_enable = 1;
+    repeat_allowed = 1;
+    finish_scenario(0, "skipped_pages write_after_reset");
+    expect_skipped_pages(1, '{32'h77_9D46}, "skipped_pages write_after_reset");
+  endtask
+
+  task automatic run_skipped_pages();
+    watchdog_cycles = 200000;
+    skipped_two_ranges();
+    skipped_two_writes();
+    skipped_write_after_reset();
+  endtask
+
+  // ===========================================================================
   // Bench state and sequence
   // ===========================================================================
 
@@ -4289,6 +4721,9 @@ module cre_top_tb;
       "registers":   run_registers();
       "range_end":   run_range_end();
       "replay":      run_replay();
+      "page_range_top":  run_page_range_top();
+      "next_page_write": run_next_page_write();
+      "skipped_pages":   run_skipped_pages();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
