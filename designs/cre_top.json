@@ -95,7 +95,8 @@
       "+test=bitmap_race",
       "+test=registers",
       "+test=range_end",
-      "+test=replay"
+      "+test=replay",
+      "+test=power_kept_on"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,6 +16,7 @@ module cre_top_power (
   int  on_cycles;
   int  requests;
   int  pgood_falls;
+  bit  keep_on;
   bit  request_seen;
   logic pgood_next;
   logic pgood_scheduled;
@@ -26,12 +27,14 @@ module cre_top_power (
     on_cycles    = 0;
     requests     = 0;
     pgood_falls  = 0;
+    keep_on      = 0;
     request_seen = 0;
     vdd_ch_pgood = 0;
     pgood_scheduled = 0;
   end
 
-  // Supply in range a fixed time after the request, unless cut
+  // Supply in range a fixed time after the request, unless cut. With keep_on
+  // set the board holds VDD_CH on whatever the request.
   always @(posedge clk) begin
     if (vdd_ch_req && !request_seen) begin
       requests++;
@@ -40,14 +43,14 @@ module cre_top_power (
     if (cut_cycles > 0) begin
       cut_cycles--;
       on_cycles = 0;
-    end else if (vdd_ch_req) begin
+    end else if (vdd_ch_req || keep_on) begin
       if (on_cycles < up_delay) begin
         on_cycles++;
       end
     end else begin
       on_cycles = 0;
     end
-    pgood_next = vdd_ch_req && cut_cycles == 0 && on_cycles >= up_delay;
+    pgood_next = (vdd_ch_req || keep_on) && cut_cycles == 0 && on_cycles >= up_delay;
     if (vdd_ch_pgood && !pgood_next) begin
       pgood_falls++;
     end

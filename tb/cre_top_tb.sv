@@ -3286,6 +3286,107 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Supply kept on by the board
+  // ===========================================================================
+
+  // The board may hold VDD_CH on while vdd_ch_req is low, so a START must
+  // power up with power-good already high: first from power-on, then after
+  // a window whose power-down left the supply on.
+  localparam int KEPT_ON_PAGES = 32;
+  localparam int REQUEST_LIMIT = 400;
+
+  // vdd_ch_req after a START, and the settle step before the first READ
+  task automatic expect_power_up(input string what, output bit raised);
+    logic [31:0] status;
+    longint      start;
+    longint      raised_cycle;
+    int          reads_before;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < REQUEST_LIMIT) begin
+      @(posedge clk_core);
+    end
+    raised = vdd_ch_req;
+    if (!raised) begin
+      host_read(REG_STATUS, status);
+      bench_error($sformatf("%s: vdd_ch_req still low %0d cycles after START with vdd_ch_pgood high (STATUS %08h), but the board may keep VDD_CH on, so a power-up must not wait for power-good to fall",
+                            what, REQUEST_LIMIT, status));
+      return;
+    end
+
+    raised_cycle = core_cycle;
+    reads_before = commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+    while (commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3] == reads_before
+           && core_cycle - raised_cycle < 4000) begin
+      @(posedge clk_core);
+    end
+    if (core_cycle - raised_cycle < POWER_SETTLE_CYCLES + 16) begin
+      bench_error($sformatf("%s: first READ %0d cycles after vdd_ch_req rose with power-good already high, before the %0d settle cycles and the reset, clock and isolation steps",
+                            what, core_cycle - raised_cycle, POWER_SETTLE_CYCLES));
+    end
+  endtask
+
+  // A window that did not power up is let go by switching the supply off
+  // until vdd_ch_req rises, so that the rest of the run still checks its case
+  task automatic release_kept_supply(input string what);
+    longint start;
+    u_power.keep_on = 0;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (!vdd_ch_req) begin
+      bench_error($sformatf("%s: no power-up after the board switched VDD_CH off", what));
+    end
+    u_power.keep_on = 1;
+  endtask
+
+  task automatic run_power_kept_on();
+    bit raised;
+    u_power.keep_on = 1;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(0, index, index % 8 == 5);
+    end
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(1, index, index % 8 == 2);
+    end
+    load_bitmap(0);
+    load_bitmap(1);
+    drain_enable = 1;
+
+    // power-good high from power-on
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low before the first START");
+    end
+    start_window(0);
+    expect_power_up("power_kept_on from power-on", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on from power-on");
+    end
+    wait_window_done(60000, "power_kept_on from power-on");
+    wait_power_off(3000, "power_kept_on from power-on");
+    expect_idle(32'h1, "power_kept_on from power-on");
+
+    // power-good still high after the power-down
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low after the first window");
+    end
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    drain_enable = 1;
+    start_window(1);
+    expect_power_up("power_kept_on after a window", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on after a window");
+    end
+    wait_window_done(60000, "power_kept_on after a window");
+    wait_power_off(3000, "power_kept_on after a window");
+    expect_idle(32'h1, "power_kept_on after a window");
+    scoreboard(1, 1, "power_kept_on");
+    expect_power_requests(2, "power_kept_on");
+  endtask
+
+  // ===========================================================================
   // Replays of the protocol models' counterexamples
   // ===========================================================================
 
@@ -3919,6 +4020,7 @@ module cre_top_tb;
       "registers":   run_registers();
       "range_end":   run_range_end();
       "replay":      run_replay();
+      "power_kept_on":      run_power_kept_on();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
