@@ -96,7 +96,8 @@
       "+test=registers",
       "+test=range_end",
       "+test=replay",
-      "+test=power_kept_on"
+      "+test=power_kept_on",
+      "+test=loss_read_drain"
     ]
   },
   "spec": "doc/spec.rst",

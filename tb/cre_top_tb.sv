@@ -3387,6 +3387,163 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Read words owed after a loss
+  // ===========================================================================
+
+  // Channel 0 owes no word and its command port holds a PROGRAM, with the
+  // READ of a descriptor that partition 0 has taken waiting behind it in the
+  // command merge. The PROGRAM is let go a few cycles around the loss, so
+  // that the READ is accepted just after it, while no word is owed. Every
+  // word owed after a loss must be taken and discarded, and no READ of a new
+  // descriptor may leave before then. The position of the loss against the
+  // release is swept, since the top sees the fall of power-good through its
+  // synchronizer. Partition 1 programs channel 0 and has one page in each
+  // bitmap row, so that its held stream never stops the walk.
+  localparam int DRAIN_ROWS    = 16;
+  localparam int DRAIN_OFFSETS = 5;
+  localparam int DRAIN_HOLD    = 150;
+  localparam int DRAIN_LATE    = 16;
+  localparam int DRAIN_LIMIT   = 400;
+
+  function automatic int owed_words();
+    return rd_pending_words[0] + rd_pending_words[1] + rd_pending_words[2] + rd_pending_words[3];
+  endfunction
+
+  function automatic int reads_accepted();
+    return commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+  endfunction
+
+  task automatic drain_after_loss(input int offset, inout int hits);
+    bit     held;
+    bit     found;
+    bit     drained;
+    int     reads_before;
+    int     late_reads;
+    int     owed_at_loss;
+    longint offered_cycle;
+    longint loss_cycle;
+    longint start;
+    string  what;
+    what = $sformatf("loss_read_drain loss %0d", offset);
+    wait_status_bit(STATUS_POWERED, 1, 4000, what);
+
+    // ch0 held with a PROGRAM on its port and no word owed
+    held = 0;
+    found = 0;
+    offered_cycle = 0;
+    start = core_cycle;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      if (!held) begin
+        if (!cmd_valid[0]) begin
+          command_hold[0] = 1;
+          held = 1;
+          offered_cycle = 0;
+        end
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h1) begin
+        command_hold[0] = 0;
+        held = 0;
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h2) begin
+        if (offered_cycle == 0) begin
+          offered_cycle = core_cycle;
+        end
+        found = core_cycle - offered_cycle >= DRAIN_HOLD && rd_pending_words[0] == 0;
+      end
+    end
+    if (!found) begin
+      command_hold[0] = 0;
+      bench_error($sformatf("%s: ch0 never held a PROGRAM on its command port with no read word owed", what));
+      return;
+    end
+
+    // loss and release, offset cycles apart
+    owed_at_loss = rd_pending_words[0];
+    reads_before = commands_read[0];
+    loss_cycle = 0;
+    for (int step = 0; step <= 4; step++) begin
+      if (step == 4 + offset) begin
+        u_power.cut(3);
+        loss_cycle = core_cycle;
+        $display("NOTE %s: loss at cycle %0d with ch0 PROGRAM %06h held for %0d cycles, %0d words owed on ch0",
+                 what, core_cycle, cmd_data[0][23:0], core_cycle - offered_cycle, owed_at_loss);
+      end
+      if (step == 4) begin
+        command_hold[0] = 0;
+      end
+      if (step < 4) begin
+        @(negedge clk_core);
+      end
+    end
+
+    // READs accepted just after the loss. Counts are sampled between edges,
+    // once the models have taken the transfers of the edge.
+    while (core_cycle - loss_cycle < DRAIN_LATE) begin
+      @(negedge clk_core);
+    end
+    late_reads = commands_read[0] - reads_before;
+    if (late_reads > 0 && owed_at_loss == 0) begin
+      hits++;
+    end
+    $display("NOTE %s: %0d READs accepted on ch0 after the loss, %0d %0d %0d %0d words owed", what, late_reads,
+             rd_pending_words[0], rd_pending_words[1], rd_pending_words[2], rd_pending_words[3]);
+
+    // owed words taken, and no READ of a new descriptor before
+    reads_before = reads_accepted();
+    drained = owed_words() == 0;
+    while (!drained && core_cycle - loss_cycle < DRAIN_LIMIT) begin
+      @(negedge clk_core);
+      drained = owed_words() == 0;
+      if (reads_accepted() != reads_before) begin
+        break;
+      end
+    end
+    if (!drained) begin
+      for (int c = 0; c < 4; c++) begin
+        if (rd_pending_words[c] != 0) begin
+          bench_error($sformatf("%s: ch%0d still owes %0d read words %0d cycles after the VDD_CH loss, %0d READs accepted after it, but words owed after a loss must be taken and discarded",
+                                what, c, rd_pending_words[c], core_cycle - loss_cycle, late_reads));
+        end
+      end
+    end
+    start = core_cycle;
+    while (reads_accepted() == reads_before && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    if (reads_accepted() != reads_before && owed_words() > 72 * (reads_accepted() - reads_before)) begin
+      bench_error($sformatf("%s: READ of a new descriptor %0d cycles after the loss with %0d %0d %0d %0d words still owed from before it, but no descriptor may be given until every channel owes nothing",
+                            what, core_cycle - loss_cycle, rd_pending_words[0], rd_pending_words[1],
+                            rd_pending_words[2], rd_pending_words[3]));
+    end
+  endtask
+
+  task automatic run_loss_read_drain();
+    int hits;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < 32 * DRAIN_ROWS; index++) begin
+      if (index % 4 != 1 || index % 32 == 1) begin
+        add_page(0, index, 0);
+      end
+    end
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    hits = 0;
+    for (int offset = 1 - DRAIN_OFFSETS; offset <= 0; offset++) begin
+      drain_after_loss(offset, hits);
+    end
+    if (hits == 0) begin
+      bench_error("loss_read_drain: no READ was accepted on ch0 just after a loss that found it owing no word");
+    end
+    wait_window_done(80000, "loss_read_drain");
+    wait_power_off(3000, "loss_read_drain");
+    expect_idle(32'h11, "loss_read_drain");
+    scoreboard(1, 0, "loss_read_drain");
+    expect_power_requests(1 + DRAIN_OFFSETS, "loss_read_drain");
+    $display("NOTE loss_read_drain: %0d of %0d losses followed by a READ on ch0", hits, DRAIN_OFFSETS);
+  endtask
+
+  // ===========================================================================
   // Replays of the protocol models' counterexamples
   // ===========================================================================
 
@@ -4021,6 +4178,7 @@ module cre_top_tb;
       "range_end":   run_range_end();
       "replay":      run_replay();
       "power_kept_on":      run_power_kept_on();
+      "loss_read_drain":    run_loss_read_drain();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
