@@ -97,7 +97,8 @@
       "+test=range_end",
       "+test=replay",
       "+test=power_kept_on",
-      "+test=loss_read_drain"
+      "+test=loss_read_drain",
+      "+test=bitmap_write_reset"
     ]
   },
   "spec": "doc/spec.rst",

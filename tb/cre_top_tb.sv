@@ -3544,6 +3544,76 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Bitmap write met by a core reset
+  // ===========================================================================
+
+  // rst_core_n falls some cycles after a host bitmap write is accepted and
+  // is held for 4 to 8 cycles. SLVERR must leave the row as it was, and OKAY
+  // must have written it.
+  localparam int          RESET_WRITE_ROW   = 158;
+  localparam logic [31:0] RESET_WRITE_VALUE = 32'h2CD5_87E9;
+
+  task automatic reset_after_write(input int position, input int length);
+    bit address_taken;
+    bit data_taken;
+    address_taken = 0;
+    data_taken = 0;
+    while (!(address_taken && data_taken)) begin
+      @(posedge clk_cfg);
+      address_taken |= s_axi_awvalid && s_axi_awready;
+      data_taken    |= s_axi_wvalid && s_axi_wready;
+    end
+    wait_core(position);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+    wait_core(length);
+    #(period_ns * 0.4);
+    rst_core_n = 1;
+  endtask
+
+  task automatic run_bitmap_write_reset();
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          refused;
+    int          written;
+    reset_both();
+    refused = 0;
+    written = 0;
+    for (int position = 1; position <= 6; position++) begin
+      for (int length = 4; length <= 8; length += 2) begin
+        previous = 32'h5A00_0000 | 32'(position << 8) | 32'(length);
+        host_write(bitmap_register(0, RESET_WRITE_ROW), previous);
+        fork
+          u_host.write(bitmap_register(0, RESET_WRITE_ROW), RESET_WRITE_VALUE, 4'hF, response);
+          reset_after_write(position, length);
+        join
+        wait_core(24);
+        host_read(bitmap_register(0, RESET_WRITE_ROW), data);
+        if (response == SLVERR) begin
+          refused++;
+          if (data != previous) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered SLVERR, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h and not %08h, but a write answered SLVERR must have no effect",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data, previous));
+          end
+        end else if (response == OKAY) begin
+          written++;
+          if (data != RESET_WRITE_VALUE) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered OKAY, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data));
+          end
+        end else begin
+          bench_error($sformatf("bitmap_write_reset: write to BITMAP0 row %0d answered %0d", RESET_WRITE_ROW, response));
+        end
+      end
+    end
+    $display("NOTE bitmap_write_reset: %0d writes answered SLVERR, %0d OKAY", refused, written);
+    if (refused == 0) begin
+      bench_error("bitmap_write_reset: no write met the core reset while it waited");
+    end
+  endtask
+
+  // ===========================================================================
   // Replays of the protocol models' counterexamples
   // ===========================================================================
 
@@ -4179,6 +4249,7 @@ module cre_top_tb;
       "replay":      run_replay();
       "power_kept_on":      run_power_kept_on();
       "loss_read_drain":    run_loss_read_drain();
+      "bitmap_write_reset": run_bitmap_write_reset();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
