@@ -3290,8 +3290,9 @@ module cre_top_tb;
   // ===========================================================================
 
   // The board may hold VDD_CH on while vdd_ch_req is low, so a START must
-  // power up with power-good already high: first from power-on, then after
-  // a window whose power-down left the supply on.
+  // power up with power-good already high. The first window starts with
+  // power-good high since power-on, the second after a power-down that left
+  // the supply on.
   localparam int KEPT_ON_PAGES = 32;
   localparam int REQUEST_LIMIT = 400;
 
