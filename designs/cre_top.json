@@ -98,7 +98,10 @@
       "+test=replay",
       "+test=page_range_top",
       "+test=next_page_write",
-      "+test=skipped_pages"
+      "+test=skipped_pages",
+      "+test=power_kept_on",
+      "+test=loss_read_drain",
+      "+test=bitmap_write_reset"
     ]
   },
   "spec": "doc/spec.rst",

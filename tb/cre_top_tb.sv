@@ -3656,6 +3656,335 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Supply kept on by the board
+  // ===========================================================================
+
+  // The board may hold VDD_CH on while vdd_ch_req is low, so a START must
+  // power up with power-good already high. The first window starts with
+  // power-good high since power-on, the second after a power-down that left
+  // the supply on.
+  localparam int KEPT_ON_PAGES = 32;
+  localparam int REQUEST_LIMIT = 400;
+
+  // vdd_ch_req after a START, and the settle step before the first READ
+  task automatic expect_power_up(input string what, output bit raised);
+    logic [31:0] status;
+    longint      start;
+    longint      raised_cycle;
+    int          reads_before;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < REQUEST_LIMIT) begin
+      @(posedge clk_core);
+    end
+    raised = vdd_ch_req;
+    if (!raised) begin
+      host_read(REG_STATUS, status);
+      bench_error($sformatf("%s: vdd_ch_req still low %0d cycles after START with vdd_ch_pgood high (STATUS %08h), but the board may keep VDD_CH on, so a power-up must not wait for power-good to fall",
+                            what, REQUEST_LIMIT, status));
+      return;
+    end
+
+    raised_cycle = core_cycle;
+    reads_before = commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+    while (commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3] == reads_before
+           && core_cycle - raised_cycle < 4000) begin
+      @(posedge clk_core);
+    end
+    if (core_cycle - raised_cycle < POWER_SETTLE_CYCLES + 16) begin
+      bench_error($sformatf("%s: first READ %0d cycles after vdd_ch_req rose with power-good already high, before the %0d settle cycles and the reset, clock and isolation steps",
+                            what, core_cycle - raised_cycle, POWER_SETTLE_CYCLES));
+    end
+  endtask
+
+  // A window that did not power up is let go by switching the supply off
+  // until vdd_ch_req rises, so that the rest of the run still checks its case
+  task automatic release_kept_supply(input string what);
+    longint start;
+    u_power.keep_on = 0;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (!vdd_ch_req) begin
+      bench_error($sformatf("%s: no power-up after the board switched VDD_CH off", what));
+    end
+    u_power.keep_on = 1;
+  endtask
+
+  task automatic run_power_kept_on();
+    bit raised;
+    u_power.keep_on = 1;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(0, index, index % 8 == 5);
+    end
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(1, index, index % 8 == 2);
+    end
+    load_bitmap(0);
+    load_bitmap(1);
+    drain_enable = 1;
+
+    // power-good high from power-on
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low before the first START");
+    end
+    start_window(0);
+    expect_power_up("power_kept_on from power-on", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on from power-on");
+    end
+    wait_window_done(60000, "power_kept_on from power-on");
+    wait_power_off(3000, "power_kept_on from power-on");
+    expect_idle(32'h1, "power_kept_on from power-on");
+
+    // power-good still high after the power-down
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low after the first window");
+    end
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    drain_enable = 1;
+    start_window(1);
+    expect_power_up("power_kept_on after a window", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on after a window");
+    end
+    wait_window_done(60000, "power_kept_on after a window");
+    wait_power_off(3000, "power_kept_on after a window");
+    expect_idle(32'h1, "power_kept_on after a window");
+    scoreboard(1, 1, "power_kept_on");
+    expect_power_requests(2, "power_kept_on");
+  endtask
+
+  // ===========================================================================
+  // Read words owed after a loss
+  // ===========================================================================
+
+  // Channel 0 owes no word and its command port holds a PROGRAM, with the
+  // READ of a descriptor that partition 0 has taken waiting behind it in the
+  // command merge. The PROGRAM is let go a few cycles around the loss, so
+  // that the READ is accepted just after it, while no word is owed. Every
+  // word owed after a loss must be taken and discarded, and no READ of a new
+  // descriptor may leave before then. The position of the loss against the
+  // release is swept, since the top sees the fall of power-good through its
+  // synchronizer. Partition 1 programs channel 0 and has one page in each
+  // bitmap row, so that its held stream never stops the walk.
+  localparam int DRAIN_ROWS    = 16;
+  localparam int DRAIN_OFFSETS = 5;
+  localparam int DRAIN_HOLD    = 150;
+  localparam int DRAIN_LATE    = 16;
+  localparam int DRAIN_LIMIT   = 400;
+
+  function automatic int owed_words();
+    return rd_pending_words[0] + rd_pending_words[1] + rd_pending_words[2] + rd_pending_words[3];
+  endfunction
+
+  function automatic int reads_accepted();
+    return commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+  endfunction
+
+  task automatic drain_after_loss(input int offset, inout int hits);
+    bit     held;
+    bit     found;
+    bit     drained;
+    int     reads_before;
+    int     late_reads;
+    int     owed_at_loss;
+    longint offered_cycle;
+    longint loss_cycle;
+    longint start;
+    string  what;
+    what = $sformatf("loss_read_drain loss %0d", offset);
+    wait_status_bit(STATUS_POWERED, 1, 4000, what);
+
+    // ch0 held with a PROGRAM on its port and no word owed
+    held = 0;
+    found = 0;
+    offered_cycle = 0;
+    start = core_cycle;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      if (!held) begin
+        if (!cmd_valid[0]) begin
+          command_hold[0] = 1;
+          held = 1;
+          offered_cycle = 0;
+        end
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h1) begin
+        command_hold[0] = 0;
+        held = 0;
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h2) begin
+        if (offered_cycle == 0) begin
+          offered_cycle = core_cycle;
+        end
+        found = core_cycle - offered_cycle >= DRAIN_HOLD && rd_pending_words[0] == 0;
+      end
+    end
+    if (!found) begin
+      command_hold[0] = 0;
+      bench_error($sformatf("%s: ch0 never held a PROGRAM on its command port with no read word owed", what));
+      return;
+    end
+
+    // loss and release, offset cycles apart
+    owed_at_loss = rd_pending_words[0];
+    reads_before = commands_read[0];
+    loss_cycle = 0;
+    for (int step = 0; step <= 4; step++) begin
+      if (step == 4 + offset) begin
+        u_power.cut(3);
+        loss_cycle = core_cycle;
+        $display("NOTE %s: loss at cycle %0d with ch0 PROGRAM %06h held for %0d cycles, %0d words owed on ch0",
+                 what, core_cycle, cmd_data[0][23:0], core_cycle - offered_cycle, owed_at_loss);
+      end
+      if (step == 4) begin
+        command_hold[0] = 0;
+      end
+      if (step < 4) begin
+        @(negedge clk_core);
+      end
+    end
+
+    // READs accepted just after the loss. Counts are sampled between edges,
+    // once the models have taken the transfers of the edge.
+    while (core_cycle - loss_cycle < DRAIN_LATE) begin
+      @(negedge clk_core);
+    end
+    late_reads = commands_read[0] - reads_before;
+    if (late_reads > 0 && owed_at_loss == 0) begin
+      hits++;
+    end
+    $display("NOTE %s: %0d READs accepted on ch0 after the loss, %0d %0d %0d %0d words owed", what, late_reads,
+             rd_pending_words[0], rd_pending_words[1], rd_pending_words[2], rd_pending_words[3]);
+
+    // owed words taken, and no READ of a new descriptor before
+    reads_before = reads_accepted();
+    drained = owed_words() == 0;
+    while (!drained && core_cycle - loss_cycle < DRAIN_LIMIT) begin
+      @(negedge clk_core);
+      drained = owed_words() == 0;
+      if (reads_accepted() != reads_before) begin
+        break;
+      end
+    end
+    if (!drained) begin
+      for (int c = 0; c < 4; c++) begin
+        if (rd_pending_words[c] != 0) begin
+          bench_error($sformatf("%s: ch%0d still owes %0d read words %0d cycles after the VDD_CH loss, %0d READs accepted after it, but words owed after a loss must be taken and discarded",
+                                what, c, rd_pending_words[c], core_cycle - loss_cycle, late_reads));
+        end
+      end
+    end
+    start = core_cycle;
+    while (reads_accepted() == reads_before && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    if (reads_accepted() != reads_before && owed_words() > 72 * (reads_accepted() - reads_before)) begin
+      bench_error($sformatf("%s: READ of a new descriptor %0d cycles after the loss with %0d %0d %0d %0d words still owed from before it, but no descriptor may be given until every channel owes nothing",
+                            what, core_cycle - loss_cycle, rd_pending_words[0], rd_pending_words[1],
+                            rd_pending_words[2], rd_pending_words[3]));
+    end
+  endtask
+
+  task automatic run_loss_read_drain();
+    int hits;
+    reset_both();
+    setup_run(8'h93);
+    for (int index = 0; index < 32 * DRAIN_ROWS; index++) begin
+      if (index % 4 != 1 || index % 32 == 1) begin
+        add_page(0, index, 0);
+      end
+    end
+    load_bitmap(0);
+    drain_enable = 1;
+    start_window(0);
+    hits = 0;
+    for (int offset = 1 - DRAIN_OFFSETS; offset <= 0; offset++) begin
+      drain_after_loss(offset, hits);
+    end
+    if (hits == 0) begin
+      bench_error("loss_read_drain: no READ was accepted on ch0 just after a loss that found it owing no word");
+    end
+    wait_window_done(80000, "loss_read_drain");
+    wait_power_off(3000, "loss_read_drain");
+    expect_idle(32'h11, "loss_read_drain");
+    scoreboard(1, 0, "loss_read_drain");
+    expect_power_requests(1 + DRAIN_OFFSETS, "loss_read_drain");
+    $display("NOTE loss_read_drain: %0d of %0d losses followed by a READ on ch0", hits, DRAIN_OFFSETS);
+  endtask
+
+  // ===========================================================================
+  // Bitmap write met by a core reset
+  // ===========================================================================
+
+  // rst_core_n falls some cycles after a host bitmap write is accepted and
+  // is held for 4 to 8 cycles. SLVERR must leave the row as it was, and OKAY
+  // must have written it.
+  localparam int          RESET_WRITE_ROW   = 158;
+  localparam logic [31:0] RESET_WRITE_VALUE = 32'h2CD5_87E9;
+
+  task automatic reset_after_write(input int position, input int length);
+    bit address_taken;
+    bit data_taken;
+    address_taken = 0;
+    data_taken = 0;
+    while (!(address_taken && data_taken)) begin
+      @(posedge clk_cfg);
+      address_taken |= s_axi_awvalid && s_axi_awready;
+      data_taken    |= s_axi_wvalid && s_axi_wready;
+    end
+    wait_core(position);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+    wait_core(length);
+    #(period_ns * 0.4);
+    rst_core_n = 1;
+  endtask
+
+  task automatic run_bitmap_write_reset();
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          refused;
+    int          written;
+    reset_both();
+    refused = 0;
+    written = 0;
+    for (int position = 1; position <= 6; position++) begin
+      for (int length = 4; length <= 8; length += 2) begin
+        previous = 32'h5A00_0000 | 32'(position << 8) | 32'(length);
+        host_write(bitmap_register(0, RESET_WRITE_ROW), previous);
+        fork
+          u_host.write(bitmap_register(0, RESET_WRITE_ROW), RESET_WRITE_VALUE, 4'hF, response);
+          reset_after_write(position, length);
+        join
+        wait_core(24);
+        host_read(bitmap_register(0, RESET_WRITE_ROW), data);
+        if (response == SLVERR) begin
+          refused++;
+          if (data != previous) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered SLVERR, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h and not %08h, but a write answered SLVERR must have no effect",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data, previous));
+          end
+        end else if (response == OKAY) begin
+          written++;
+          if (data != RESET_WRITE_VALUE) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered OKAY, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data));
+          end
+        end else begin
+          bench_error($sformatf("bitmap_write_reset: write to BITMAP0 row %0d answered %0d", RESET_WRITE_ROW, response));
+        end
+      end
+    end
+    $display("NOTE bitmap_write_reset: %0d writes answered SLVERR, %0d OKAY", refused, written);
+    if (refused == 0) begin
+      bench_error("bitmap_write_reset: no write met the core reset while it waited");
+    end
+  endtask
+
+  // ===========================================================================
   // Replays of the protocol models' counterexamples
   // ===========================================================================
 
@@ -4724,6 +5053,9 @@ module cre_top_tb;
       "page_range_top":  run_page_range_top();
       "next_page_write": run_next_page_write();
       "skipped_pages":   run_skipped_pages();
+      "power_kept_on":      run_power_kept_on();
+      "loss_read_drain":    run_loss_read_drain();
+      "bitmap_write_reset": run_bitmap_write_reset();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
