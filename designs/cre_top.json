@@ -95,7 +95,8 @@
       "+test=bitmap_race",
       "+test=registers",
       "+test=range_end",
-      "+test=replay"
+      "+test=replay",
+      "+test=cut_grant_release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3764,6 +3764,249 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Cut grants at the program ports
+  // ===========================================================================
+
+  // A cut grant holds its channel until its abort word has been taken on pg.
+  // Every PROGRAM that is not itself cancelled is therefore offered after
+  // the abort words of a loss, never between them, and never names a page
+  // that the sequencer still holds open.
+  typedef struct {
+    int     page;
+    longint offered;
+    longint accepted;
+  } port_program_t;
+
+  typedef struct {
+    int     page;
+    longint accepted;
+    longint ended;
+    bit     aborted;
+  } port_ending_t;
+
+  localparam int ENDINGS_KEPT = 8;
+
+  port_program_t port_programs [4][$];
+  port_ending_t  port_endings [4][$];
+  longint        offer_start [4];
+  int            losses_seen;
+  int            abort_loss [4];
+  int            programs_after_abort [4];
+  int            page_after_abort [4];
+  bit            pgood_watched;
+  int            return_words;
+  int            returns_done;
+
+  function automatic void port_program_taken(input int channel);
+    int page;
+    page = int'(cmd_data[channel][23:0]);
+    foreach (port_programs[channel][i]) begin
+      if (port_programs[channel][i].page == page) begin
+        bench_error($sformatf("ch%0d PROGRAM of page %06h accepted while the sequencer still holds the earlier PROGRAM of that page open, two open PROGRAMs of one page",
+                              channel, page));
+      end
+    end
+    if (abort_loss[channel] == losses_seen) begin
+      programs_after_abort[channel]++;
+      page_after_abort[channel] = page;
+    end
+    port_programs[channel].push_back('{page: page, offered: offer_start[channel], accepted: core_cycle});
+  endfunction
+
+  function automatic void port_program_ended(input int channel);
+    port_program_t head;
+    if (port_programs[channel].size() == 0) begin
+      return;
+    end
+    head = port_programs[channel].pop_front();
+    if (pg_abort[channel]) begin
+      if (abort_loss[channel] == losses_seen && programs_after_abort[channel] != 0) begin
+        bench_error($sformatf("ch%0d PROGRAM %06h came between two abort words of one loss, the second for page %06h",
+                              channel, page_after_abort[channel], head.page));
+      end
+      abort_loss[channel] = losses_seen;
+      programs_after_abort[channel] = 0;
+    end else begin
+      foreach (port_endings[channel][i]) begin
+        if (port_endings[channel][i].aborted && port_endings[channel][i].accepted < head.offered
+            && port_endings[channel][i].ended >= head.offered) begin
+          bench_error($sformatf("ch%0d PROGRAM %06h was offered on cmd while the abort word of page %06h, a cut grant, still waited on pg",
+                                channel, head.page, port_endings[channel][i].page));
+        end
+      end
+    end
+    port_endings[channel].push_back('{page: head.page, accepted: head.accepted, ended: core_cycle,
+                                      aborted: pg_abort[channel]});
+    if (port_endings[channel].size() > ENDINGS_KEPT) begin
+      void'(port_endings[channel].pop_front());
+    end
+  endfunction
+
+  initial begin
+    losses_seen = 0;
+    pgood_watched = 0;
+    return_words = 0;
+    returns_done = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      for (int c = 0; c < 4; c++) begin
+        port_programs[c].delete();
+        port_endings[c].delete();
+      end
+      offer_start = '{-1, -1, -1, -1};
+      abort_loss = '{-1, -1, -1, -1};
+      programs_after_abort = '{0, 0, 0, 0};
+      return_words = 0;
+    end else begin
+      if (pgood_watched && !vdd_ch_pgood) begin
+        losses_seen++;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_valid[c] && cmd_data[c][39:36] == 4'h2 && offer_start[c] < 0) begin
+          offer_start[c] = core_cycle;
+        end
+        if (cmd_valid[c] && cmd_ready[c] && cmd_data[c][39:36] == 4'h2) begin
+          port_program_taken(c);
+        end
+        if (!cmd_valid[c] || cmd_ready[c]) begin
+          offer_start[c] = -1;
+        end
+        if (pg_valid[c] && pg_ready[c] && pg_last[c]) begin
+          port_program_ended(c);
+        end
+      end
+      if (dec_rx_valid && dec_rx_ready) begin
+        return_words++;
+        if (dec_rx_last) begin
+          return_words = 0;
+          returns_done++;
+        end
+      end
+    end
+    pgood_watched = vdd_ch_pgood;
+  end
+
+  // Partition 0 streams onto channel 2 (TARGET_MAP C6), which takes a word
+  // in about 30% of cycles around each loss. A decoder return is stopped
+  // before its last word until stream A has the given number of words at pg
+  // with the PROGRAM of grant B accepted behind it. The return then ends, so
+  // the re-encoder asks for channel 2, and power-good falls 1 to 12 cycles
+  // later. At 70 words the top holds A's last word and B's word 0 is in the
+  // program port, so B alone is cut. At 40 words A is cut as well.
+  localparam int RELEASE_WORDS  = 70;
+  localparam int BOTH_CUT_WORDS = 40;
+  localparam int RELEASE_PAGES  = 96;
+
+  task automatic cut_at_return(input int delay, input int words, inout int reached);
+    string  what;
+    int     open_programs;
+    int     head_words;
+    int     records;
+    int     aborts_before;
+    int     returns_before;
+    bit     found;
+    longint start;
+    what = $sformatf("cut_grant_release delay %0d at word %0d", delay, words);
+    pg_stall_percent[2] = 70;
+
+    // a return held before its last word
+    decoder_gap_percent = 0;
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      found = return_words == 62 && dec_rx_valid;
+    end
+    decoder_gap_percent = 100;
+    if (!found) begin
+      bench_error($sformatf("%s: no decoder return reached its last word", what));
+      return;
+    end
+
+    // stream A far enough, with the PROGRAM of B accepted behind it
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      found = sequencer_open_programs[2] == 2 && sequencer_program_words[2] >= words
+              && sequencer_stream_source[2] >= 0 && !bad_source.exists(sequencer_stream_source[2]);
+    end
+    if (!found) begin
+      bench_error($sformatf("%s: channel 2 never held a partition stream with a PROGRAM behind it", what));
+      decoder_gap_percent = 0;
+      return;
+    end
+
+    // last word of the return, then the loss
+    returns_before = returns_done;
+    decoder_gap_percent = 0;
+    while (returns_done == returns_before) begin
+      @(negedge clk_core);
+    end
+    decoder_gap_percent = 100;
+    repeat (delay - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    open_programs = sequencer_open_programs[2];
+    head_words = sequencer_program_words[2];
+    records = programs.size();
+    aborts_before = pg_aborts[2];
+    u_power.cut(3);
+    @(posedge clk_core);
+    $display("NOTE %s: loss at cycle %0d, ch2 %0d PROGRAMs open, %0d words of the oldest at pg", what, core_cycle,
+             open_programs, head_words);
+    wait_core(8);
+    wait_status_bit(STATUS_POWERED, 1, 4000, what);
+    pg_stall_percent[2] = 0;
+    decoder_gap_percent = 0;
+
+    // the cut grant ended with an abort word and the re-encoder programmed channel 2 after it
+    found = 0;
+    for (int i = records; i < programs.size(); i++) begin
+      if (programs[i].channel == 2 && programs[i].source >= 0 && bad_source.exists(programs[i].source)) begin
+        found = 1;
+      end
+    end
+    if (open_programs != 0 && pg_aborts[2] != aborts_before && found) begin
+      reached++;
+    end else begin
+      $display("NOTE %s: case not reached, %0d PROGRAMs open at the loss, %0d abort words, re-encoded PROGRAM %0d",
+               what, open_programs, pg_aborts[2] - aborts_before, found);
+    end
+  endtask
+
+  task automatic run_cut_grant_release();
+    int reached;
+    int trials;
+    watchdog_cycles = 150000;
+    scenario_begin(8'hC6);
+    for (int index = 0; index < 4 * RELEASE_PAGES; index += 4) begin
+      add_page(0, index, (index / 4) % 3 == 1);
+    end
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    reached = 0;
+    trials = 0;
+    for (int delay = 1; delay <= 12; delay++) begin
+      cut_at_return(delay, RELEASE_WORDS, reached);
+      trials++;
+    end
+    for (int delay = 1; delay <= 12; delay++) begin
+      cut_at_return(delay, BOTH_CUT_WORDS, reached);
+      trials++;
+    end
+    decoder_gap_percent = 0;
+    pg_stall_percent[2] = 0;
+    finish_scenario(0, "cut_grant_release");
+    $display("NOTE cut_grant_release: %0d of %0d losses cut a channel 2 grant as the re-encoder asked", reached, trials);
+    if (reached != trials) begin
+      bench_error($sformatf("cut_grant_release: %0d of %0d losses reached the case", reached, trials));
+    end
+  endtask
+
+  // ===========================================================================
   // Bench state and sequence
   // ===========================================================================
 
@@ -3919,6 +4162,7 @@ module cre_top_tb;
       "registers":   run_registers();
       "range_end":   run_range_end();
       "replay":      run_replay();
+      "cut_grant_release": run_cut_grant_release();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
