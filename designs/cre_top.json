@@ -96,7 +96,8 @@
       "+test=registers",
       "+test=range_end",
       "+test=replay",
-      "+test=cut_grant_release"
+      "+test=cut_grant_release",
+      "+test=reset_handover"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4007,6 +4007,135 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Reset handover
+  // ===========================================================================
+
+  // A core reset ends as a reset of clk_cfg alone begins. rst_cfg_n falls
+  // lead ns before a clk_cfg edge and rst_core_n rises HANDOVER_GAP_NS after
+  // it, so the pins are low together for far less than a clk_cfg cycle, and
+  // the edge lies inside that gap for leads between 0 and HANDOVER_GAP_NS.
+  // The last step puts the gap around the clk_core edge between two clk_cfg
+  // edges. Each domain is reset alone, so the retained registers must keep
+  // their values. Power-good is held low across the resets, so that no page
+  // is in flight and the log gains no SKIPPED entry.
+  localparam real HANDOVER_GAP_NS = 1.0;
+  localparam int  HANDOVER_PAGES  = 4;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    string       name;
+  } retained_register_t;
+
+  retained_register_t retained_registers [$];
+
+  function automatic void list_retained_registers();
+    retained_registers.delete();
+    retained_registers.push_back('{REG_SRC_BASE0, 32'hFFFF_FFFF, "SRC_BASE0"});
+    retained_registers.push_back('{REG_SRC_BASE1, 32'hFFFF_FFFF, "SRC_BASE1"});
+    retained_registers.push_back('{REG_TARGET_MAP, 32'hFFFF_FFFF, "TARGET_MAP"});
+    for (int t = 0; t < 4; t++) begin
+      retained_registers.push_back('{next_page_register(t), 32'hFFFF_FFFF, $sformatf("NEXT_PAGE%0d", t)});
+      retained_registers.push_back('{last_page_register(t), 32'hFFFF_FFFF, $sformatf("LAST_PAGE%0d", t)});
+    end
+    retained_registers.push_back('{REG_LOG_COUNT, 32'hFFFF_FFFF, "LOG_COUNT"});
+    retained_registers.push_back('{REG_LOG_DATA0, 32'hFFFF_FFFF, "LOG_DATA0"});
+    retained_registers.push_back('{REG_LOG_DATA1, 32'hFFFF_FFFF, "LOG_DATA1"});
+    retained_registers.push_back('{REG_STATUS, 32'h0000_003F, "STATUS window bits"});
+  endfunction
+
+  task automatic handover_step(input real lead);
+    string       what;
+    string       lost;
+    logic [31:0] kept [$];
+    logic [31:0] data;
+    int          errors_before;
+    what = $sformatf("reset_handover, rst_cfg_n falling %0.2f ns %s a clk_cfg edge", lead < 0.0 ? -lead : lead,
+                     lead < 0.0 ? "after" : "before");
+    scenario_begin(8'h93);
+    for (int t = 0; t < 4; t++) begin
+      host_write(last_page_register(t), next_page_base[t] + 32'h0F00 + 32'(t));
+    end
+
+    // a first window leaves its entries in the log
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, index, 0);
+    end
+    load_rows(0);
+    start_window(0);
+    wait_irq_cause(IRQ_WINDOW_DONE, 20000, what);
+    wait_power_off(3000, what);
+
+    // one window active and one queued, waiting for power-good
+    bitmap_image[0] = '{default: 32'h0};
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, HANDOVER_PAGES + index, 0);
+      add_page(1, index, 0);
+    end
+    load_rows(0);
+    load_rows(1);
+    u_power.cut(1000000);
+    start_window(0);
+    start_window(1);
+    wait_core(40);
+    foreach (retained_registers[i]) begin
+      host_read(retained_registers[i].address, data);
+      kept.push_back(data);
+    end
+
+    // the handover
+    @(posedge clk_cfg);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+    repeat (4) @(posedge clk_cfg);
+    #(2.0 * period_ns - lead);
+    rst_cfg_n = 0;
+    #(HANDOVER_GAP_NS);
+    rst_core_n = 1;
+    repeat (5) @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1;
+    wait_core(16);
+
+    // retained registers, then the window must go on from them
+    errors_before = error_count;
+    lost = "";
+    foreach (retained_registers[i]) begin
+      host_read(retained_registers[i].address, data);
+      if ((data & retained_registers[i].mask) != (kept[i] & retained_registers[i].mask)) begin
+        lost = {lost, $sformatf(" %s %08h (was %08h)", retained_registers[i].name,
+                                data & retained_registers[i].mask, kept[i] & retained_registers[i].mask)};
+      end
+    end
+    if (lost != "") begin
+      bench_error($sformatf("%s: a core reset and a clk_cfg reset, low together for %0.2f ns, cleared retained state:%s",
+                            what, HANDOVER_GAP_NS, lost));
+    end
+    expect_register(REG_STATUS, 32'h0000_0040, 32'h0000_0040, {what, " STATUS.PAUSED"});
+    u_power.cut(0);
+
+    // A step whose retained state is gone has no window to go on with
+    if (error_count != errors_before) begin
+      return;
+    end
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    host_write(REG_IRQ_ENABLE, IRQ_ALL);
+    drain_enable = 1;
+    host_write(REG_CTRL, CTRL_RESUME);
+    finish_scenario(1, what);
+  endtask
+
+  task automatic run_reset_handover();
+    real leads [6];
+    watchdog_cycles = 150000;
+    list_retained_registers();
+    leads = '{1.5, 0.9, 0.5, 0.1, -0.5, period_ns + 0.5};
+    foreach (leads[i]) begin
+      handover_step(leads[i]);
+    end
+  endtask
+
+  // ===========================================================================
   // Bench state and sequence
   // ===========================================================================
 
@@ -4163,6 +4292,7 @@ module cre_top_tb;
       "range_end":   run_range_end();
       "replay":      run_replay();
       "cut_grant_release": run_cut_grant_release();
+      "reset_handover":    run_reset_handover();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
