@@ -101,7 +101,9 @@
       "+test=skipped_pages",
       "+test=power_kept_on",
       "+test=loss_read_drain",
-      "+test=bitmap_write_reset"
+      "+test=bitmap_write_reset",
+      "+test=cut_grant_release",
+      "+test=reset_handover"
     ]
   },
   "spec": "doc/spec.rst",
