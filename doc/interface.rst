@@ -374,8 +374,12 @@ Bitmap window
 
 A read or write of ``BITMAPb[r]`` reaches row ``r`` of bitmap ``b`` when the
 host owns it, and is answered with SLVERR otherwise. The access crosses to
-``clk_core`` and takes a few cycles. If the core is in reset, or enters
-reset while the access waits, it is answered with SLVERR and has no effect.
+``clk_core`` and takes a few cycles. If the core is in reset when the access
+starts, or enters reset before it has carried the access out, the access is
+answered with SLVERR and has no effect. An access that the core carried out
+before its reset asserted is answered OKAY, with the row for a read. A write
+answered OKAY has therefore always written its row, and one answered SLVERR
+never has.
 While ``BIST_STATUS.BUSY`` is set, the bitmap SRAMs belong to their march
 engines, and every bitmap access is answered with SLVERR and has no effect.
 
@@ -425,9 +429,9 @@ Each reset pin passes a two-stage synchronizer, so its domain is in reset
 from the second or third edge of the domain's clock after the pin falls until
 the second or third edge after it rises. While the ``clk_core`` domain is in
 reset, every ``clk_core`` stream output's ``valid`` and every ``ready`` is
-low, and bitmap accesses are answered with SLVERR. ``vdd_ch_req`` falls at
-once when ``rst_core_n`` falls, and stays low until the domain has left
-reset. While the ``clk_cfg`` domain is in reset, the AXI4-Lite ``ready`` and
+low, and a bitmap access that starts is answered with SLVERR.
+``vdd_ch_req`` falls at once when ``rst_core_n`` falls, and stays low until
+the domain has left reset. While the ``clk_cfg`` domain is in reset, the AXI4-Lite ``ready`` and
 ``valid`` outputs are low and ``irq`` is low. An output of a domain can
 change again at the edge after the one at which the domain leaves reset. The
 first transfer after a reset ends is accepted in the first cycle in which

@@ -89,8 +89,14 @@ partitions are isolated and reset at the second or third ``clk_core`` edge
 after ``rst_core_n`` falls.
 
 A third reset, the retained reset, clears the page pointers, the completion
-log and the window state. It is asserted only while both ``rst_core_n`` and
-``rst_cfg_n`` are low, so a reset of one domain alone never loses them.
+log and the window state. It is a ``clk_cfg`` register that samples the two
+synchronized resets, so neither pin reaches a gate. It asserts at the first
+``clk_cfg`` edge that finds both synchronized resets asserted, and releases at
+the first that finds either of them released. A reset of one domain alone
+therefore never loses the retained state, and after a reset of both the
+retained registers are released before the host can first write them. The
+integration notes give how long both pins must be low together to count as a
+reset of both.
 
 The effect of each reset alone is given in the following table.
 
@@ -128,7 +134,7 @@ delivered after it.
 
 Each domain sees the other's reset. While the core is in reset, the
 ``clk_cfg`` side realigns its copies of the core's toggles to their reset
-value, and answers a bitmap access that waits on the core with SLVERR. The
+value, and answers with SLVERR a bitmap access not yet carried out. The
 ``clk_cfg`` copies are on the retained reset, so a reset of ``clk_cfg`` alone
 neither takes nor loses a core event, and an event that the core sent during
 it is taken when it ends. An event whose effect must survive a core reset is
@@ -801,7 +807,9 @@ owed by every issued read, adding 72 when a READ is accepted at the command
 port. While VDD_CH is on, ``ch*_rd_ready`` follows the partition's
 ``rd_ready``. After VDD_CH is lost, the top accepts and discards the owed
 words, and gives no partition a new descriptor until every channel owes
-nothing and no READ waits at a command port.
+nothing and no READ waits at a command port. A READ that is offered or
+accepted while the partitions are not powered is one whose descriptor was
+taken before the loss, so its 72 words are discarded in the same way.
 
 Sequencing details
 ------------------
@@ -846,9 +854,12 @@ the units were built and are checked by the top bench.
   replaced, which holds when the host writes ``NEXT_PAGE`` at most once while
   a grant of the old range is open.
 * VDD_CH is needed while ``(power_request and not window_done) or
-  bist_power_request``. Power-down also needs every partition idle. A new
-  power-up waits for ``vdd_ch_pgood`` to be low, and a fall of power-good
-  counts as a loss from the settling step onwards.
+  bist_power_request``. Power-down also needs every partition idle. A
+  power-up that finds ``vdd_ch_pgood`` already high, because the board kept
+  VDD_CH on or has not yet switched it off, goes on to the settling count at
+  once. A fall of power-good counts as a loss from the settling step onwards,
+  so a supply that is still going down ends that power-up as a loss, and the
+  next power-up starts when power-good rises again.
 
 Toggles between the domains follow one rule. A receiver realigns its copy to
 the reset value while the sender's domain is in reset. The ``clk_cfg``
