@@ -95,15 +95,7 @@
       "+test=bitmap_race",
       "+test=registers",
       "+test=range_end",
-      "+test=replay",
-      "+test=page_range_top",
-      "+test=next_page_write",
-      "+test=skipped_pages",
-      "+test=power_kept_on",
-      "+test=loss_read_drain",
-      "+test=bitmap_write_reset",
-      "+test=cut_grant_release",
-      "+test=reset_handover"
+      "+test=replay"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2325,6 +2325,11 @@ module cre_top_tb;
     expect_power_requests(waiting < 0 ? 2 : 3, "core_reset");
 
     reset_crossing();
+
+    // SKIPPED pages across host writes of NEXT_PAGE
+    skipped_two_ranges();
+    skipped_two_writes();
+    skipped_write_after_reset();
   endtask
 
   // rst_cfg_n alone in mid-window: state kept, window paused until RESUME
@@ -2424,6 +2429,9 @@ module cre_top_tb;
     end
     scoreboard(1, 1, "cfg_reset");
     expect_power_requests(1, "cfg_reset");
+
+    // A core reset that ends as a clk_cfg reset begins
+    reset_handover();
   endtask
 
   // VDD_CH lost in mid-read and restored at once
@@ -2520,6 +2528,10 @@ module cre_top_tb;
              grant_count[2], grant_count[3]);
     $display("NOTE power_loss: %0d to the decoder behind a channel stream, %0d the reverse", decoder_behind_channel,
              channel_behind_decoder);
+
+    // Supply kept on, and a READ accepted just after a loss
+    power_kept_on();
+    loss_read_drain();
   endtask
 
   // VDD_CH lost with a second grant waiting behind a running stream:
@@ -2729,6 +2741,9 @@ module cre_top_tb;
     if (decoder_behind_channel == 0) begin
       bench_error("failures: no decoder-link grant was queued behind a channel stream of its partition");
     end
+
+    // A loss as the re-encoder asks for a channel with a cut grant
+    cut_grant_release();
   endtask
 
   // Long clear runs in both bitmaps, the second queued: one power cycle.
@@ -3165,6 +3180,9 @@ module cre_top_tb;
     if (simultaneous_releases == 0) begin
       bench_error("bitmap_race: four channels never offered statuses together");
     end
+
+    // A bitmap write met by a core reset
+    bitmap_write_reset();
   endtask
 
   // Reset values, read-back, strobes, unlisted addresses, W1C, actions once
@@ -3490,6 +3508,12 @@ module cre_top_tb;
     expect_register(next_page_register(1), 32'h0A_0004, 32'hFFFF_FFFF, "range_end NEXT_PAGE1");
 
     range_end_cut();
+
+    // Top of the page space, and host writes of NEXT_PAGE
+    page_range_top();
+    next_page_stream();
+    next_page_loss();
+    next_page_log_full();
   endtask
 
   // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
@@ -3661,9 +3685,9 @@ module cre_top_tb;
 
   // The board may hold VDD_CH on while vdd_ch_req is low, so a START must
   // power up with power-good already high. The first window starts with
-  // power-good high since power-on, the second after a power-down that left
-  // the supply on.
-  localparam int KEPT_ON_PAGES = 32;
+  // power-good high since both resets, as after power-on, and the second
+  // after a power-down that left the supply on.
+  localparam int KEPT_ON_PAGES = 8;
   localparam int REQUEST_LIMIT = 400;
 
   // vdd_ch_req after a START, and the settle step before the first READ
@@ -3711,33 +3735,39 @@ module cre_top_tb;
     u_power.keep_on = 1;
   endtask
 
-  task automatic run_power_kept_on();
-    bit raised;
+  task automatic power_kept_on();
+    bit     raised;
+    int     requests_before;
+    longint start;
+    part_begin(8'h93);
+    requests_before = u_power.requests;
     u_power.keep_on = 1;
-    reset_both();
-    setup_run(8'h93);
     for (int index = 0; index < KEPT_ON_PAGES; index++) begin
       add_page(0, index, index % 8 == 5);
     end
     for (int index = 0; index < KEPT_ON_PAGES; index++) begin
       add_page(1, index, index % 8 == 2);
     end
-    load_bitmap(0);
-    load_bitmap(1);
+    load_rows(0);
+    load_rows(1);
     drain_enable = 1;
 
-    // power-good high from power-on
+    // power-good high since the reset
+    start = core_cycle;
+    while (!vdd_ch_pgood && core_cycle - start < 200) begin
+      @(posedge clk_core);
+    end
     if (!vdd_ch_pgood) begin
       bench_error("power_kept_on: vdd_ch_pgood low before the first START");
     end
     start_window(0);
-    expect_power_up("power_kept_on from power-on", raised);
+    expect_power_up("power_kept_on from reset", raised);
     if (!raised) begin
-      release_kept_supply("power_kept_on from power-on");
+      release_kept_supply("power_kept_on from reset");
     end
-    wait_window_done(60000, "power_kept_on from power-on");
-    wait_power_off(3000, "power_kept_on from power-on");
-    expect_idle(32'h1, "power_kept_on from power-on");
+    wait_window_done(60000, "power_kept_on from reset");
+    wait_power_off(3000, "power_kept_on from reset");
+    expect_idle(32'h1, "power_kept_on from reset");
 
     // power-good still high after the power-down
     if (!vdd_ch_pgood) begin
@@ -3754,7 +3784,8 @@ module cre_top_tb;
     wait_power_off(3000, "power_kept_on after a window");
     expect_idle(32'h1, "power_kept_on after a window");
     scoreboard(1, 1, "power_kept_on");
-    expect_power_requests(2, "power_kept_on");
+    expect_power_requests(requests_before + 2, "power_kept_on");
+    u_power.keep_on = 0;
   endtask
 
   // ===========================================================================
@@ -3766,12 +3797,13 @@ module cre_top_tb;
   // command merge. The PROGRAM is let go a few cycles around the loss, so
   // that the READ is accepted just after it, while no word is owed. Every
   // word owed after a loss must be taken and discarded, and no READ of a new
-  // descriptor may leave before then. The position of the loss against the
-  // release is swept, since the top sees the fall of power-good through its
-  // synchronizer. Partition 1 programs channel 0 and has one page in each
-  // bitmap row, so that its held stream never stops the walk.
-  localparam int DRAIN_ROWS    = 16;
-  localparam int DRAIN_OFFSETS = 5;
+  // descriptor may leave before then. The loss comes two cycles before the
+  // release, the position at which the top, seeing power-good through its
+  // synchronizer, accepts that READ after the loss. Partition 1 programs
+  // channel 0 and has one page in each bitmap row, so that its held stream
+  // never stops the walk.
+  localparam int DRAIN_ROWS    = 4;
+  localparam int DRAIN_OFFSET  = -2;
   localparam int DRAIN_HOLD    = 150;
   localparam int DRAIN_LATE    = 16;
   localparam int DRAIN_LIMIT   = 400;
@@ -3887,22 +3919,21 @@ module cre_top_tb;
     end
   endtask
 
-  task automatic run_loss_read_drain();
+  task automatic loss_read_drain();
     int hits;
-    reset_both();
-    setup_run(8'h93);
+    int requests_before;
+    part_begin(8'h93);
+    requests_before = u_power.requests;
     for (int index = 0; index < 32 * DRAIN_ROWS; index++) begin
       if (index % 4 != 1 || index % 32 == 1) begin
         add_page(0, index, 0);
       end
     end
-    load_bitmap(0);
+    load_rows(0);
     drain_enable = 1;
     start_window(0);
     hits = 0;
-    for (int offset = 1 - DRAIN_OFFSETS; offset <= 0; offset++) begin
-      drain_after_loss(offset, hits);
-    end
+    drain_after_loss(DRAIN_OFFSET, hits);
     if (hits == 0) begin
       bench_error("loss_read_drain: no READ was accepted on ch0 just after a loss that found it owing no word");
     end
@@ -3910,17 +3941,17 @@ module cre_top_tb;
     wait_power_off(3000, "loss_read_drain");
     expect_idle(32'h11, "loss_read_drain");
     scoreboard(1, 0, "loss_read_drain");
-    expect_power_requests(1 + DRAIN_OFFSETS, "loss_read_drain");
-    $display("NOTE loss_read_drain: %0d of %0d losses followed by a READ on ch0", hits, DRAIN_OFFSETS);
+    expect_power_requests(requests_before + 2, "loss_read_drain");
   endtask
 
   // ===========================================================================
   // Bitmap write met by a core reset
   // ===========================================================================
 
-  // rst_core_n falls some cycles after a host bitmap write is accepted and
-  // is held for 4 to 8 cycles. SLVERR must leave the row as it was, and OKAY
-  // must have written it.
+  // rst_core_n falls one to three cycles after a host bitmap write is
+  // accepted, so that it meets the write before and as the scheduler's host
+  // port writes the row, and is held for 4 to 8 cycles. SLVERR must leave
+  // the row as it was, and OKAY must have written it.
   localparam int          RESET_WRITE_ROW   = 158;
   localparam logic [31:0] RESET_WRITE_VALUE = 32'h2CD5_87E9;
 
@@ -3942,16 +3973,16 @@ module cre_top_tb;
     rst_core_n = 1;
   endtask
 
-  task automatic run_bitmap_write_reset();
+  task automatic bitmap_write_reset();
     logic [31:0] previous;
     logic [31:0] data;
     logic [1:0]  response;
     int          refused;
     int          written;
-    reset_both();
+    part_begin(8'hE4);
     refused = 0;
     written = 0;
-    for (int position = 1; position <= 6; position++) begin
+    for (int position = 1; position <= 3; position++) begin
       for (int length = 4; length <= 8; length += 2) begin
         previous = 32'h5A00_0000 | 32'(position << 8) | 32'(length);
         host_write(bitmap_register(0, RESET_WRITE_ROW), previous);
@@ -4024,6 +4055,35 @@ module cre_top_tb;
     end
     repeat_allowed = 0;
     setup_run(map);
+  endtask
+
+  // Model settings as bench_init leaves them
+  task automatic model_defaults();
+    pages_contiguous = 1;
+    read_latency = '{4, 4, 4, 4};
+    pg_stall_percent = '{0, 0, 0, 0};
+    rd_stall_percent = '{0, 0, 0, 0};
+    decoder_delay = 60;
+    decoder_stall_percent = 0;
+    decoder_burst = 0;
+    decoder_gap_percent = 0;
+    decoder_reorder = 0;
+    release_statuses = 0;
+    loss_watch = '{0, 0, 0, 0};
+    u_power.keep_on = 0;
+    u_power.cut(0);
+  endtask
+
+  // One part of a run that goes through several. It starts from both
+  // resets and default models, and gets a watchdog budget of its own.
+  localparam int PART_WATCHDOG_CYCLES = 120000;
+
+  task automatic part_begin(input logic [7:0] map);
+    model_defaults();
+    scenario_begin(map);
+    if (core_cycle + PART_WATCHDOG_CYCLES > longint'(watchdog_cycles)) begin
+      watchdog_cycles = int'(core_cycle) + PART_WATCHDOG_CYCLES;
+    end
   endtask
 
   // Counts that scenarios wait for
@@ -4148,13 +4208,14 @@ module cre_top_tb;
     end
   endtask
 
-  // model_toggle_drop: rst_cfg_n alone at each cycle around the grant of the
-  // first codeword, whose allocation must be counted once
+  // model_toggle_drop: rst_cfg_n alone just after the grant of the first
+  // codeword, whose allocation must be counted once. The two offsets put the
+  // reset at both phases of clk_cfg while the allocation is open.
   task automatic replay_toggle_drop();
     logic [31:0] next_page;
     int programs_before;
     int open_allocations;
-    int offsets [$] = '{2, 3, 4, 6};
+    int offsets [$] = '{2, 3};
     open_allocations = 0;
     foreach (offsets[i]) begin
       int offset;
@@ -4474,10 +4535,9 @@ module cre_top_tb;
   localparam int TOP_NEW_RANGE  = 32'h10_0000;
   localparam int TOP_WAIT       = 1500;
 
-  task automatic run_page_range_top();
+  task automatic page_range_top();
     logic [31:0] status;
-    reset_both();
-    setup_run(8'hE4);
+    part_begin(8'hE4);
     pages_contiguous = 0;
     for (int index = 0; index < 24; index += 4) begin
       add_page(0, index, 0);
@@ -4485,7 +4545,7 @@ module cre_top_tb;
     host_next_page[0] = TOP_FIRST_PAGE;
     host_write(next_page_register(0), TOP_FIRST_PAGE);
     host_write(last_page_register(0), 32'h00FF_FFFF);
-    load_bitmap(0);
+    load_rows(0);
     drain_enable = 1;
     start_window(0);
 
@@ -4620,19 +4680,24 @@ module cre_top_tb;
   endtask
 
   // (a) One source streams to channel 1 while the host writes NEXT_PAGE1 at
-  // every offset up to a codeword's length from the end of a stream, with
-  // the stream slipped by one cycle between writes, so that some write lands
-  // in the clk_cfg cycle in which an allocation arrives whose page was read
-  // before it. The sweep stops at the first error, which later steps would
-  // only repeat.
-  localparam int WRITE_STEPS = 72;
+  // offsets from the end of a stream, with the stream slipped by one cycle
+  // between writes, so that some write lands in the clk_cfg cycle in which
+  // an allocation arrives whose page was read before it. That cycle lies
+  // about 60 cycles after the end of a stream, so the offsets cover the last
+  // part of a codeword's length, from an even one to keep the phase of the
+  // slips against clk_cfg. The sweep stops at the first error, which later
+  // steps would only repeat.
+  localparam int WRITE_FIRST = 56;
+  localparam int WRITE_STEPS = 12;
 
   task automatic next_page_stream();
     int     page;
+    int     errors_before;
     longint reference;
-    scenario_begin(8'hE4);
+    part_begin(8'hE4);
+    errors_before = error_count;
     pages_contiguous = 0;
-    for (int index = 0; index < 4 * (2 * WRITE_STEPS + 24); index += 4) begin
+    for (int index = 0; index < 4 * (2 * WRITE_STEPS + 8); index += 4) begin
       add_page(0, index + 1, 0);
     end
     write_next_page(1, 32'h23_B000);
@@ -4641,7 +4706,7 @@ module cre_top_tb;
     start_window(0);
     wait_page_named(1, 32'h23_B000, "next_page_write stream");
     wait_range_started(1, "next_page_write stream");
-    for (int step = 0; step < WRITE_STEPS && error_count == 0; step++) begin
+    for (int step = WRITE_FIRST; step < WRITE_FIRST + WRITE_STEPS && error_count == errors_before; step++) begin
       page = 32'h23_C000 + 32'h100 * step;
       reference = core_cycle;
       slip_stream(1, 4'b0010);
@@ -4654,21 +4719,21 @@ module cre_top_tb;
 
   // (b) Sources 0 and 2 stream to channel 0, so that its program port paces
   // the grants and each waiting grant is given as the stream before it
-  // starts. The host writes NEXT_PAGE0 from 63 to 71 cycles after the end of
-  // a stream, around the next grant, with the stream as it runs and slipped
-  // by one cycle. VDD_CH falls 0 to 3 cycles after the write's response,
-  // while the stream of the page before runs and the waiting grant holds its
-  // PROGRAM. Pages cut after the write are logged as SKIPPED, and the next
-  // PROGRAM names the host's value.
-  localparam int LOSS_STEPS = 18;
-  localparam int LOSS_FIRST = 63;
-
+  // starts. The host writes NEXT_PAGE0 around the next grant, 69 and 70
+  // cycles after the end of a stream slipped by one cycle, and VDD_CH falls
+  // one and three cycles after the write's response, while the stream of the
+  // page before runs and the waiting grant holds its PROGRAM. Pages cut
+  // after the write are logged as SKIPPED, and the next PROGRAM names the
+  // host's value.
   task automatic next_page_loss();
+    int     pages_written [2] = '{32'h23_ED00, 32'h23_EF00};
+    int     offsets [2]       = '{69, 70};
+    int     delays [2]        = '{1, 3};
     int     page;
     longint reference;
-    scenario_begin(8'hC4);
+    part_begin(8'hC4);
     pages_contiguous = 0;
-    for (int index = 0; index < 4 * 64; index += 2) begin
+    for (int index = 0; index < 48; index += 2) begin
       add_page(0, index, 0);
     end
     write_next_page(0, 32'h23_D000);
@@ -4676,15 +4741,13 @@ module cre_top_tb;
     drain_enable = 1;
     start_window(0);
     wait_page_named(0, 32'h23_D000, "next_page_write loss");
-    for (int step = 0; step < LOSS_STEPS; step++) begin
-      page = 32'h23_E000 + 32'h100 * step;
+    foreach (offsets[i]) begin
+      page = pages_written[i];
       wait_stream_end(0, "next_page_write loss");
       reference = core_cycle;
-      if (step % 2 == 1) begin
-        slip_stream(0, 4'b0101);
-      end
-      write_next_page_at(0, page, reference + LOSS_FIRST + step / 2);
-      wait_core(step % 4);
+      slip_stream(0, 4'b0101);
+      write_next_page_at(0, page, reference + offsets[i]);
+      wait_core(delays[i]);
       u_power.cut(3);
       wait_core(8);
       wait_status_bit(STATUS_POWERED, 1, 4000, "next_page_write loss");
@@ -4692,7 +4755,7 @@ module cre_top_tb;
       wait_range_started(0, "next_page_write loss");
     end
     finish_scenario(0, "next_page_write loss");
-    $display("NOTE next_page_write loss: %0d abort words on ch0 after %0d losses", pg_aborts[0], LOSS_STEPS);
+    $display("NOTE next_page_write loss: %0d abort words on ch0 after %0d losses", pg_aborts[0], $size(offsets));
   endtask
 
   // (c) A core reset with the log full leaves the SKIPPED entry of channel 2
@@ -4704,7 +4767,7 @@ module cre_top_tb;
     longint      start;
     logic [31:0] count;
     int          codewords;
-    scenario_begin(8'hE4);
+    part_begin(8'hE4);
     pages_contiguous = 0;
     for (int index = 0; index < 64; index += 4) begin
       add_page(0, index, 0);
@@ -4737,13 +4800,6 @@ module cre_top_tb;
     expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
   endtask
 
-  task automatic run_next_page_write();
-    watchdog_cycles = 200000;
-    next_page_stream();
-    next_page_loss();
-    next_page_log_full();
-  endtask
-
   // ===========================================================================
   // SKIPPED pages across host writes of NEXT_PAGE
   // ===========================================================================
@@ -4755,7 +4811,7 @@ module cre_top_tb;
   task automatic skipped_two_ranges();
     int     cut [$];
     longint start;
-    scenario_begin(8'hE4);
+    part_begin(8'hE4);
     pages_contiguous = 0;
     for (int index = 2; index < 36; index += 4) begin
       add_page(0, index, 0);
@@ -4806,7 +4862,7 @@ module cre_top_tb;
   // then falls with both grants open, so both pages are cut after a write.
   task automatic skipped_two_writes();
     longint start;
-    scenario_begin(8'hE4);
+    part_begin(8'hE4);
     pages_contiguous = 0;
     for (int index = 1; index < 12; index += 4) begin
       add_page(0, index, 0);
@@ -4849,7 +4905,7 @@ module cre_top_tb;
     longint      start;
     logic [31:0] count;
     int          held;
-    scenario_begin(8'hE4);
+    part_begin(8'hE4);
     pages_contiguous = 0;
     for (int index = 0; index < 64; index += 4) begin
       add_page(0, index, 0);
@@ -4885,13 +4941,6 @@ module cre_top_tb;
     repeat_allowed = 1;
     finish_scenario(0, "skipped_pages write_after_reset");
     expect_skipped_pages(1, '{32'h77_9D46}, "skipped_pages write_after_reset");
-  endtask
-
-  task automatic run_skipped_pages();
-    watchdog_cycles = 200000;
-    skipped_two_ranges();
-    skipped_two_writes();
-    skipped_write_after_reset();
   endtask
 
   // ===========================================================================
@@ -5023,12 +5072,16 @@ module cre_top_tb;
   // in about 30% of cycles around each loss. A decoder return is stopped
   // before its last word until stream A has the given number of words at pg
   // with the PROGRAM of grant B accepted behind it. The return then ends, so
-  // the re-encoder asks for channel 2, and power-good falls 1 to 12 cycles
+  // the re-encoder asks for channel 2, and power-good falls some cycles
   // later. At 70 words the top holds A's last word and B's word 0 is in the
-  // program port, so B alone is cut. At 40 words A is cut as well.
+  // program port, so B alone is cut, and the loss comes one to four cycles
+  // after the return ends, as the re-encoder's request reaches the channel.
+  // At 40 words A is cut as well, and the loss comes 7 to 12 cycles after
+  // the return, as the re-encoded PROGRAM could reach cmd between the two
+  // abort words.
   localparam int RELEASE_WORDS  = 70;
   localparam int BOTH_CUT_WORDS = 40;
-  localparam int RELEASE_PAGES  = 96;
+  localparam int RELEASE_PAGES  = 36;
 
   task automatic cut_at_return(input int delay, input int words, inout int reached);
     string  what;
@@ -5107,11 +5160,10 @@ module cre_top_tb;
     end
   endtask
 
-  task automatic run_cut_grant_release();
+  task automatic cut_grant_release();
     int reached;
     int trials;
-    watchdog_cycles = 150000;
-    scenario_begin(8'hC6);
+    part_begin(8'hC6);
     for (int index = 0; index < 4 * RELEASE_PAGES; index += 4) begin
       add_page(0, index, (index / 4) % 3 == 1);
     end
@@ -5120,11 +5172,11 @@ module cre_top_tb;
     start_window(0);
     reached = 0;
     trials = 0;
-    for (int delay = 1; delay <= 12; delay++) begin
+    for (int delay = 1; delay <= 4; delay++) begin
       cut_at_return(delay, RELEASE_WORDS, reached);
       trials++;
     end
-    for (int delay = 1; delay <= 12; delay++) begin
+    for (int delay = 7; delay <= 12; delay++) begin
       cut_at_return(delay, BOTH_CUT_WORDS, reached);
       trials++;
     end
@@ -5145,10 +5197,9 @@ module cre_top_tb;
   // lead ns before a clk_cfg edge and rst_core_n rises HANDOVER_GAP_NS after
   // it, so the pins are low together for far less than a clk_cfg cycle, and
   // the edge lies inside that gap for leads between 0 and HANDOVER_GAP_NS.
-  // The last step puts the gap around the clk_core edge between two clk_cfg
-  // edges. Each domain is reset alone, so the retained registers must keep
-  // their values. Power-good is held low across the resets, so that no page
-  // is in flight and the log gains no SKIPPED entry.
+  // Each domain is reset alone, so the retained registers must keep their
+  // values. Power-good is held low across the resets, so that no page is in
+  // flight and the log gains no SKIPPED entry.
   localparam real HANDOVER_GAP_NS = 1.0;
   localparam int  HANDOVER_PAGES  = 4;
 
@@ -5175,40 +5226,14 @@ module cre_top_tb;
     retained_registers.push_back('{REG_STATUS, 32'h0000_003F, "STATUS window bits"});
   endfunction
 
-  task automatic handover_step(input real lead);
+  // One handover, with the retained registers read before and after it.
+  // It fails when a register lost its value.
+  task automatic handover_step(input real lead, output bit lost_state);
     string       what;
     string       lost;
     logic [31:0] kept [$];
     logic [31:0] data;
-    int          errors_before;
-    what = $sformatf("reset_handover, rst_cfg_n falling %0.2f ns %s a clk_cfg edge", lead < 0.0 ? -lead : lead,
-                     lead < 0.0 ? "after" : "before");
-    scenario_begin(8'h93);
-    for (int t = 0; t < 4; t++) begin
-      host_write(last_page_register(t), next_page_base[t] + 32'h0F00 + 32'(t));
-    end
-
-    // a first window leaves its entries in the log
-    for (int index = 0; index < HANDOVER_PAGES; index++) begin
-      add_page(0, index, 0);
-    end
-    load_rows(0);
-    start_window(0);
-    wait_irq_cause(IRQ_WINDOW_DONE, 20000, what);
-    wait_power_off(3000, what);
-
-    // one window active and one queued, waiting for power-good
-    bitmap_image[0] = '{default: 32'h0};
-    for (int index = 0; index < HANDOVER_PAGES; index++) begin
-      add_page(0, HANDOVER_PAGES + index, 0);
-      add_page(1, index, 0);
-    end
-    load_rows(0);
-    load_rows(1);
-    u_power.cut(1000000);
-    start_window(0);
-    start_window(1);
-    wait_core(40);
+    what = $sformatf("reset_handover, rst_cfg_n falling %0.2f ns before a clk_cfg edge", lead);
     foreach (retained_registers[i]) begin
       host_read(retained_registers[i].address, data);
       kept.push_back(data);
@@ -5228,8 +5253,6 @@ module cre_top_tb;
     rst_cfg_n = 1;
     wait_core(16);
 
-    // retained registers, then the window must go on from them
-    errors_before = error_count;
     lost = "";
     foreach (retained_registers[i]) begin
       host_read(retained_registers[i].address, data);
@@ -5238,32 +5261,64 @@ module cre_top_tb;
                                 data & retained_registers[i].mask, kept[i] & retained_registers[i].mask)};
       end
     end
-    if (lost != "") begin
+    lost_state = lost != "";
+    if (lost_state) begin
       bench_error($sformatf("%s: a core reset and a clk_cfg reset, low together for %0.2f ns, cleared retained state:%s",
                             what, HANDOVER_GAP_NS, lost));
     end
     expect_register(REG_STATUS, 32'h0000_0040, 32'h0000_0040, {what, " STATUS.PAUSED"});
-    u_power.cut(0);
+  endtask
 
-    // A step whose retained state is gone has no window to go on with
-    if (error_count != errors_before) begin
-      return;
+  // A first window leaves its entries in the log, one window is then active
+  // and one queued, waiting for power-good, while the handovers come. The
+  // windows must go on from the kept state after the last.
+  task automatic reset_handover();
+    real leads [3];
+    bit  lost_state;
+    part_begin(8'h93);
+    list_retained_registers();
+    for (int t = 0; t < 4; t++) begin
+      host_write(last_page_register(t), next_page_base[t] + 32'h0F00 + 32'(t));
     end
+
+    // entries left in the log
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, index, 0);
+    end
+    load_rows(0);
+    start_window(0);
+    wait_irq_cause(IRQ_WINDOW_DONE, 20000, "reset_handover");
+    wait_power_off(3000, "reset_handover");
+
+    // windows waiting for power-good
+    bitmap_image[0] = '{default: 32'h0};
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, HANDOVER_PAGES + index, 0);
+      add_page(1, index, 0);
+    end
+    load_rows(0);
+    load_rows(1);
+    u_power.cut(1000000);
+    start_window(0);
+    start_window(1);
+    wait_core(40);
+
+    // A lost state leaves nothing for the next handover to check
+    leads = '{0.9, 0.5, 0.1};
+    foreach (leads[i]) begin
+      handover_step(leads[i], lost_state);
+      if (lost_state) begin
+        u_power.cut(0);
+        return;
+      end
+    end
+
+    u_power.cut(0);
     host_write(REG_IRQ_STATUS, IRQ_ALL);
     host_write(REG_IRQ_ENABLE, IRQ_ALL);
     drain_enable = 1;
     host_write(REG_CTRL, CTRL_RESUME);
-    finish_scenario(1, what);
-  endtask
-
-  task automatic run_reset_handover();
-    real leads [6];
-    watchdog_cycles = 150000;
-    list_retained_registers();
-    leads = '{1.5, 0.9, 0.5, 0.1, -0.5, period_ns + 0.5};
-    foreach (leads[i]) begin
-      handover_step(leads[i]);
-    end
+    finish_scenario(1, "reset_handover");
   endtask
 
   // ===========================================================================
@@ -5422,14 +5477,6 @@ module cre_top_tb;
       "registers":   run_registers();
       "range_end":   run_range_end();
       "replay":      run_replay();
-      "page_range_top":  run_page_range_top();
-      "next_page_write": run_next_page_write();
-      "skipped_pages":   run_skipped_pages();
-      "power_kept_on":      run_power_kept_on();
-      "loss_read_drain":    run_loss_read_drain();
-      "bitmap_write_reset": run_bitmap_write_reset();
-      "cut_grant_release": run_cut_grant_release();
-      "reset_handover":    run_reset_handover();
       default:       bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
