@@ -117,7 +117,12 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_outcome_pick_subtree:long_clear:dec_rx_fail.on.tag.2[89ab].and.logged.0.times.as.DECODE_FAILED \
              top_outcome_request_held:failures:u_completion_log.request_sampled \
              top_pause_copy_late:cfg_reset:u_window_ctrl.paused_copy_follows \
-             top_page_load_highest:workload:u_table.g_check.*page_load_on_allocate
+             top_page_load_highest:workload:u_table.g_check.*page_load_on_allocate \
+             top_cut_grant_early_release:failures:while.the.abort.word.of.page.[0-9a-f]+,.a.cut.grant,.still.waited.on.pg \
+             top_power_up_waits_pgood_low:power_loss:vdd_ch_req.still.low.*with.vdd_ch_pgood.high \
+             top_owed_read_not_discarded:power_loss:still.owes.72.read.words.*must.be.taken.and.discarded \
+             top_bitmap_write_answered_slverr:bitmap_race:answered.SLVERR,.*yet.the.row.reads \
+             top_retained_reset_raw_pins:cfg_reset:low.together.for.*cleared.retained.state
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:
