@@ -4697,7 +4697,7 @@ module cre_top_tb;
     part_begin(8'hE4);
     errors_before = error_count;
     pages_contiguous = 0;
-    for (int index = 0; index < 4 * (2 * WRITE_STEPS + 8); index += 4) begin
+    for (int index = 0; index < 4 * (4 * WRITE_STEPS + 8); index += 4) begin
       add_page(0, index + 1, 0);
     end
     write_next_page(1, 32'h23_B000);
@@ -4804,10 +4804,12 @@ module cre_top_tb;
   // SKIPPED pages across host writes of NEXT_PAGE
   // ===========================================================================
 
-  // (a) Channel 2 programs six pages with their statuses held, the host
-  // writes NEXT_PAGE2 and three pages of the new range are programmed. The
-  // statuses of the first three pages are then taken and the core is reset
-  // at once, so the last three pages of each range are cut.
+  // (a) Channel 2 programs six pages with their statuses held, and the host
+  // writes NEXT_PAGE2. The six pages now belong to a replaced range, so the
+  // channel must give no grant while they are open. The statuses of the
+  // first three pages are then taken and the core is reset at once, so the
+  // last three pages are cut, and their entry must name them and not pages
+  // below the host's value.
   task automatic skipped_two_ranges();
     int     cut [$];
     longint start;
@@ -4823,8 +4825,11 @@ module cre_top_tb;
     start_window(0);
     wait_count(COUNT_PROGRAMS, 2, 6, "skipped_pages two_ranges");
     write_next_page(2, 32'h41_0000);
-    wait_count(COUNT_PROGRAMS, 2, 9, "skipped_pages two_ranges");
     wait_core(400);
+    if (commands_program[2] != 6) begin
+      bench_error($sformatf("skipped_pages two_ranges: %0d PROGRAMs on ch2 after the host wrote NEXT_PAGE2 with six pages open, expected no grant until they close",
+                            commands_program[2] - 6));
+    end
     for (int status = 1; status <= 3; status++) begin
       release_status(2, status);
     end
@@ -4836,7 +4841,7 @@ module cre_top_tb;
     status_hold[2] = 0;
     repeat_allowed = 1;
     finish_scenario(0, "skipped_pages two_ranges");
-    cut = '{32'h54_2784, 32'h54_2785, 32'h54_2786, 32'h41_0000, 32'h41_0001, 32'h41_0002};
+    cut = '{32'h54_2784, 32'h54_2785, 32'h54_2786};
     expect_skipped_pages(2, cut, "skipped_pages two_ranges");
   endtask
 
@@ -4857,9 +4862,10 @@ module cre_top_tb;
   endtask
 
   // (b) Channel 1 streams its first page through a slow program port. The
-  // host writes NEXT_PAGE1, the next grant takes the written value, and its
-  // PROGRAM is held on cmd while the host writes NEXT_PAGE1 again. VDD_CH
-  // then falls with both grants open, so both pages are cut after a write.
+  // host writes NEXT_PAGE1, so the next grant waits for that page to close
+  // and takes the written value. Its PROGRAM is held on cmd while the host
+  // writes NEXT_PAGE1 again, and VDD_CH then falls, so the page is cut in a
+  // range that a write replaced and must be logged as itself.
   task automatic skipped_two_writes();
     longint start;
     part_begin(8'hE4);
@@ -4887,15 +4893,15 @@ module cre_top_tb;
     command_hold[1] = 0;
     wait_page_named(1, 32'h61_0000, "skipped_pages two_writes");
     host_next_page[1] = 32'h62_0000;
-    if (sequencer_open_programs[1] != 2) begin
-      bench_error($sformatf("skipped_pages two_writes: %0d PROGRAMs open on ch1 at the loss, expected 2",
+    if (sequencer_open_programs[1] != 1) begin
+      bench_error($sformatf("skipped_pages two_writes: %0d PROGRAMs open on ch1 at the loss, expected page 610000 alone",
                             sequencer_open_programs[1]));
     end
     u_power.cut(3);
     wait_core(8);
     pg_stall_percent[1] = 0;
     finish_scenario(0, "skipped_pages two_writes");
-    expect_skipped_pages(1, '{32'h6F_17A5, 32'h61_0000}, "skipped_pages two_writes");
+    expect_skipped_pages(1, '{32'h61_0000}, "skipped_pages two_writes");
   endtask
 
   // (c) The log is full, a status of channel 1 waits for a log place and the
