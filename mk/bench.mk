@@ -122,7 +122,10 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_power_up_waits_pgood_low:power_loss:vdd_ch_req.still.low.*with.vdd_ch_pgood.high \
              top_owed_read_not_discarded:power_loss:still.owes.72.read.words.*must.be.taken.and.discarded \
              top_bitmap_write_answered_slverr:bitmap_race:answered.SLVERR,.*yet.the.row.reads \
-             top_retained_reset_raw_pins:cfg_reset:low.together.for.*cleared.retained.state
+             top_retained_reset_raw_pins:cfg_reset:low.together.for.*cleared.retained.state \
+             top_page_pointer_wraps:range_end:page_range_top:.ch0.sent.[0-9]+.PROGRAMs \
+             top_allocation_moves_host_value:range_end:first.page.allocated.after.that.write.must.be.the.host.s.value \
+             top_skipped_named_from_pointer:core_reset:SKIPPED.entries.of.ch[0-9].name.pages
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:
