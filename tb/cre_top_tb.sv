@@ -1120,6 +1120,372 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Page ledger
+  // ===========================================================================
+
+  // Target pages followed at the ports alone. Every host write of NEXT_PAGE
+  // opens a range, and every PROGRAM is placed in one: in the range that a
+  // write opened when it names the written value, else in the range of the
+  // channel's previous PROGRAM. A page of a range that a later write
+  // replaced cannot be given back, so it must be logged as SKIPPED once it
+  // is cut, and a SKIPPED page must be one that a grant held when it was cut.
+  localparam int LEDGER_UPDATE_CYCLES = 8;
+
+  typedef struct {
+    int     first;
+    int     last;
+    int     highest;
+    longint cycle;
+  } page_range_t;
+
+  typedef struct {
+    int     channel;
+    int     page;
+    int     range;
+    bit     aborted;
+    bit     cut;
+    bit     reported;
+    longint abort_cycle;
+    longint loss_cycle;
+    longint status_cycle;
+  } ledger_program_t;
+
+  page_range_t     page_ranges [4][$];
+  ledger_program_t ledger_programs [$];
+  int              ledger_open [4][$];
+  int              ledger_unreported [4][$];
+  int              ledger_range [4];
+  int              ledger_next [4];
+  int              ledger_rewind [4];
+  int              ledger_old_programs [4];
+  int              ledger_last_page [4];
+  bit              ledger_resync [4];
+  bit              ledger_reset_since_write [4];
+  bit              ledger_unseen [int];
+  longint          ledger_core_resets [$];
+  longint          ledger_loss_cycle;
+  bit              ledger_pgood;
+  bit              ledger_in_reset;
+  bit              ledger_address_taken;
+  bit              ledger_data_taken;
+  logic [15:0]     ledger_address;
+  logic [31:0]     ledger_data;
+  logic [3:0]      ledger_strobe;
+
+  // Both resets give the registers their reset values
+  function automatic void ledger_clear();
+    for (int t = 0; t < 4; t++) begin
+      page_ranges[t].delete();
+      page_ranges[t].push_back('{first: 0, last: 32'h00FF_FFFF, highest: -1, cycle: core_cycle});
+      ledger_open[t].delete();
+      ledger_unreported[t].delete();
+      ledger_range[t]        = 0;
+      ledger_next[t]         = 0;
+      ledger_rewind[t]       = -1;
+      ledger_old_programs[t] = 0;
+      ledger_last_page[t]    = 32'h00FF_FFFF;
+      ledger_resync[t]       = 0;
+      ledger_reset_since_write[t] = 0;
+    end
+    ledger_unseen.delete();
+    ledger_programs.delete();
+    ledger_core_resets.delete();
+    ledger_loss_cycle = -1;
+  endfunction
+
+  function automatic void ledger_host_write(input logic [15:0] address, input logic [31:0] data);
+    for (int t = 0; t < 4; t++) begin
+      if (address == next_page_register(t)) begin
+        page_ranges[t].push_back('{first: int'(data[23:0]), last: ledger_last_page[t], highest: -1,
+                                   cycle: core_cycle});
+        ledger_old_programs[t] = 0;
+        ledger_reset_since_write[t] = 0;
+      end
+      if (address == last_page_register(t)) begin
+        ledger_last_page[t] = int'(data[23:0]);
+        for (int k = ledger_range[t]; k < page_ranges[t].size(); k++) begin
+          if (page_ranges[t][k].last < ledger_last_page[t]) begin
+            page_ranges[t][k].last = ledger_last_page[t];
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ledger_program(input int t, input int page);
+    int range;
+    int newest;
+    bit continues;
+    range  = -1;
+    newest = page_ranges[t].size() - 1;
+    for (int k = newest; k > ledger_range[t] && range < 0; k--) begin
+      if (page_ranges[t][k].first == page) begin
+        range = k;
+      end
+    end
+
+    // Pages that grants held when a core reset cut them before their
+    // PROGRAM are skipped over by the next PROGRAM. A reset also drops the
+    // grants of the old range, so a written range then starts at once.
+    if (range < 0 && newest > ledger_range[t] && ledger_reset_since_write[t]
+        && page > page_ranges[t][newest].first && page <= page_ranges[t][newest].last) begin
+      range = newest;
+      ledger_mark_unseen(t, page_ranges[t][newest].first, page);
+    end else if (range < 0 && ledger_resync[t] && ledger_next[t] >= 0 && page > ledger_next[t]) begin
+      ledger_mark_unseen(t, ledger_next[t], page);
+    end
+
+    // Before the first page of a written range, only grants allocated before
+    // the write continue the old one, and a channel holds two grants at most.
+    if (range < 0) begin
+      range = ledger_range[t];
+      if (newest > range) begin
+        continues = page == ledger_next[t] || page == ledger_rewind[t];
+        foreach (ledger_open[t][i]) begin
+          continues |= ledger_programs[ledger_open[t][i]].page == page;
+        end
+        ledger_old_programs[t]++;
+        if (!continues || ledger_old_programs[t] > 2) begin
+          bench_error($sformatf("ch%0d PROGRAM page %06h follows the host write of %06h to NEXT_PAGE%0d, and the first page allocated after that write must be the host's value (the old range could continue only at %06h, by two grants at most)",
+                                t, page, page_ranges[t][newest].first, t, ledger_next[t]));
+          range = newest;
+        end
+      end
+    end
+
+    if (page < page_ranges[t][range].first || page > page_ranges[t][range].last) begin
+      bench_error($sformatf("ch%0d PROGRAM page %06h lies outside the range %06h to %06h that the host wrote to NEXT_PAGE%0d and LAST_PAGE%0d",
+                            t, page, page_ranges[t][range].first, page_ranges[t][range].last, t, t));
+    end
+    ledger_range[t]  = range;
+    ledger_resync[t] = 0;
+    if (page > page_ranges[t][range].highest) begin
+      page_ranges[t][range].highest = page;
+    end
+    ledger_next[t] = page + 1;
+    ledger_programs.push_back('{channel: t, page: page, range: range, aborted: 0, cut: 0, reported: 0,
+                                abort_cycle: 0, loss_cycle: -1, status_cycle: 0});
+    ledger_open[t].push_back(ledger_programs.size() - 1);
+  endfunction
+
+  function automatic void ledger_mark_unseen(input int t, input int first, input int page);
+    for (int p = first; p < page && p < first + 64; p++) begin
+      ledger_unseen[source_key(t, p)] = 1;
+    end
+  endfunction
+
+  // A cut page of the newest range is given back, and the next PROGRAM
+  // names the first of them again
+  function automatic void ledger_stream_end(input int t, input bit abort);
+    int index;
+    if (ledger_open[t].size() == 0) begin
+      return;
+    end
+    index = ledger_open[t].pop_front();
+    if (!abort) begin
+      ledger_unreported[t].push_back(index);
+      ledger_rewind[t] = -1;
+      return;
+    end
+    ledger_programs[index].aborted     = 1;
+    ledger_programs[index].abort_cycle = core_cycle;
+    ledger_programs[index].loss_cycle  = ledger_loss_cycle;
+    if (ledger_programs[index].range == page_ranges[t].size() - 1 && ledger_rewind[t] < 0) begin
+      ledger_rewind[t] = ledger_programs[index].page;
+    end
+    if (ledger_open[t].size() == 0 && ledger_rewind[t] >= 0) begin
+      ledger_next[t] = ledger_rewind[t];
+    end else if (ledger_open[t].size() == 0 && page_ranges[t].size() - 1 > ledger_range[t]) begin
+      ledger_next[t] = -1;
+    end
+  endfunction
+
+  function automatic void ledger_status(input int t, input int page);
+    foreach (ledger_unreported[t][i]) begin
+      if (ledger_programs[ledger_unreported[t][i]].page == page) begin
+        ledger_programs[ledger_unreported[t][i]].reported     = 1;
+        ledger_programs[ledger_unreported[t][i]].status_cycle = core_cycle;
+        ledger_unreported[t].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // A core reset cuts every PROGRAM whose status was not taken, and drops
+  // every grant, so a range written before it starts at the host's value
+  function automatic void ledger_core_reset();
+    for (int t = 0; t < 4; t++) begin
+      foreach (ledger_unreported[t][i]) begin
+        ledger_programs[ledger_unreported[t][i]].cut = 1;
+      end
+      foreach (ledger_open[t][i]) begin
+        ledger_programs[ledger_open[t][i]].cut = 1;
+      end
+      ledger_unreported[t].delete();
+      ledger_open[t].delete();
+      ledger_rewind[t]            = -1;
+      ledger_resync[t]            = 1;
+      ledger_reset_since_write[t] = 1;
+    end
+    ledger_core_resets.push_back(core_cycle);
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      ledger_address_taken = 0;
+      ledger_data_taken    = 0;
+    end else begin
+      if (s_axi_awvalid && s_axi_awready) begin
+        ledger_address       = s_axi_awaddr;
+        ledger_address_taken = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        ledger_data       = s_axi_wdata;
+        ledger_strobe     = s_axi_wstrb;
+        ledger_data_taken = 1;
+      end
+      if (ledger_address_taken && ledger_data_taken) begin
+        if (ledger_strobe == 4'hF) begin
+          ledger_host_write(ledger_address, ledger_data);
+        end
+        ledger_address_taken = 0;
+        ledger_data_taken    = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (!rst_cfg_n) begin
+        ledger_clear();
+      end else if (!ledger_in_reset) begin
+        ledger_core_reset();
+      end
+      ledger_in_reset = 1;
+    end else begin
+      ledger_in_reset = 0;
+      if (ledger_pgood && !vdd_ch_pgood) begin
+        ledger_loss_cycle = core_cycle;
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (sts_valid[t] && sts_ready[t] && sts_data[t][39:36] == 4'h2) begin
+          ledger_status(t, int'(sts_data[t][23:0]));
+        end
+        if (cmd_valid[t] && cmd_ready[t] && cmd_data[t][39:36] == 4'h2) begin
+          ledger_program(t, int'(cmd_data[t][23:0]));
+        end
+        if (pg_valid[t] && pg_ready[t] && pg_last[t]) begin
+          ledger_stream_end(t, pg_abort[t]);
+        end
+      end
+    end
+    ledger_pgood = vdd_ch_pgood;
+  end
+
+  function automatic bit ledger_renamed(input int index);
+    for (int j = index + 1; j < ledger_programs.size(); j++) begin
+      if (ledger_programs[j].channel == ledger_programs[index].channel
+          && ledger_programs[j].page == ledger_programs[index].page
+          && ledger_programs[j].range == ledger_programs[index].range) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit reset_after(input longint cycle);
+    foreach (ledger_core_resets[i]) begin
+      if (ledger_core_resets[i] >= cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A page that a grant held when a reset or a loss cut it: a PROGRAM cut by
+  // a core reset, one whose outcome a core reset dropped after its status, a
+  // cut page that a host write kept from being given back, a given-back page
+  // that a grant took again before a core reset, or one of the two pages
+  // above the highest PROGRAM of a range, which a grant can hold before its
+  // PROGRAM is sent
+  function automatic bit ledger_may_skip(input int t, input int page);
+    bit named;
+    int top;
+    named = 0;
+    foreach (ledger_programs[i]) begin
+      if (ledger_programs[i].channel != t || ledger_programs[i].page != page) begin
+        continue;
+      end
+      named = 1;
+      if (ledger_programs[i].cut) begin
+        return 1;
+      end
+      if (ledger_programs[i].reported && reset_after(ledger_programs[i].status_cycle)) begin
+        return 1;
+      end
+      if (ledger_programs[i].aborted && !ledger_renamed(i)) begin
+        if (ledger_programs[i].range + 1 < page_ranges[t].size()
+            && page_ranges[t][ledger_programs[i].range + 1].cycle <= ledger_programs[i].abort_cycle + LEDGER_UPDATE_CYCLES) begin
+          return 1;
+        end
+        if (reset_after(ledger_programs[i].abort_cycle)) begin
+          return 1;
+        end
+      end
+    end
+    if (named) begin
+      return 0;
+    end
+    if (ledger_unseen.exists(source_key(t, page))) begin
+      return 1;
+    end
+    foreach (page_ranges[t][k]) begin
+      top = page_ranges[t][k].highest < page_ranges[t][k].first ? page_ranges[t][k].first - 1 : page_ranges[t][k].highest;
+      if ((page == top + 1 || page == top + 2) && page <= page_ranges[t][k].last) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // SKIPPED entries name exactly the pages that were held and cut: each
+  // once, and every page that a host write kept from being given back
+  function automatic void ledger_check(input string what);
+    bit named [int];
+    int channel;
+    int key;
+    foreach (log_entries[i]) begin
+      if (log_entries[i].data1[30:28] != 3'(KIND_SKIPPED)) begin
+        continue;
+      end
+      channel = int'(log_entries[i].data1[17:16]);
+      for (int p = int'(log_entries[i].data0[23:0]); p < int'(log_entries[i].data0[23:0]) + int'(log_entries[i].data0[31:24]); p++) begin
+        key = source_key(channel, p);
+        if (named.exists(key)) begin
+          bench_error($sformatf("%s: SKIPPED entries name ch%0d page %06h twice", what, channel, p));
+        end
+        named[key] = 1;
+        if (!ledger_may_skip(channel, p)) begin
+          bench_error($sformatf("%s: SKIPPED names ch%0d page %06h, which no grant held when a reset or loss cut it",
+                                what, channel, p));
+        end
+      end
+    end
+    foreach (ledger_programs[i]) begin
+      int t;
+      int range;
+      t     = ledger_programs[i].channel;
+      range = ledger_programs[i].range;
+      if (ledger_programs[i].aborted && !ledger_renamed(i) && range + 1 < page_ranges[t].size()
+          && ledger_programs[i].loss_cycle >= 0 && page_ranges[t][range + 1].cycle <= ledger_programs[i].loss_cycle
+          && !named.exists(source_key(t, ledger_programs[i].page))) begin
+        bench_error($sformatf("%s: ch%0d page %06h, allocated before the host wrote %06h to NEXT_PAGE%0d and cut after that write, is neither given back nor logged as SKIPPED",
+                              what, t, ledger_programs[i].page, page_ranges[t][range + 1].first, t));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
   // Scoreboard
   // ===========================================================================
 
@@ -1393,6 +1759,9 @@ module cre_top_tb;
         if (!written && p < next_page_replaced[skipped_ranges[i].channel]) begin
           known = 1;
         end
+        if (ledger_may_skip(skipped_ranges[i].channel, p)) begin
+          known = 1;
+        end
         foreach (unseen_pages[j]) begin
           if (unseen_pages[j] == source_key(skipped_ranges[i].channel, p)) begin
             known = 1;
@@ -1486,6 +1855,7 @@ module cre_top_tb;
                         $sformatf("%s NEXT_PAGE%0d", what, t));
       end
     end
+    ledger_check(what);
   endtask
 
 
@@ -1955,6 +2325,11 @@ module cre_top_tb;
     expect_power_requests(waiting < 0 ? 2 : 3, "core_reset");
 
     reset_crossing();
+
+    // SKIPPED pages across host writes of NEXT_PAGE
+    skipped_two_ranges();
+    skipped_two_writes();
+    skipped_write_after_reset();
   endtask
 
   // rst_cfg_n alone in mid-window: state kept, window paused until RESUME
@@ -2054,6 +2429,9 @@ module cre_top_tb;
     end
     scoreboard(1, 1, "cfg_reset");
     expect_power_requests(1, "cfg_reset");
+
+    // A core reset that ends as a clk_cfg reset begins
+    reset_handover();
   endtask
 
   // VDD_CH lost in mid-read and restored at once
@@ -2150,6 +2528,10 @@ module cre_top_tb;
              grant_count[2], grant_count[3]);
     $display("NOTE power_loss: %0d to the decoder behind a channel stream, %0d the reverse", decoder_behind_channel,
              channel_behind_decoder);
+
+    // Supply kept on, and a READ accepted just after a loss
+    power_kept_on();
+    loss_read_drain();
   endtask
 
   // VDD_CH lost with a second grant waiting behind a running stream:
@@ -2359,6 +2741,9 @@ module cre_top_tb;
     if (decoder_behind_channel == 0) begin
       bench_error("failures: no decoder-link grant was queued behind a channel stream of its partition");
     end
+
+    // A loss as the re-encoder asks for a channel with a cut grant
+    cut_grant_release();
   endtask
 
   // Long clear runs in both bitmaps, the second queued: one power cycle.
@@ -2795,6 +3180,9 @@ module cre_top_tb;
     if (simultaneous_releases == 0) begin
       bench_error("bitmap_race: four channels never offered statuses together");
     end
+
+    // A bitmap write met by a core reset
+    bitmap_write_reset();
   endtask
 
   // Reset values, read-back, strobes, unlisted addresses, W1C, actions once
@@ -3120,6 +3508,12 @@ module cre_top_tb;
     expect_register(next_page_register(1), 32'h0A_0004, 32'hFFFF_FFFF, "range_end NEXT_PAGE1");
 
     range_end_cut();
+
+    // Top of the page space, and host writes of NEXT_PAGE
+    page_range_top();
+    next_page_stream();
+    next_page_loss();
+    next_page_log_full();
   endtask
 
   // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
@@ -3286,6 +3680,342 @@ module cre_top_tb;
   endtask
 
   // ===========================================================================
+  // Supply kept on by the board
+  // ===========================================================================
+
+  // The board may hold VDD_CH on while vdd_ch_req is low, so a START must
+  // power up with power-good already high. The first window starts with
+  // power-good high since both resets, as after power-on, and the second
+  // after a power-down that left the supply on.
+  localparam int KEPT_ON_PAGES = 8;
+  localparam int REQUEST_LIMIT = 400;
+
+  // vdd_ch_req after a START, and the settle step before the first READ
+  task automatic expect_power_up(input string what, output bit raised);
+    logic [31:0] status;
+    longint      start;
+    longint      raised_cycle;
+    int          reads_before;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < REQUEST_LIMIT) begin
+      @(posedge clk_core);
+    end
+    raised = vdd_ch_req;
+    if (!raised) begin
+      host_read(REG_STATUS, status);
+      bench_error($sformatf("%s: vdd_ch_req still low %0d cycles after START with vdd_ch_pgood high (STATUS %08h), but the board may keep VDD_CH on, so a power-up must not wait for power-good to fall",
+                            what, REQUEST_LIMIT, status));
+      return;
+    end
+
+    raised_cycle = core_cycle;
+    reads_before = commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+    while (commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3] == reads_before
+           && core_cycle - raised_cycle < 4000) begin
+      @(posedge clk_core);
+    end
+    if (core_cycle - raised_cycle < POWER_SETTLE_CYCLES + 16) begin
+      bench_error($sformatf("%s: first READ %0d cycles after vdd_ch_req rose with power-good already high, before the %0d settle cycles and the reset, clock and isolation steps",
+                            what, core_cycle - raised_cycle, POWER_SETTLE_CYCLES));
+    end
+  endtask
+
+  // A window that did not power up is let go by switching the supply off
+  // until vdd_ch_req rises, so that the rest of the run still checks its case
+  task automatic release_kept_supply(input string what);
+    longint start;
+    u_power.keep_on = 0;
+    start = core_cycle;
+    while (!vdd_ch_req && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (!vdd_ch_req) begin
+      bench_error($sformatf("%s: no power-up after the board switched VDD_CH off", what));
+    end
+    u_power.keep_on = 1;
+  endtask
+
+  task automatic power_kept_on();
+    bit     raised;
+    int     requests_before;
+    longint start;
+    part_begin(8'h93);
+    requests_before = u_power.requests;
+    u_power.keep_on = 1;
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(0, index, index % 8 == 5);
+    end
+    for (int index = 0; index < KEPT_ON_PAGES; index++) begin
+      add_page(1, index, index % 8 == 2);
+    end
+    load_rows(0);
+    load_rows(1);
+    drain_enable = 1;
+
+    // power-good high since the reset
+    start = core_cycle;
+    while (!vdd_ch_pgood && core_cycle - start < 200) begin
+      @(posedge clk_core);
+    end
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low before the first START");
+    end
+    start_window(0);
+    expect_power_up("power_kept_on from reset", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on from reset");
+    end
+    wait_window_done(60000, "power_kept_on from reset");
+    wait_power_off(3000, "power_kept_on from reset");
+    expect_idle(32'h1, "power_kept_on from reset");
+
+    // power-good still high after the power-down
+    if (!vdd_ch_pgood) begin
+      bench_error("power_kept_on: vdd_ch_pgood low after the first window");
+    end
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    drain_enable = 1;
+    start_window(1);
+    expect_power_up("power_kept_on after a window", raised);
+    if (!raised) begin
+      release_kept_supply("power_kept_on after a window");
+    end
+    wait_window_done(60000, "power_kept_on after a window");
+    wait_power_off(3000, "power_kept_on after a window");
+    expect_idle(32'h1, "power_kept_on after a window");
+    scoreboard(1, 1, "power_kept_on");
+    expect_power_requests(requests_before + 2, "power_kept_on");
+    u_power.keep_on = 0;
+  endtask
+
+  // ===========================================================================
+  // Read words owed after a loss
+  // ===========================================================================
+
+  // Channel 0 owes no word and its command port holds a PROGRAM, with the
+  // READ of a descriptor that partition 0 has taken waiting behind it in the
+  // command merge. The PROGRAM is let go a few cycles around the loss, so
+  // that the READ is accepted just after it, while no word is owed. Every
+  // word owed after a loss must be taken and discarded, and no READ of a new
+  // descriptor may leave before then. The loss comes two cycles before the
+  // release, the position at which the top, seeing power-good through its
+  // synchronizer, accepts that READ after the loss. Partition 1 programs
+  // channel 0 and has one page in each bitmap row, so that its held stream
+  // never stops the walk.
+  localparam int DRAIN_ROWS    = 4;
+  localparam int DRAIN_OFFSET  = -2;
+  localparam int DRAIN_HOLD    = 150;
+  localparam int DRAIN_LATE    = 16;
+  localparam int DRAIN_LIMIT   = 400;
+
+  function automatic int owed_words();
+    return rd_pending_words[0] + rd_pending_words[1] + rd_pending_words[2] + rd_pending_words[3];
+  endfunction
+
+  function automatic int reads_accepted();
+    return commands_read[0] + commands_read[1] + commands_read[2] + commands_read[3];
+  endfunction
+
+  task automatic drain_after_loss(input int offset, inout int hits);
+    bit     held;
+    bit     found;
+    bit     drained;
+    int     reads_before;
+    int     late_reads;
+    int     owed_at_loss;
+    longint offered_cycle;
+    longint loss_cycle;
+    longint start;
+    string  what;
+    what = $sformatf("loss_read_drain loss %0d", offset);
+    wait_status_bit(STATUS_POWERED, 1, 4000, what);
+
+    // ch0 held with a PROGRAM on its port and no word owed
+    held = 0;
+    found = 0;
+    offered_cycle = 0;
+    start = core_cycle;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      if (!held) begin
+        if (!cmd_valid[0]) begin
+          command_hold[0] = 1;
+          held = 1;
+          offered_cycle = 0;
+        end
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h1) begin
+        command_hold[0] = 0;
+        held = 0;
+      end else if (cmd_valid[0] && cmd_data[0][39:36] == 4'h2) begin
+        if (offered_cycle == 0) begin
+          offered_cycle = core_cycle;
+        end
+        found = core_cycle - offered_cycle >= DRAIN_HOLD && rd_pending_words[0] == 0;
+      end
+    end
+    if (!found) begin
+      command_hold[0] = 0;
+      bench_error($sformatf("%s: ch0 never held a PROGRAM on its command port with no read word owed", what));
+      return;
+    end
+
+    // loss and release, offset cycles apart
+    owed_at_loss = rd_pending_words[0];
+    reads_before = commands_read[0];
+    loss_cycle = 0;
+    for (int step = 0; step <= 4; step++) begin
+      if (step == 4 + offset) begin
+        u_power.cut(3);
+        loss_cycle = core_cycle;
+        $display("NOTE %s: loss at cycle %0d with ch0 PROGRAM %06h held for %0d cycles, %0d words owed on ch0",
+                 what, core_cycle, cmd_data[0][23:0], core_cycle - offered_cycle, owed_at_loss);
+      end
+      if (step == 4) begin
+        command_hold[0] = 0;
+      end
+      if (step < 4) begin
+        @(negedge clk_core);
+      end
+    end
+
+    // READs accepted just after the loss. Counts are sampled between edges,
+    // once the models have taken the transfers of the edge.
+    while (core_cycle - loss_cycle < DRAIN_LATE) begin
+      @(negedge clk_core);
+    end
+    late_reads = commands_read[0] - reads_before;
+    if (late_reads > 0 && owed_at_loss == 0) begin
+      hits++;
+    end
+    $display("NOTE %s: %0d READs accepted on ch0 after the loss, %0d %0d %0d %0d words owed", what, late_reads,
+             rd_pending_words[0], rd_pending_words[1], rd_pending_words[2], rd_pending_words[3]);
+
+    // owed words taken, and no READ of a new descriptor before
+    reads_before = reads_accepted();
+    drained = owed_words() == 0;
+    while (!drained && core_cycle - loss_cycle < DRAIN_LIMIT) begin
+      @(negedge clk_core);
+      drained = owed_words() == 0;
+      if (reads_accepted() != reads_before) begin
+        break;
+      end
+    end
+    if (!drained) begin
+      for (int c = 0; c < 4; c++) begin
+        if (rd_pending_words[c] != 0) begin
+          bench_error($sformatf("%s: ch%0d still owes %0d read words %0d cycles after the VDD_CH loss, %0d READs accepted after it, but words owed after a loss must be taken and discarded",
+                                what, c, rd_pending_words[c], core_cycle - loss_cycle, late_reads));
+        end
+      end
+    end
+    start = core_cycle;
+    while (reads_accepted() == reads_before && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    if (reads_accepted() != reads_before && owed_words() > 72 * (reads_accepted() - reads_before)) begin
+      bench_error($sformatf("%s: READ of a new descriptor %0d cycles after the loss with %0d %0d %0d %0d words still owed from before it, but no descriptor may be given until every channel owes nothing",
+                            what, core_cycle - loss_cycle, rd_pending_words[0], rd_pending_words[1],
+                            rd_pending_words[2], rd_pending_words[3]));
+    end
+  endtask
+
+  task automatic loss_read_drain();
+    int hits;
+    int requests_before;
+    part_begin(8'h93);
+    requests_before = u_power.requests;
+    for (int index = 0; index < 32 * DRAIN_ROWS; index++) begin
+      if (index % 4 != 1 || index % 32 == 1) begin
+        add_page(0, index, 0);
+      end
+    end
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    hits = 0;
+    drain_after_loss(DRAIN_OFFSET, hits);
+    if (hits == 0) begin
+      bench_error("loss_read_drain: no READ was accepted on ch0 just after a loss that found it owing no word");
+    end
+    wait_window_done(80000, "loss_read_drain");
+    wait_power_off(3000, "loss_read_drain");
+    expect_idle(32'h11, "loss_read_drain");
+    scoreboard(1, 0, "loss_read_drain");
+    expect_power_requests(requests_before + 2, "loss_read_drain");
+  endtask
+
+  // ===========================================================================
+  // Bitmap write met by a core reset
+  // ===========================================================================
+
+  // rst_core_n falls one to three cycles after a host bitmap write is
+  // accepted, so that it meets the write before and as the scheduler's host
+  // port writes the row, and is held for 4 to 8 cycles. SLVERR must leave
+  // the row as it was, and OKAY must have written it.
+  localparam int          RESET_WRITE_ROW   = 158;
+  localparam logic [31:0] RESET_WRITE_VALUE = 32'h2CD5_87E9;
+
+  task automatic reset_after_write(input int position, input int length);
+    bit address_taken;
+    bit data_taken;
+    address_taken = 0;
+    data_taken = 0;
+    while (!(address_taken && data_taken)) begin
+      @(posedge clk_cfg);
+      address_taken |= s_axi_awvalid && s_axi_awready;
+      data_taken    |= s_axi_wvalid && s_axi_wready;
+    end
+    wait_core(position);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+    wait_core(length);
+    #(period_ns * 0.4);
+    rst_core_n = 1;
+  endtask
+
+  task automatic bitmap_write_reset();
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          refused;
+    int          written;
+    part_begin(8'hE4);
+    refused = 0;
+    written = 0;
+    for (int position = 1; position <= 3; position++) begin
+      for (int length = 4; length <= 8; length += 2) begin
+        previous = 32'h5A00_0000 | 32'(position << 8) | 32'(length);
+        host_write(bitmap_register(0, RESET_WRITE_ROW), previous);
+        fork
+          u_host.write(bitmap_register(0, RESET_WRITE_ROW), RESET_WRITE_VALUE, 4'hF, response);
+          reset_after_write(position, length);
+        join
+        wait_core(24);
+        host_read(bitmap_register(0, RESET_WRITE_ROW), data);
+        if (response == SLVERR) begin
+          refused++;
+          if (data != previous) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered SLVERR, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h and not %08h, but a write answered SLVERR must have no effect",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data, previous));
+          end
+        end else if (response == OKAY) begin
+          written++;
+          if (data != RESET_WRITE_VALUE) begin
+            bench_error($sformatf("bitmap_write_reset: write of %08h to BITMAP0 row %0d answered OKAY, with rst_core_n falling %0d cycles after its acceptance for %0d cycles, yet the row reads %08h",
+                                  RESET_WRITE_VALUE, RESET_WRITE_ROW, position, length, data));
+          end
+        end else begin
+          bench_error($sformatf("bitmap_write_reset: write to BITMAP0 row %0d answered %0d", RESET_WRITE_ROW, response));
+        end
+      end
+    end
+    $display("NOTE bitmap_write_reset: %0d writes answered SLVERR, %0d OKAY", refused, written);
+    if (refused == 0) begin
+      bench_error("bitmap_write_reset: no write met the core reset while it waited");
+    end
+  endtask
+
+  // ===========================================================================
   // Replays of the protocol models' counterexamples
   // ===========================================================================
 
@@ -3325,6 +4055,35 @@ module cre_top_tb;
     end
     repeat_allowed = 0;
     setup_run(map);
+  endtask
+
+  // Model settings as bench_init leaves them
+  task automatic model_defaults();
+    pages_contiguous = 1;
+    read_latency = '{4, 4, 4, 4};
+    pg_stall_percent = '{0, 0, 0, 0};
+    rd_stall_percent = '{0, 0, 0, 0};
+    decoder_delay = 60;
+    decoder_stall_percent = 0;
+    decoder_burst = 0;
+    decoder_gap_percent = 0;
+    decoder_reorder = 0;
+    release_statuses = 0;
+    loss_watch = '{0, 0, 0, 0};
+    u_power.keep_on = 0;
+    u_power.cut(0);
+  endtask
+
+  // One part of a run that goes through several. It starts from both
+  // resets and default models, and gets a watchdog budget of its own.
+  localparam int PART_WATCHDOG_CYCLES = 120000;
+
+  task automatic part_begin(input logic [7:0] map);
+    model_defaults();
+    scenario_begin(map);
+    if (core_cycle + PART_WATCHDOG_CYCLES > longint'(watchdog_cycles)) begin
+      watchdog_cycles = int'(core_cycle) + PART_WATCHDOG_CYCLES;
+    end
   endtask
 
   // Counts that scenarios wait for
@@ -3449,13 +4208,14 @@ module cre_top_tb;
     end
   endtask
 
-  // model_toggle_drop: rst_cfg_n alone at each cycle around the grant of the
-  // first codeword, whose allocation must be counted once
+  // model_toggle_drop: rst_cfg_n alone just after the grant of the first
+  // codeword, whose allocation must be counted once. The two offsets put the
+  // reset at both phases of clk_cfg while the allocation is open.
   task automatic replay_toggle_drop();
     logic [31:0] next_page;
     int programs_before;
     int open_allocations;
-    int offsets [$] = '{2, 3, 4, 6};
+    int offsets [$] = '{2, 3};
     open_allocations = 0;
     foreach (offsets[i]) begin
       int offset;
@@ -3761,6 +4521,810 @@ module cre_top_tb;
       endcase
       $display("NOTE replay %s: %0d cycles", name, core_cycle - start);
     end
+  endtask
+
+  // ===========================================================================
+  // Page ranges and host writes of NEXT_PAGE
+  // ===========================================================================
+
+  // NEXT_PAGE0 stands two pages below the top of the page space, with
+  // LAST_PAGE0 at its reset value. After page FFFFFF the channel must give
+  // no grant until the host writes a new range. What NEXT_PAGE0 reads in
+  // between is left unchecked.
+  localparam int TOP_FIRST_PAGE = 32'hFF_FFFE;
+  localparam int TOP_NEW_RANGE  = 32'h10_0000;
+  localparam int TOP_WAIT       = 1500;
+
+  task automatic page_range_top();
+    logic [31:0] status;
+    part_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 24; index += 4) begin
+      add_page(0, index, 0);
+    end
+    host_next_page[0] = TOP_FIRST_PAGE;
+    host_write(next_page_register(0), TOP_FIRST_PAGE);
+    host_write(last_page_register(0), 32'h00FF_FFFF);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+
+    // the last two pages of the space, then nothing
+    wait_count(COUNT_PROGRAMS, 0, 2, "page_range_top");
+    wait_core(TOP_WAIT);
+    if (commands_program[0] != 2) begin
+      bench_error($sformatf("page_range_top: ch0 sent %0d PROGRAMs from NEXT_PAGE0 %06h with LAST_PAGE0 FFFFFF, expected 2 and no grant until a new range",
+                            commands_program[0], TOP_FIRST_PAGE));
+    end
+    host_read(REG_IRQ_STATUS, status);
+    if (!status[IRQ_RANGE_END]) begin
+      bench_error($sformatf("page_range_top: IRQ_STATUS %08h after page FFFFFF was allocated, RANGE_END0 not set", status));
+    end
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "page_range_top window waits for a range");
+
+    // grants resume from the new range
+    host_next_page[0] = TOP_NEW_RANGE;
+    host_write(next_page_register(0), TOP_NEW_RANGE);
+    host_write(last_page_register(0), TOP_NEW_RANGE + 255);
+    host_write(REG_IRQ_STATUS, 32'h1 << IRQ_RANGE_END);
+    wait_window_done(30000, "page_range_top");
+    wait_power_off(3000, "page_range_top");
+    expect_idle(32'h1, "page_range_top");
+    scoreboard(1, 1, "page_range_top");
+    if (commands_program[0] != 6) begin
+      bench_error($sformatf("page_range_top: %0d PROGRAMs on ch0, expected 2 below FFFFFF and 4 from %06h",
+                            commands_program[0], TOP_NEW_RANGE));
+    end
+  endtask
+
+  // Pages that SKIPPED entries of a channel name, against the pages cut
+  task automatic expect_skipped_pages(input int channel, input int expected [$], input string what);
+    int    named [int];
+    string names;
+    string wanted;
+    bit    differ;
+    foreach (log_entries[i]) begin
+      if (log_entries[i].data1[30:28] == 3'(KIND_SKIPPED) && int'(log_entries[i].data1[17:16]) == channel) begin
+        for (int p = 0; p < int'(log_entries[i].data0[31:24]); p++) begin
+          named[int'(log_entries[i].data0[23:0]) + p] = 1;
+        end
+      end
+    end
+    differ = named.size() != expected.size();
+    wanted = "";
+    foreach (expected[i]) begin
+      differ |= !named.exists(expected[i]);
+      wanted = {wanted, $sformatf(" %06h", expected[i])};
+    end
+    names = "";
+    foreach (named[page]) begin
+      names = {names, $sformatf(" %06h", page)};
+    end
+    if (differ) begin
+      bench_error($sformatf("%s: SKIPPED entries of ch%0d name pages%s, the pages allocated and cut were%s",
+                            what, channel, names == "" ? " none" : names, wanted));
+    end
+  endtask
+
+  // A host write of NEXT_PAGE of the target channel, noted for the
+  // sequencer model, whose next new page must be the written value
+  task automatic write_next_page(input int channel, input int page);
+    host_next_page[channel] = page;
+    host_write(next_page_register(channel), page);
+  endtask
+
+  task automatic wait_page_named(input int channel, input int page, input string what);
+    longint start;
+    start = core_cycle;
+    while (host_next_page[channel] >= 0 && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (host_next_page[channel] >= 0) begin
+      bench_error($sformatf("%s: no PROGRAM on ch%0d named %06h, written to NEXT_PAGE%0d", what, channel, page, channel));
+      host_next_page[channel] = -1;
+    end
+  endtask
+
+  // The stream of the first page of a written range has ended, so that the
+  // sequencer model can take the next range
+  task automatic wait_range_started(input int channel, input string what);
+    longint start;
+    start = core_cycle;
+    while (range_first_page[channel] >= 0 && core_cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    if (range_first_page[channel] >= 0) begin
+      bench_error($sformatf("%s: the stream of ch%0d page %06h never ended", what, channel, range_first_page[channel]));
+      range_first_page[channel] = -1;
+    end
+  endtask
+
+  task automatic wait_stream_end(input int channel, input string what);
+    longint start;
+    start = core_cycle;
+    do begin
+      @(negedge clk_core);
+    end while (!(pg_valid[channel] && pg_ready[channel] && pg_last[channel] && !pg_abort[channel])
+               && core_cycle - start < 4000);
+    if (core_cycle - start >= 4000) begin
+      bench_error($sformatf("%s: no stream ended on ch%0d", what, channel));
+    end
+  endtask
+
+  // One cycle without a read word on the source channels and without
+  // pg_ready on the target. Whichever port paces the grants of the target
+  // then moves them by one cycle against clk_cfg.
+  task automatic slip_stream(input int target, input logic [3:0] sources);
+    @(negedge clk_core);
+    for (int c = 0; c < 4; c++) begin
+      rd_stall_percent[c] = sources[c] ? 100 : 0;
+    end
+    pg_stall_percent[target] = 100;
+    @(negedge clk_core);
+    rd_stall_percent = '{0, 0, 0, 0};
+    pg_stall_percent[target] = 0;
+  endtask
+
+  // A host write of NEXT_PAGE that starts in a given cycle, with the log
+  // drain held so that the bus is free for it
+  task automatic write_next_page_at(input int channel, input int page, input longint cycle);
+    stop_drain();
+    while (core_cycle < cycle) begin
+      @(posedge clk_core);
+    end
+    if (verbose) begin
+      $display("TRACE %0d write of %06h to NEXT_PAGE%0d", core_cycle, page, channel);
+    end
+    write_next_page(channel, page);
+    drain_enable = 1;
+  endtask
+
+  // (a) One source streams to channel 1 while the host writes NEXT_PAGE1 at
+  // offsets from the end of a stream, with the stream slipped by one cycle
+  // between writes, so that some write lands in the clk_cfg cycle in which
+  // an allocation arrives whose page was read before it. That cycle lies
+  // about 60 cycles after the end of a stream, so the offsets cover the last
+  // part of a codeword's length, from an even one to keep the phase of the
+  // slips against clk_cfg. The sweep stops at the first error, which later
+  // steps would only repeat.
+  localparam int WRITE_FIRST = 56;
+  localparam int WRITE_STEPS = 12;
+
+  task automatic next_page_stream();
+    int     page;
+    int     errors_before;
+    longint reference;
+    part_begin(8'hE4);
+    errors_before = error_count;
+    pages_contiguous = 0;
+    for (int index = 0; index < 4 * (4 * WRITE_STEPS + 8); index += 4) begin
+      add_page(0, index + 1, 0);
+    end
+    write_next_page(1, 32'h23_B000);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(1, 32'h23_B000, "next_page_write stream");
+    wait_range_started(1, "next_page_write stream");
+    for (int step = WRITE_FIRST; step < WRITE_FIRST + WRITE_STEPS && error_count == errors_before; step++) begin
+      page = 32'h23_C000 + 32'h100 * step;
+      reference = core_cycle;
+      slip_stream(1, 4'b0010);
+      write_next_page_at(1, page, reference + step);
+      wait_page_named(1, page, "next_page_write stream");
+      wait_range_started(1, "next_page_write stream");
+    end
+    finish_scenario(1, "next_page_write stream");
+  endtask
+
+  // (b) Sources 0 and 2 stream to channel 0, so that its program port paces
+  // the grants and each waiting grant is given as the stream before it
+  // starts. The host writes NEXT_PAGE0 around the next grant, 69 and 70
+  // cycles after the end of a stream slipped by one cycle, and VDD_CH falls
+  // one and three cycles after the write's response, while the stream of the
+  // page before runs and the waiting grant holds its PROGRAM. Pages cut
+  // after the write are logged as SKIPPED, and the next PROGRAM names the
+  // host's value.
+  task automatic next_page_loss();
+    int     pages_written [2] = '{32'h23_ED00, 32'h23_EF00};
+    int     offsets [2]       = '{69, 70};
+    int     delays [2]        = '{1, 3};
+    int     page;
+    longint reference;
+    part_begin(8'hC4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 48; index += 2) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(0, 32'h23_D000);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(0, 32'h23_D000, "next_page_write loss");
+    foreach (offsets[i]) begin
+      page = pages_written[i];
+      wait_stream_end(0, "next_page_write loss");
+      reference = core_cycle;
+      slip_stream(0, 4'b0101);
+      write_next_page_at(0, page, reference + offsets[i]);
+      wait_core(delays[i]);
+      u_power.cut(3);
+      wait_core(8);
+      wait_status_bit(STATUS_POWERED, 1, 4000, "next_page_write loss");
+      wait_page_named(0, page, "next_page_write loss");
+      wait_range_started(0, "next_page_write loss");
+    end
+    finish_scenario(0, "next_page_write loss");
+    $display("NOTE next_page_write loss: %0d abort words on ch0 after %0d losses", pg_aborts[0], $size(offsets));
+  endtask
+
+  // (c) A core reset with the log full leaves the SKIPPED entry of channel 2
+  // waiting for a log place while the channel's next grant is given. The
+  // host writes NEXT_PAGE2 and then drains the log. That grant keeps the
+  // page that it read before the write, and the next one takes the host's
+  // value.
+  task automatic next_page_log_full();
+    longint      start;
+    logic [31:0] count;
+    int          codewords;
+    part_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 64; index += 4) begin
+      add_page(0, index, 0);
+    end
+    for (int index = 2; index < 12; index += 4) begin
+      add_page(0, index, 0);
+    end
+    program_delay[2] = 6000;
+    write_next_page(2, 32'h3D_C119);
+    load_rows(0);
+    start_window(0);
+    wait_count(COUNT_PROGRAMS, 2, 3, "next_page_write log_full");
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_LOG_COUNT, count);
+    end while (count < 16 && core_cycle - start < 20000);
+    wait_core(200);
+    codewords = rd_codewords[2];
+    pulse_core_reset();
+    program_delay[2] = 40;
+
+    // the channel's grant after the reset waits behind the SKIPPED entry
+    wait_status_bit(STATUS_POWERED, 1, 4000, "next_page_write log_full");
+    wait_count(COUNT_CODEWORDS, 2, codewords + 1, "next_page_write log_full");
+    wait_core(200);
+    write_next_page(2, 32'hA0_0000);
+    drain_enable = 1;
+    finish_scenario(0, "next_page_write log_full");
+    expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
+  endtask
+
+  // ===========================================================================
+  // SKIPPED pages across host writes of NEXT_PAGE
+  // ===========================================================================
+
+  // (a) Channel 2 programs six pages with their statuses held, and the host
+  // writes NEXT_PAGE2. The six pages now belong to a replaced range, so the
+  // channel must give no grant while they are open. The statuses of the
+  // first three pages are then taken and the core is reset at once, so the
+  // last three pages are cut, and their entry must name them and not pages
+  // below the host's value.
+  task automatic skipped_two_ranges();
+    int     cut [$];
+    longint start;
+    part_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 2; index < 36; index += 4) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(2, 32'h54_2781);
+    status_hold[2] = 1;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_count(COUNT_PROGRAMS, 2, 6, "skipped_pages two_ranges");
+    write_next_page(2, 32'h41_0000);
+    wait_core(400);
+    if (commands_program[2] != 6) begin
+      bench_error($sformatf("skipped_pages two_ranges: %0d PROGRAMs on ch2 after the host wrote NEXT_PAGE2 with six pages open, expected no grant until they close",
+                            commands_program[2] - 6));
+    end
+    for (int status = 1; status <= 3; status++) begin
+      release_status(2, status);
+    end
+    start = core_cycle;
+    while (entries_of(KIND_RELOCATED, 2, -1) < 3 && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    pulse_core_reset();
+    status_hold[2] = 0;
+    repeat_allowed = 1;
+    finish_scenario(0, "skipped_pages two_ranges");
+    cut = '{32'h54_2784, 32'h54_2785, 32'h54_2786};
+    expect_skipped_pages(2, cut, "skipped_pages two_ranges");
+  endtask
+
+  // One held status of the channel is offered, and taken as the given count
+  task automatic release_status(input int channel, input int count);
+    longint start;
+    @(negedge clk_core);
+    status_hold[channel] = 0;
+    @(negedge clk_core);
+    status_hold[channel] = 1;
+    start = core_cycle;
+    while (sts_taken[channel] < count && core_cycle - start < 2000) begin
+      @(negedge clk_core);
+    end
+    if (sts_taken[channel] < count) begin
+      bench_error($sformatf("skipped_pages: status %0d of ch%0d never taken", count, channel));
+    end
+  endtask
+
+  // (b) Channel 1 streams its first page through a slow program port. The
+  // host writes NEXT_PAGE1, so the next grant waits for that page to close
+  // and takes the written value. Its PROGRAM is held on cmd while the host
+  // writes NEXT_PAGE1 again, and VDD_CH then falls, so the page is cut in a
+  // range that a write replaced and must be logged as itself.
+  task automatic skipped_two_writes();
+    longint start;
+    part_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 1; index < 12; index += 4) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(1, 32'h6F_17A5);
+    pg_stall_percent[1] = 80;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(1, 32'h6F_17A5, "skipped_pages two_writes");
+    write_next_page(1, 32'h61_0000);
+    start = core_cycle;
+    do begin
+      @(negedge clk_core);
+      command_hold[1] = !(cmd_valid[1] && cmd_data[1][39:36] == 4'h1);
+    end while (!(cmd_valid[1] && cmd_data[1][39:36] == 4'h2) && core_cycle - start < 2000);
+    if (!cmd_valid[1] || cmd_data[1][23:0] != 24'h61_0000) begin
+      bench_error($sformatf("skipped_pages two_writes: ch1 offers %010h, expected the PROGRAM of 610000", cmd_data[1]));
+    end
+    host_write(next_page_register(1), 32'h62_0000);
+    @(negedge clk_core);
+    command_hold[1] = 0;
+    wait_page_named(1, 32'h61_0000, "skipped_pages two_writes");
+    host_next_page[1] = 32'h62_0000;
+    if (sequencer_open_programs[1] != 1) begin
+      bench_error($sformatf("skipped_pages two_writes: %0d PROGRAMs open on ch1 at the loss, expected page 610000 alone",
+                            sequencer_open_programs[1]));
+    end
+    u_power.cut(3);
+    wait_core(8);
+    pg_stall_percent[1] = 0;
+    finish_scenario(0, "skipped_pages two_writes");
+    expect_skipped_pages(1, '{32'h61_0000}, "skipped_pages two_writes");
+  endtask
+
+  // (c) The log is full, a status of channel 1 waits for a log place and the
+  // core is reset. The host writes NEXT_PAGE1 after the reset and then
+  // drains the log.
+  task automatic skipped_write_after_reset();
+    longint      start;
+    logic [31:0] count;
+    int          held;
+    part_begin(8'hE4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 64; index += 4) begin
+      add_page(0, index, 0);
+    end
+    add_page(0, 1, 0);
+    program_delay[1] = 2500;
+    write_next_page(1, 32'h77_9D46);
+    load_rows(0);
+    start_window(0);
+    start = core_cycle;
+    do begin
+      wait_core(64);
+      host_read(REG_LOG_COUNT, count);
+    end while (count < 16 && core_cycle - start < 20000);
+
+    // the status is taken and its outcome waits, or it waits at the port
+    held = 0;
+    start = core_cycle;
+    while (sts_taken[1] == 0 && held < 50 && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      held = (sts_valid[1] && !sts_ready[1]) ? held + 1 : 0;
+    end
+    if (sts_taken[1] == 0 && held < 50) begin
+      bench_error("skipped_pages write_after_reset: the status of ch1 page 779D46 never came");
+    end
+    wait_core(100);
+    expect_register(REG_LOG_COUNT, 32'd16, 32'hFFFF_FFFF, "skipped_pages write_after_reset log still full");
+    pulse_core_reset();
+    program_delay[1] = 40;
+    wait_core(16);
+    write_next_page(1, 32'hA0_0000);
+    drain_enable = 1;
+    repeat_allowed = 1;
+    finish_scenario(0, "skipped_pages write_after_reset");
+    expect_skipped_pages(1, '{32'h77_9D46}, "skipped_pages write_after_reset");
+  endtask
+
+  // ===========================================================================
+  // Cut grants at the program ports
+  // ===========================================================================
+
+  // A cut grant holds its channel until its abort word has been taken on pg.
+  // Every PROGRAM that is not itself cancelled is therefore offered after
+  // the abort words of a loss, never between them, and never names a page
+  // that the sequencer still holds open.
+  typedef struct {
+    int     page;
+    longint offered;
+    longint accepted;
+  } port_program_t;
+
+  typedef struct {
+    int     page;
+    longint accepted;
+    longint ended;
+    bit     aborted;
+  } port_ending_t;
+
+  localparam int ENDINGS_KEPT = 8;
+
+  port_program_t port_programs [4][$];
+  port_ending_t  port_endings [4][$];
+  longint        offer_start [4];
+  int            losses_seen;
+  int            abort_loss [4];
+  int            programs_after_abort [4];
+  int            page_after_abort [4];
+  bit            pgood_watched;
+  int            return_words;
+  int            returns_done;
+
+  function automatic void port_program_taken(input int channel);
+    int page;
+    page = int'(cmd_data[channel][23:0]);
+    foreach (port_programs[channel][i]) begin
+      if (port_programs[channel][i].page == page) begin
+        bench_error($sformatf("ch%0d PROGRAM of page %06h accepted while the sequencer still holds the earlier PROGRAM of that page open, two open PROGRAMs of one page",
+                              channel, page));
+      end
+    end
+    if (abort_loss[channel] == losses_seen) begin
+      programs_after_abort[channel]++;
+      page_after_abort[channel] = page;
+    end
+    port_programs[channel].push_back('{page: page, offered: offer_start[channel], accepted: core_cycle});
+  endfunction
+
+  function automatic void port_program_ended(input int channel);
+    port_program_t head;
+    if (port_programs[channel].size() == 0) begin
+      return;
+    end
+    head = port_programs[channel].pop_front();
+    if (pg_abort[channel]) begin
+      if (abort_loss[channel] == losses_seen && programs_after_abort[channel] != 0) begin
+        bench_error($sformatf("ch%0d PROGRAM %06h came between two abort words of one loss, the second for page %06h",
+                              channel, page_after_abort[channel], head.page));
+      end
+      abort_loss[channel] = losses_seen;
+      programs_after_abort[channel] = 0;
+    end else begin
+      foreach (port_endings[channel][i]) begin
+        if (port_endings[channel][i].aborted && port_endings[channel][i].accepted < head.offered
+            && port_endings[channel][i].ended >= head.offered) begin
+          bench_error($sformatf("ch%0d PROGRAM %06h was offered on cmd while the abort word of page %06h, a cut grant, still waited on pg",
+                                channel, head.page, port_endings[channel][i].page));
+        end
+      end
+    end
+    port_endings[channel].push_back('{page: head.page, accepted: head.accepted, ended: core_cycle,
+                                      aborted: pg_abort[channel]});
+    if (port_endings[channel].size() > ENDINGS_KEPT) begin
+      void'(port_endings[channel].pop_front());
+    end
+  endfunction
+
+  initial begin
+    losses_seen = 0;
+    pgood_watched = 0;
+    return_words = 0;
+    returns_done = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      for (int c = 0; c < 4; c++) begin
+        port_programs[c].delete();
+        port_endings[c].delete();
+      end
+      offer_start = '{-1, -1, -1, -1};
+      abort_loss = '{-1, -1, -1, -1};
+      programs_after_abort = '{0, 0, 0, 0};
+      return_words = 0;
+    end else begin
+      if (pgood_watched && !vdd_ch_pgood) begin
+        losses_seen++;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_valid[c] && cmd_data[c][39:36] == 4'h2 && offer_start[c] < 0) begin
+          offer_start[c] = core_cycle;
+        end
+        if (cmd_valid[c] && cmd_ready[c] && cmd_data[c][39:36] == 4'h2) begin
+          port_program_taken(c);
+        end
+        if (!cmd_valid[c] || cmd_ready[c]) begin
+          offer_start[c] = -1;
+        end
+        if (pg_valid[c] && pg_ready[c] && pg_last[c]) begin
+          port_program_ended(c);
+        end
+      end
+      if (dec_rx_valid && dec_rx_ready) begin
+        return_words++;
+        if (dec_rx_last) begin
+          return_words = 0;
+          returns_done++;
+        end
+      end
+    end
+    pgood_watched = vdd_ch_pgood;
+  end
+
+  // Partition 0 streams onto channel 2 (TARGET_MAP C6), which takes a word
+  // in about 30% of cycles around each loss. A decoder return is stopped
+  // before its last word until stream A has the given number of words at pg
+  // with the PROGRAM of grant B accepted behind it. The return then ends, so
+  // the re-encoder asks for channel 2, and power-good falls some cycles
+  // later. At 70 words the top holds A's last word and B's word 0 is in the
+  // program port, so B alone is cut, and the loss comes one to four cycles
+  // after the return ends, as the re-encoder's request reaches the channel.
+  // At 40 words A is cut as well, and the loss comes 7 to 12 cycles after
+  // the return, as the re-encoded PROGRAM could reach cmd between the two
+  // abort words.
+  localparam int RELEASE_WORDS  = 70;
+  localparam int BOTH_CUT_WORDS = 40;
+  localparam int RELEASE_PAGES  = 36;
+
+  task automatic cut_at_return(input int delay, input int words, inout int reached);
+    string  what;
+    int     open_programs;
+    int     head_words;
+    int     records;
+    int     aborts_before;
+    int     returns_before;
+    bit     found;
+    longint start;
+    what = $sformatf("cut_grant_release delay %0d at word %0d", delay, words);
+    pg_stall_percent[2] = 70;
+
+    // a return held before its last word
+    decoder_gap_percent = 0;
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      found = return_words == 62 && dec_rx_valid;
+    end
+    decoder_gap_percent = 100;
+    if (!found) begin
+      bench_error($sformatf("%s: no decoder return reached its last word", what));
+      return;
+    end
+
+    // stream A far enough, with the PROGRAM of B accepted behind it
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 8000) begin
+      @(negedge clk_core);
+      found = sequencer_open_programs[2] == 2 && sequencer_program_words[2] >= words
+              && sequencer_stream_source[2] >= 0 && !bad_source.exists(sequencer_stream_source[2]);
+    end
+    if (!found) begin
+      bench_error($sformatf("%s: channel 2 never held a partition stream with a PROGRAM behind it", what));
+      decoder_gap_percent = 0;
+      return;
+    end
+
+    // last word of the return, then the loss
+    returns_before = returns_done;
+    decoder_gap_percent = 0;
+    while (returns_done == returns_before) begin
+      @(negedge clk_core);
+    end
+    decoder_gap_percent = 100;
+    repeat (delay - 1) @(posedge clk_core);
+    @(negedge clk_core);
+    open_programs = sequencer_open_programs[2];
+    head_words = sequencer_program_words[2];
+    records = programs.size();
+    aborts_before = pg_aborts[2];
+    u_power.cut(3);
+    @(posedge clk_core);
+    $display("NOTE %s: loss at cycle %0d, ch2 %0d PROGRAMs open, %0d words of the oldest at pg", what, core_cycle,
+             open_programs, head_words);
+    wait_core(8);
+    wait_status_bit(STATUS_POWERED, 1, 4000, what);
+    pg_stall_percent[2] = 0;
+    decoder_gap_percent = 0;
+
+    // the cut grant ended with an abort word and the re-encoder programmed channel 2 after it
+    found = 0;
+    for (int i = records; i < programs.size(); i++) begin
+      if (programs[i].channel == 2 && programs[i].source >= 0 && bad_source.exists(programs[i].source)) begin
+        found = 1;
+      end
+    end
+    if (open_programs != 0 && pg_aborts[2] != aborts_before && found) begin
+      reached++;
+    end else begin
+      $display("NOTE %s: case not reached, %0d PROGRAMs open at the loss, %0d abort words, re-encoded PROGRAM %0d",
+               what, open_programs, pg_aborts[2] - aborts_before, found);
+    end
+  endtask
+
+  task automatic cut_grant_release();
+    int reached;
+    int trials;
+    part_begin(8'hC6);
+    for (int index = 0; index < 4 * RELEASE_PAGES; index += 4) begin
+      add_page(0, index, (index / 4) % 3 == 1);
+    end
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    reached = 0;
+    trials = 0;
+    for (int delay = 1; delay <= 4; delay++) begin
+      cut_at_return(delay, RELEASE_WORDS, reached);
+      trials++;
+    end
+    for (int delay = 7; delay <= 12; delay++) begin
+      cut_at_return(delay, BOTH_CUT_WORDS, reached);
+      trials++;
+    end
+    decoder_gap_percent = 0;
+    pg_stall_percent[2] = 0;
+    finish_scenario(0, "cut_grant_release");
+    $display("NOTE cut_grant_release: %0d of %0d losses cut a channel 2 grant as the re-encoder asked", reached, trials);
+    if (reached != trials) begin
+      bench_error($sformatf("cut_grant_release: %0d of %0d losses reached the case", reached, trials));
+    end
+  endtask
+
+  // ===========================================================================
+  // Reset handover
+  // ===========================================================================
+
+  // A core reset ends as a reset of clk_cfg alone begins. rst_cfg_n falls
+  // lead ns before a clk_cfg edge and rst_core_n rises HANDOVER_GAP_NS after
+  // it, so the pins are low together for far less than a clk_cfg cycle, and
+  // the edge lies inside that gap for leads between 0 and HANDOVER_GAP_NS.
+  // Each domain is reset alone, so the retained registers must keep their
+  // values. Power-good is held low across the resets, so that no page is in
+  // flight and the log gains no SKIPPED entry.
+  localparam real HANDOVER_GAP_NS = 1.0;
+  localparam int  HANDOVER_PAGES  = 4;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    string       name;
+  } retained_register_t;
+
+  retained_register_t retained_registers [$];
+
+  function automatic void list_retained_registers();
+    retained_registers.delete();
+    retained_registers.push_back('{REG_SRC_BASE0, 32'hFFFF_FFFF, "SRC_BASE0"});
+    retained_registers.push_back('{REG_SRC_BASE1, 32'hFFFF_FFFF, "SRC_BASE1"});
+    retained_registers.push_back('{REG_TARGET_MAP, 32'hFFFF_FFFF, "TARGET_MAP"});
+    for (int t = 0; t < 4; t++) begin
+      retained_registers.push_back('{next_page_register(t), 32'hFFFF_FFFF, $sformatf("NEXT_PAGE%0d", t)});
+      retained_registers.push_back('{last_page_register(t), 32'hFFFF_FFFF, $sformatf("LAST_PAGE%0d", t)});
+    end
+    retained_registers.push_back('{REG_LOG_COUNT, 32'hFFFF_FFFF, "LOG_COUNT"});
+    retained_registers.push_back('{REG_LOG_DATA0, 32'hFFFF_FFFF, "LOG_DATA0"});
+    retained_registers.push_back('{REG_LOG_DATA1, 32'hFFFF_FFFF, "LOG_DATA1"});
+    retained_registers.push_back('{REG_STATUS, 32'h0000_003F, "STATUS window bits"});
+  endfunction
+
+  // One handover, with the retained registers read before and after it.
+  // It fails when a register lost its value.
+  task automatic handover_step(input real lead, output bit lost_state);
+    string       what;
+    string       lost;
+    logic [31:0] kept [$];
+    logic [31:0] data;
+    what = $sformatf("reset_handover, rst_cfg_n falling %0.2f ns before a clk_cfg edge", lead);
+    foreach (retained_registers[i]) begin
+      host_read(retained_registers[i].address, data);
+      kept.push_back(data);
+    end
+
+    // the handover
+    @(posedge clk_cfg);
+    #(period_ns * 0.4);
+    rst_core_n = 0;
+    repeat (4) @(posedge clk_cfg);
+    #(2.0 * period_ns - lead);
+    rst_cfg_n = 0;
+    #(HANDOVER_GAP_NS);
+    rst_core_n = 1;
+    repeat (5) @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1;
+    wait_core(16);
+
+    lost = "";
+    foreach (retained_registers[i]) begin
+      host_read(retained_registers[i].address, data);
+      if ((data & retained_registers[i].mask) != (kept[i] & retained_registers[i].mask)) begin
+        lost = {lost, $sformatf(" %s %08h (was %08h)", retained_registers[i].name,
+                                data & retained_registers[i].mask, kept[i] & retained_registers[i].mask)};
+      end
+    end
+    lost_state = lost != "";
+    if (lost_state) begin
+      bench_error($sformatf("%s: a core reset and a clk_cfg reset, low together for %0.2f ns, cleared retained state:%s",
+                            what, HANDOVER_GAP_NS, lost));
+    end
+    expect_register(REG_STATUS, 32'h0000_0040, 32'h0000_0040, {what, " STATUS.PAUSED"});
+  endtask
+
+  // A first window leaves its entries in the log, one window is then active
+  // and one queued, waiting for power-good, while the handovers come. The
+  // windows must go on from the kept state after the last.
+  task automatic reset_handover();
+    real leads [3];
+    bit  lost_state;
+    part_begin(8'h93);
+    list_retained_registers();
+    for (int t = 0; t < 4; t++) begin
+      host_write(last_page_register(t), next_page_base[t] + 32'h0F00 + 32'(t));
+    end
+
+    // entries left in the log
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, index, 0);
+    end
+    load_rows(0);
+    start_window(0);
+    wait_irq_cause(IRQ_WINDOW_DONE, 20000, "reset_handover");
+    wait_power_off(3000, "reset_handover");
+
+    // windows waiting for power-good
+    bitmap_image[0] = '{default: 32'h0};
+    for (int index = 0; index < HANDOVER_PAGES; index++) begin
+      add_page(0, HANDOVER_PAGES + index, 0);
+      add_page(1, index, 0);
+    end
+    load_rows(0);
+    load_rows(1);
+    u_power.cut(1000000);
+    start_window(0);
+    start_window(1);
+    wait_core(40);
+
+    // A lost state leaves nothing for the next handover to check
+    leads = '{0.9, 0.5, 0.1};
+    foreach (leads[i]) begin
+      handover_step(leads[i], lost_state);
+      if (lost_state) begin
+        u_power.cut(0);
+        return;
+      end
+    end
+
+    u_power.cut(0);
+    host_write(REG_IRQ_STATUS, IRQ_ALL);
+    host_write(REG_IRQ_ENABLE, IRQ_ALL);
+    drain_enable = 1;
+    host_write(REG_CTRL, CTRL_RESUME);
+    finish_scenario(1, "reset_handover");
   endtask
 
   // ===========================================================================
