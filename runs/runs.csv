@@ -116,3 +116,5 @@ top_taps_1,2be96ab,cre_top,floorplan on early partition views,,,,,,,make top-flo
 channel_route_12,6fef279,cre_channel,routed (sign-off),0.186,0.00,0.074,0,0,345450,"make channel NUM_CORES=4 at 6fef279 with the read-stream port budgets (rd_data and rd_valid 3.7 ns, rd_ready 3.9 ns) on a new machine: SIGNOFF PASS (30 checks; signoff run -j 6); the layout and all 16 recorded figures equal channel_route_11's (the read-stream ports do not bind); mutants passes with one control survivor (cre_slot_buffer.sv line 54, held_address_q[0] == write_address[0] stuck at 1 in write_new), which only holds a new word one cycle longer"
 top_grt_31,34db142,cre_top,global route on the partition of channel_route_12,-0.004,-0.0,0.112,0,,,"run 31: make top-grt NUM_CORES=8 on the RTL of 398edcf with the east taps of 2be96ab (new machine; placement 25 min, tree 13 min, global route 51 min): placement repair +0.05 ns, tree 0.00 ns setup and +0.11 ns hold, global route -0.004 ns setup and +0.112 ns hold with no overflow (as run 30); its read-stream paths (build/ana STA at the slow corner with placement parasitics) give the partition an outside of up to 4.33 ns on rd_valid (channel 0, -0.173 ns there) and 4.39 ns on rd_ready (channel 2); not routed"
 channel_route_13,07f2d77,cre_channel,routed (sign-off),0.053,0.00,0.092,0,0,345300,"make channel NUM_CORES=4 with the read-stream budgets of 4.4 and 4.5 ns: the first route (5fbd560) gave SIGNOFF FAIL on slack, -0.069 ns at slow from u_ingress/e1_valid through sg13g2_buf_1 fan-out buffers into u_slot_buffer/u_sram_east A_MEN, where the flow read +0.20 ns; the routed electrical round now reads the extraction scaled by 1.12 and sizes two cells (-0.080 to +0.060 ns on that extraction), rerun from the detailed route: SIGNOFF PASS (30 checks; signoff run -j 6), setup +0.053 ns, hold +0.092 ns, 55.27 mW, wire 1195100 um; figures recorded in runs/signoff.csv (channel_record_13); mutants passes with the control survivor of cre_slot_buffer.sv line 54"
+gatesim_33,885f139,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 3 on the synthesized top of run 33 (the mended RTL): open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress, at the first partition clock edge after the partition flops start from random values"
+bench_top_885f139,885f139,cre_top,top bench,,,,,,,"tb/run_top_bench.sh (BENCH_JOBS=4) on main after the mends and the new bench parts: 12 of 12 runs BENCH PASS, 56.2 s by the script beside a layout run at 8 threads; codeword_cycles 73.7, stream_cycles 72.00"
