@@ -118,3 +118,6 @@ top_grt_31,34db142,cre_top,global route on the partition of channel_route_12,-0.
 channel_route_13,07f2d77,cre_channel,routed (sign-off),0.053,0.00,0.092,0,0,345300,"make channel NUM_CORES=4 with the read-stream budgets of 4.4 and 4.5 ns: the first route (5fbd560) gave SIGNOFF FAIL on slack, -0.069 ns at slow from u_ingress/e1_valid through sg13g2_buf_1 fan-out buffers into u_slot_buffer/u_sram_east A_MEN, where the flow read +0.20 ns; the routed electrical round now reads the extraction scaled by 1.12 and sizes two cells (-0.080 to +0.060 ns on that extraction), rerun from the detailed route: SIGNOFF PASS (30 checks; signoff run -j 6), setup +0.053 ns, hold +0.092 ns, 55.27 mW, wire 1195100 um; figures recorded in runs/signoff.csv (channel_record_13); mutants passes with the control survivor of cre_slot_buffer.sv line 54"
 gatesim_33,885f139,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 3 on the synthesized top of run 33 (the mended RTL): open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress, at the first partition clock edge after the partition flops start from random values"
 bench_top_885f139,885f139,cre_top,top bench,,,,,,,"tb/run_top_bench.sh (BENCH_JOBS=4) on main after the mends and the new bench parts: 12 of 12 runs BENCH PASS, 56.2 s by the script beside a layout run at 8 threads; codeword_cycles 73.7, stream_cycles 72.00"
+top_place_33,885f139,cre_top,placement of the mended RTL on the partition of channel_route_13,-0.01,,,,,,"run 33: make top-grt NUM_CORES=8 on the mended RTL (grant stop without the log's accept): placement repair ended at -0.01 ns (run 32 on commit 0bb853b -0.171 ns, into u_page_alloc/range_end[3] from u_outcome/outcome_log)"
+top_cts_33,885f139,cre_top,tree of the mended RTL,-0.21,,0.11,,,,"run 33 after the tree: flow -0.21 ns setup and +0.11 ns hold (run 31 on the old RTL 0.00 and +0.11); worst in a session with placement parasitics: u_axi_regs/u_window_ctrl/u_paused_sched_copy (clk_cfg, clock arrival 5.053 ns after 0.63 ns of clock_balance cells) into u_scheduler/g_issue[2].u_issue/page_index[9] (clk_core, 3.849 ns), -0.831 ns through 24 cells; picture runs/cre_top_4_cts_run33.png"
+top_grt_33,885f139,cre_top,global route of the mended RTL (stopped),-1.623,-226.3,,,,,"run 33: the first global route had no overflow; the repair at global route ended at -1.623 ns on 125 endpoints (worst u_scheduler/u_walk/read_row[4], from the clk_cfg pause copy) and its hold repair at -0.334 ns (u_axi_regs/s_axi_rdata[9]); the incremental route after the repair finished with congestion (GRT-0116, overflow 1 in a few gcells at about x 1990 um, y 478 um, below the partition row) and the stage stopped after 66 min with no 5_1_grt.odb"

@@ -94,3 +94,40 @@ from the window pause copy ``u_paused_sched_copy`` (clk_cfg, clock arrival
 ns in a session of placement parasitics, where run 31 met timing after its
 tree. Run 32 was stopped in its global route to start run 33 on commit
 ``885f139``.
+
+Run 33 is the first top of the mended RTL on the signed-off partition of
+``channel_route_13``. Its placement repair ended at -0.01 ns, and the flow
+read -0.21 ns after the tree (run 31: 0.00 ns). The worst paths after the
+tree run from the window pause copy into the issue units, across the clock
+domains:
+
+.. code-block:: text
+
+   5.053 ^ u_axi_regs/u_window_ctrl/u_paused_sched_copy/q$_DFF_PN0_/CLK
+           (clk_cfg, after u_axi_regs/clock_balance_102735191 0.433 ns
+            and clock_balance_53934703 0.199 ns)
+  11.507 ^ u_scheduler/g_issue[2].u_issue/page_index[9]$_DFFE_PN0P_/D
+  11.367   clk_core at the capture register (3.849 ns + 7.518 ns)
+  -0.831   slack (VIOLATED), placement parasitics
+
+The clk_cfg leaf of the pause copy reaches it 1.2 ns after clk_core reaches
+the issue registers, and the path has 24 cells, eight of them fan-out
+buffers of the placement. The first global route had no overflow. Its repair
+ended at -1.623 ns on 125 endpoints (worst ``u_scheduler/u_walk/read_row[4]``
+from the same register), the hold repair at -0.334 ns, and the incremental
+route after the repair finished with congestion (GRT-0116, an overflow of 1
+in a few gcells below the partition row near x = 1,990 um), so the stage
+stopped after 66 minutes with no database.
+
+.. image:: cre_top_4_cts_run33.png
+   :width: 480
+
+Not done
+========
+
+* The top of the mended RTL was not routed and not judged by ``signoff``.
+  The clock balance of the pause copy against the issue units, and the
+  repair's congestion below the partition row, are the next causes to take
+  up.
+* Flat timing, ``make ir-maps``, ``make check-targets``, the hand-off views
+  and the four-state simulation of a routed top were not run.
