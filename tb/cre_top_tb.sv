@@ -1404,10 +1404,12 @@ module cre_top_tb;
 
   // A page that a grant held when a reset or a loss cut it: a PROGRAM cut by
   // a core reset, one whose outcome a core reset dropped after its status, a
-  // cut page that a host write kept from being given back, a given-back page
-  // that a grant took again before a core reset, or one of the two pages
-  // above the highest PROGRAM of a range, which a grant can hold before its
-  // PROGRAM is sent
+  // cut page that a host write kept from being given back, a page cancelled
+  // by an abort word that a core reset met before its give-back, which waits
+  // for the give-back of a newer cut page, a given-back page that a grant
+  // took again before a core reset, or one of the two pages above the
+  // highest PROGRAM of a range, which a grant can hold before its PROGRAM is
+  // sent
   function automatic bit ledger_may_skip(input int t, input int page);
     bit named;
     int top;
@@ -2532,6 +2534,7 @@ module cre_top_tb;
     // Supply kept on, and a READ accepted just after a loss
     power_kept_on();
     loss_read_drain();
+    giveback_order();
   endtask
 
   // VDD_CH lost with a second grant waiting behind a running stream:
@@ -3942,6 +3945,92 @@ module cre_top_tb;
     expect_idle(32'h11, "loss_read_drain");
     scoreboard(1, 0, "loss_read_drain");
     expect_power_requests(requests_before + 2, "loss_read_drain");
+  endtask
+
+  // ===========================================================================
+  // Give-back order of two cut grants
+  // ===========================================================================
+
+  // A loss cuts both grants of a channel: the older one streaming a clean
+  // codeword to page P, the newer one with the PROGRAM of page P + 1 waiting
+  // for its words. The abort word of P is taken, and pg then stops, so that
+  // the abort word of P + 1 waits while the release of P has long crossed to
+  // clk_cfg. A give-back removes the newest open page, so P must stay open
+  // until P + 1 is given back. The core reset that follows must log both
+  // pages as SKIPPED, and P + 1 must not be programmed again.
+  localparam int GIVEBACK_HOLD = 80;
+
+  task automatic giveback_order();
+    string  what;
+    int     target;
+    int     cut [$];
+    int     records;
+    bit     found;
+    longint start;
+    what = "giveback_order";
+    part_begin(8'h93);
+    for (int index = 0; index < 64; index++) begin
+      add_page(0, index, (index % 4) == ((index / 4 + 1) % 4));
+    end
+    program_delay = '{60, 60, 60, 60};
+    decoder_delay = 80;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+
+    // clean stream in mid-codeword with a PROGRAM behind it
+    target = -1;
+    start = core_cycle;
+    while (target < 0 && core_cycle - start < 20000) begin
+      @(negedge clk_core);
+      for (int t = 0; t < 4 && target < 0; t++) begin
+        if (sequencer_open_programs[t] == 2 && sequencer_program_words[t] >= 4 && sequencer_program_words[t] <= 60
+            && sequencer_stream_source[t] >= 0 && !bad_source.exists(sequencer_stream_source[t])) begin
+          target = t;
+        end
+      end
+    end
+    if (target < 0) begin
+      bench_error($sformatf("%s: no channel held a clean stream with a second PROGRAM behind it", what));
+      return;
+    end
+    foreach (programs[i]) begin
+      if (programs[i].channel == target && !programs[i].ended) begin
+        cut.push_back(programs[i].page);
+      end
+    end
+    $display("NOTE %s: loss at cycle %0d, ch%0d streaming page %06h at word %0d with %0d PROGRAMs open", what,
+             core_cycle, target, cut[0], sequencer_program_words[target], cut.size());
+
+    // first abort word taken, the second held
+    u_power.cut(3);
+    found = 0;
+    start = core_cycle;
+    while (!found && core_cycle - start < 2000) begin
+      @(negedge clk_core);
+      found = pg_valid[target] && pg_ready[target] && pg_abort[target];
+    end
+    @(posedge clk_core);
+    #1;
+    pg_stall_percent[target] = 100;
+    wait_core(GIVEBACK_HOLD);
+    if (!found || sequencer_open_programs[target] != 1 || cut.size() != 2) begin
+      bench_error($sformatf("%s: case not reached, %0d PROGRAMs open on ch%0d before the first abort word and %0d after it",
+                            what, cut.size(), target, sequencer_open_programs[target]));
+    end
+
+    records = programs.size();
+    pulse_core_reset();
+    pg_stall_percent[target] = 0;
+    repeat_allowed = 1;
+    finish_scenario(0, what);
+    expect_skipped_pages(target, cut, what);
+    for (int i = records; i < programs.size(); i++) begin
+      if (programs[i].channel == target && programs[i].page == cut[cut.size() - 1]) begin
+        bench_error($sformatf("%s: ch%0d page %06h, whose PROGRAM the core reset cut, was programmed again after the reset",
+                              what, target, programs[i].page));
+      end
+    end
   endtask
 
   // ===========================================================================
