@@ -127,7 +127,8 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_page_pointer_wraps:range_end:page_range_top:.ch0.sent.[0-9]+.PROGRAMs \
              top_allocation_moves_host_value:range_end:first.page.allocated.after.that.write.must.be.the.host.s.value \
              top_skipped_named_from_pointer:core_reset:SKIPPED.entries.of.ch[0-9].name.pages \
-             top_giveback_before_last_release:power_loss:giveback_order:.SKIPPED.entries.of.ch[0-9].name.pages
+             top_giveback_before_last_release:power_loss:giveback_order:.SKIPPED.entries.of.ch[0-9].name.pages \
+             top_grant_stop_late_after_write:range_end:written.to.NEXT_PAGE0.over.an.open.run
 
 .PHONY: bench-top-cases-bad
 bench-top-cases-bad:

@@ -3517,6 +3517,7 @@ module cre_top_tb;
     next_page_stream();
     next_page_loss();
     next_page_log_full();
+    next_page_open_run();
   endtask
 
   // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
@@ -4887,6 +4888,89 @@ module cre_top_tb;
     drain_enable = 1;
     finish_scenario(0, "next_page_write log_full");
     expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
+  endtask
+
+  // (d) Sources 0 and 2 stream to channel 0, so that a request always waits
+  // there. The last word of a stream is held on pg with the next grant
+  // waiting behind it, and the host writes NEXT_PAGE0, below LAST_PAGE0,
+  // over the open run while pg is let go a few cycles after the write
+  // starts. The grant that the freed place allows must wait until every
+  // page of the replaced range has its status, and the first PROGRAM after
+  // the write must name the host's value. The offsets step by one clk_core
+  // cycle over both phases of clk_cfg around the write's accept.
+  localparam int OPEN_RUN_TRIALS = 8;
+  localparam int OPEN_RUN_PAGE   = 32'h31_0000;
+
+  task automatic next_page_open_run();
+    string  what;
+    int     page;
+    int     open;
+    bit     held;
+    longint start;
+    what = "next_page_write open_run";
+    part_begin(8'hC4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 128; index += 2) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(0, OPEN_RUN_PAGE);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(0, OPEN_RUN_PAGE, what);
+    wait_range_started(0, what);
+
+    for (int offset = 0; offset < OPEN_RUN_TRIALS; offset++) begin
+      page = OPEN_RUN_PAGE + 32'h100 * (offset + 1);
+
+      // last word held with a grant waiting
+      held = 0;
+      start = core_cycle;
+      while (!held && core_cycle - start < 4000) begin
+        @(negedge clk_core);
+        held = sequencer_open_programs[0] == 2 && sequencer_program_words[0] == 70;
+      end
+      pg_stall_percent[0] = 100;
+      wait_core(4);
+      if (!held || sequencer_open_programs[0] != 2) begin
+        bench_error($sformatf("%s: ch0 never held a stream at its last word with a grant behind it (offset %0d)",
+                              what, offset));
+        pg_stall_percent[0] = 0;
+        continue;
+      end
+
+      // write over the open run, and pg let go
+      stop_drain();
+      @(negedge clk_core);
+      fork
+        write_next_page(0, page);
+        begin
+          repeat (offset) @(negedge clk_core);
+          pg_stall_percent[0] = 0;
+        end
+      join
+      drain_enable = 1;
+
+      // no PROGRAM of the host's range while a page of the old one is open
+      start = core_cycle;
+      while (!(cmd_valid[0] && cmd_data[0][39:36] == 4'h2 && int'(cmd_data[0][23:0]) == page)
+             && core_cycle - start < 4000) begin
+        @(negedge clk_core);
+      end
+      open = 0;
+      foreach (programs[i]) begin
+        if (programs[i].channel == 0 && programs[i].outcome == PROGRAM_PENDING) begin
+          open++;
+        end
+      end
+      if (open != 0) begin
+        bench_error($sformatf("%s: ch0 offers the PROGRAM of page %06h, written to NEXT_PAGE0 over an open run, while %0d PROGRAMs of the replaced range have no status, so a grant was given before that run closed (offset %0d)",
+                              what, page, open, offset));
+      end
+      wait_page_named(0, page, what);
+      wait_range_started(0, what);
+    end
+    finish_scenario(1, what);
   endtask
 
   // ===========================================================================
