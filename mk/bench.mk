@@ -125,7 +125,7 @@ TOP_CASES := top_page_not_returned:power_loss:neither.programmed.nor.logged.as.S
              top_bitmap_write_answered_slverr:bitmap_race:answered.SLVERR,.*yet.the.row.reads \
              top_retained_reset_raw_pins:cfg_reset:low.together.for.*cleared.retained.state \
              top_page_pointer_wraps:range_end:page_range_top:.ch0.sent.[0-9]+.PROGRAMs \
-             top_allocation_moves_host_value:range_end:first.page.allocated.after.that.write.must.be.the.host.s.value \
+             top_allocation_moves_host_value:range_end:ch1.PROGRAM.page.[0-9a-f]+.follows.the.host.write.*first.page.allocated.after.that.write.must.be.the.host.s.value \
              top_skipped_named_from_pointer:core_reset:SKIPPED.entries.of.ch[0-9].name.pages \
              top_giveback_before_last_release:power_loss:giveback_order:.SKIPPED.entries.of.ch[0-9].name.pages \
              top_grant_stop_late_after_write:range_end:written.to.NEXT_PAGE0.over.an.open.run

@@ -4777,7 +4777,7 @@ module cre_top_tb;
   // part of a codeword's length, from an even one to keep the phase of the
   // slips against clk_cfg. The sweep stops at the first error, which later
   // steps would only repeat.
-  localparam int WRITE_FIRST = 56;
+  localparam int WRITE_FIRST = 60;
   localparam int WRITE_STEPS = 12;
 
   task automatic next_page_stream();
