@@ -1404,10 +1404,12 @@ module cre_top_tb;
 
   // A page that a grant held when a reset or a loss cut it: a PROGRAM cut by
   // a core reset, one whose outcome a core reset dropped after its status, a
-  // cut page that a host write kept from being given back, a given-back page
-  // that a grant took again before a core reset, or one of the two pages
-  // above the highest PROGRAM of a range, which a grant can hold before its
-  // PROGRAM is sent
+  // cut page that a host write kept from being given back, a page cancelled
+  // by an abort word that a core reset met before its give-back, which waits
+  // for the give-back of a newer cut page, a given-back page that a grant
+  // took again before a core reset, or one of the two pages above the
+  // highest PROGRAM of a range, which a grant can hold before its PROGRAM is
+  // sent
   function automatic bit ledger_may_skip(input int t, input int page);
     bit named;
     int top;
@@ -2532,6 +2534,7 @@ module cre_top_tb;
     // Supply kept on, and a READ accepted just after a loss
     power_kept_on();
     loss_read_drain();
+    giveback_order();
   endtask
 
   // VDD_CH lost with a second grant waiting behind a running stream:
@@ -3514,6 +3517,7 @@ module cre_top_tb;
     next_page_stream();
     next_page_loss();
     next_page_log_full();
+    next_page_open_run();
   endtask
 
   // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
@@ -3942,6 +3946,92 @@ module cre_top_tb;
     expect_idle(32'h11, "loss_read_drain");
     scoreboard(1, 0, "loss_read_drain");
     expect_power_requests(requests_before + 2, "loss_read_drain");
+  endtask
+
+  // ===========================================================================
+  // Give-back order of two cut grants
+  // ===========================================================================
+
+  // A loss cuts both grants of a channel: the older one streaming a clean
+  // codeword to page P, the newer one with the PROGRAM of page P + 1 waiting
+  // for its words. The abort word of P is taken, and pg then stops, so that
+  // the abort word of P + 1 waits while the release of P has long crossed to
+  // clk_cfg. A give-back removes the newest open page, so P must stay open
+  // until P + 1 is given back. The core reset that follows must log both
+  // pages as SKIPPED, and P + 1 must not be programmed again.
+  localparam int GIVEBACK_HOLD = 80;
+
+  task automatic giveback_order();
+    string  what;
+    int     target;
+    int     cut [$];
+    int     records;
+    bit     found;
+    longint start;
+    what = "giveback_order";
+    part_begin(8'h93);
+    for (int index = 0; index < 64; index++) begin
+      add_page(0, index, (index % 4) == ((index / 4 + 1) % 4));
+    end
+    program_delay = '{60, 60, 60, 60};
+    decoder_delay = 80;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+
+    // clean stream in mid-codeword with a PROGRAM behind it
+    target = -1;
+    start = core_cycle;
+    while (target < 0 && core_cycle - start < 20000) begin
+      @(negedge clk_core);
+      for (int t = 0; t < 4 && target < 0; t++) begin
+        if (sequencer_open_programs[t] == 2 && sequencer_program_words[t] >= 4 && sequencer_program_words[t] <= 60
+            && sequencer_stream_source[t] >= 0 && !bad_source.exists(sequencer_stream_source[t])) begin
+          target = t;
+        end
+      end
+    end
+    if (target < 0) begin
+      bench_error($sformatf("%s: no channel held a clean stream with a second PROGRAM behind it", what));
+      return;
+    end
+    foreach (programs[i]) begin
+      if (programs[i].channel == target && !programs[i].ended) begin
+        cut.push_back(programs[i].page);
+      end
+    end
+    $display("NOTE %s: loss at cycle %0d, ch%0d streaming page %06h at word %0d with %0d PROGRAMs open", what,
+             core_cycle, target, cut[0], sequencer_program_words[target], cut.size());
+
+    // first abort word taken, the second held
+    u_power.cut(3);
+    found = 0;
+    start = core_cycle;
+    while (!found && core_cycle - start < 2000) begin
+      @(negedge clk_core);
+      found = pg_valid[target] && pg_ready[target] && pg_abort[target];
+    end
+    @(posedge clk_core);
+    #1;
+    pg_stall_percent[target] = 100;
+    wait_core(GIVEBACK_HOLD);
+    if (!found || sequencer_open_programs[target] != 1 || cut.size() != 2) begin
+      bench_error($sformatf("%s: case not reached, %0d PROGRAMs open on ch%0d before the first abort word and %0d after it",
+                            what, cut.size(), target, sequencer_open_programs[target]));
+    end
+
+    records = programs.size();
+    pulse_core_reset();
+    pg_stall_percent[target] = 0;
+    repeat_allowed = 1;
+    finish_scenario(0, what);
+    expect_skipped_pages(target, cut, what);
+    for (int i = records; i < programs.size(); i++) begin
+      if (programs[i].channel == target && programs[i].page == cut[cut.size() - 1]) begin
+        bench_error($sformatf("%s: ch%0d page %06h, whose PROGRAM the core reset cut, was programmed again after the reset",
+                              what, target, programs[i].page));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -4687,7 +4777,7 @@ module cre_top_tb;
   // part of a codeword's length, from an even one to keep the phase of the
   // slips against clk_cfg. The sweep stops at the first error, which later
   // steps would only repeat.
-  localparam int WRITE_FIRST = 56;
+  localparam int WRITE_FIRST = 60;
   localparam int WRITE_STEPS = 12;
 
   task automatic next_page_stream();
@@ -4798,6 +4888,89 @@ module cre_top_tb;
     drain_enable = 1;
     finish_scenario(0, "next_page_write log_full");
     expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
+  endtask
+
+  // (d) Sources 0 and 2 stream to channel 0, so that a request always waits
+  // there. The last word of a stream is held on pg with the next grant
+  // waiting behind it, and the host writes NEXT_PAGE0, below LAST_PAGE0,
+  // over the open run while pg is let go a few cycles after the write
+  // starts. The grant that the freed place allows must wait until every
+  // page of the replaced range has its status, and the first PROGRAM after
+  // the write must name the host's value. The offsets step by one clk_core
+  // cycle over both phases of clk_cfg around the write's accept.
+  localparam int OPEN_RUN_TRIALS = 8;
+  localparam int OPEN_RUN_PAGE   = 32'h31_0000;
+
+  task automatic next_page_open_run();
+    string  what;
+    int     page;
+    int     open;
+    bit     held;
+    longint start;
+    what = "next_page_write open_run";
+    part_begin(8'hC4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 128; index += 2) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(0, OPEN_RUN_PAGE);
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(0, OPEN_RUN_PAGE, what);
+    wait_range_started(0, what);
+
+    for (int offset = 0; offset < OPEN_RUN_TRIALS; offset++) begin
+      page = OPEN_RUN_PAGE + 32'h100 * (offset + 1);
+
+      // last word held with a grant waiting
+      held = 0;
+      start = core_cycle;
+      while (!held && core_cycle - start < 4000) begin
+        @(negedge clk_core);
+        held = sequencer_open_programs[0] == 2 && sequencer_program_words[0] == 70;
+      end
+      pg_stall_percent[0] = 100;
+      wait_core(4);
+      if (!held || sequencer_open_programs[0] != 2) begin
+        bench_error($sformatf("%s: ch0 never held a stream at its last word with a grant behind it (offset %0d)",
+                              what, offset));
+        pg_stall_percent[0] = 0;
+        continue;
+      end
+
+      // write over the open run, and pg let go
+      stop_drain();
+      @(negedge clk_core);
+      fork
+        write_next_page(0, page);
+        begin
+          repeat (offset) @(negedge clk_core);
+          pg_stall_percent[0] = 0;
+        end
+      join
+      drain_enable = 1;
+
+      // no PROGRAM of the host's range while a page of the old one is open
+      start = core_cycle;
+      while (!(cmd_valid[0] && cmd_data[0][39:36] == 4'h2 && int'(cmd_data[0][23:0]) == page)
+             && core_cycle - start < 4000) begin
+        @(negedge clk_core);
+      end
+      open = 0;
+      foreach (programs[i]) begin
+        if (programs[i].channel == 0 && programs[i].outcome == PROGRAM_PENDING) begin
+          open++;
+        end
+      end
+      if (open != 0) begin
+        bench_error($sformatf("%s: ch0 offers the PROGRAM of page %06h, written to NEXT_PAGE0 over an open run, while %0d PROGRAMs of the replaced range have no status, so a grant was given before that run closed (offset %0d)",
+                              what, page, open, offset));
+      end
+      wait_page_named(0, page, what);
+      wait_range_started(0, what);
+    end
+    finish_scenario(1, what);
   endtask
 
   // ===========================================================================
