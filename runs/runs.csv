@@ -122,3 +122,4 @@ top_place_33,885f139,cre_top,placement of the mended RTL on the partition of cha
 top_cts_33,885f139,cre_top,tree of the mended RTL,-0.21,,0.11,,,,"run 33 after the tree: flow -0.21 ns setup and +0.11 ns hold (run 31 on the old RTL 0.00 and +0.11); worst in a session with placement parasitics: u_axi_regs/u_window_ctrl/u_paused_sched_copy (clk_cfg, clock arrival 5.053 ns after 0.63 ns of clock_balance cells) into u_scheduler/g_issue[2].u_issue/page_index[9] (clk_core, 3.849 ns), -0.831 ns through 24 cells; picture runs/cre_top_4_cts_run33.png"
 top_grt_33,885f139,cre_top,global route of the mended RTL (stopped),-1.623,-226.3,,,,,"run 33: the first global route had no overflow; the repair at global route ended at -1.623 ns on 125 endpoints (worst u_scheduler/u_walk/read_row[4], from the clk_cfg pause copy) and its hold repair at -0.334 ns (u_axi_regs/s_axi_rdata[9]); the incremental route after the repair finished with congestion (GRT-0116, overflow 1 in a few gcells at about x 1990 um, y 478 um, below the partition row) and the stage stopped after 66 min with no 5_1_grt.odb"
 bench_top_17f2cd5,17f2cd5,cre_top,top bench and coverage in sign-off,,,,,,,"signoff run signoff/cre_top.toml --only lock,design,bench,coverage -j 4 on the bench with the give-back order, open-run write and sweep parts: lock, design (12 runs), bench (12 of 12) and coverage pass (98.6% lines, 96.5% branches), rtl_simulation_s 33.6 s; of the top failing cases, top_giveback_before_last_release, top_allocation_moves_host_value and top_clear_wrong_bitmap were rejected and top_grant_stop_late_after_write was not (range_end passes on it); the other 21 were not run on this bench"
+ci_clean_40fb0ba,40fb0ba,all,CI in a clean clone,,,,,,,"HOME= .ci/run in a clean clone of 40fb0ba (empty build): ci: 19 passed, 0 failed, 17 min 36 s wall (bench_top_bad 2 threads dominated: one compiler process on a 14 MB C++ file of the top bench for over 15 min); splitting the functions (--output-split-cfuncs 2000) and -O1 did not split that file, and was not kept"
