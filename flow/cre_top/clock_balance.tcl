@@ -93,7 +93,7 @@ proc mean {values} {
 # -----------------------------------------------------------------------------
 # Target
 # -----------------------------------------------------------------------------
-estimate_parasitics -placement
+tree_parasitics
 set leaves [leaf_arrivals]
 set all {}
 dict for {net values} $leaves {
@@ -171,7 +171,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  tree_parasitics
   utl::info FLW 1034 "Gate pass $pass: $added delay stages in front of clock gates."
 }
 set leaves [leaf_arrivals]
@@ -230,7 +230,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  tree_parasitics
   set leaves [leaf_arrivals]
   utl::info FLW 1031 "Balance pass $pass: $added delay stages."
 }

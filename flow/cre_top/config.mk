@@ -154,6 +154,10 @@ export PRE_CTS_TCL            = $(CRE_FLOW)/cre_top/gate_split.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CRE_FLOW)/cre_top/post_cts.tcl
 export CRE_SDC                = $(CRE_ROOT)/constraints/cre_top.func.sdc
+
+# The tree is balanced on a global route (post_cts.tcl), and the stage's own
+# variables leave out the routing layers.
+export CRE_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN      = 0.12
 
 # Repair may not swap pins on a clamp, whose input nets from the partitions
@@ -169,7 +173,7 @@ export SKIP_PIN_SWAP = 1
 # re-encoder SRAM carries the crossbar's east-west traffic, and under each
 # VDD_AON strap there the rail stacks take part of every GCell's horizontal
 # tracks: at 70% 19 overflows stayed there, and at 80% 15 (run 11).
-export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/scan_tree.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(CRE_FLOW)/cre_top/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/grt_repair.tcl
 export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -10,6 +10,11 @@
 # enable and test inputs, so every register keeps exactly its clock.
 set block [ord::get_db_block]
 
+# The tree is balanced on a global route (post_cts.tcl), over which the
+# router spends minutes for a net of 7,000 loads, so the scan trees are built
+# first. Built later in the stage, their first buffer stopped with EST-0104.
+source [file dirname [file normalize [info script]]]/scan_tree.tcl
+
 # Clock nets are routed on Metal4 and Metal5 (scan_tree.tcl), so the tree is
 # built and balanced with their mean resistance and capacitance. With the
 # platform's figure, near that of Metal2, long branches came out up to 1 ns

@@ -45,6 +45,25 @@ source [file dirname [file normalize [info script]]]/clock_detour.tcl
 remove_clock_detours
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Routed estimate of the tree
+# -----------------------------------------------------------------------------
+# Trunk wires between the bands detour through the channels and end passages,
+# which the placement estimate draws straight across the partitions. On run 33
+# their load doubled at global route, and registers behind them were clocked up
+# to 1.5 ns later than balanced here. The tree is therefore balanced and
+# repaired on a global route, which follows each change incrementally.
+set_routing_layers -signal $::env(CRE_ROUTING_LAYERS)
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc tree_parasitics {} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 source [file dirname [file normalize [info script]]]/clock_balance.tcl
 
 # -----------------------------------------------------------------------------
@@ -143,7 +162,7 @@ foreach inst [$block getInsts] {
 # Each net that took gates drives them through one buffer of their own, so
 # that the long wires to the partitions, buffered again below, load a branch
 # and not the trunk of the tree.
-estimate_parasitics -placement
+tree_parasitics
 dict for {net pins} $moved {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
@@ -169,10 +188,10 @@ foreach inst [$block getInsts] {
     -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [expr {[$pin_box yMax] + 2000}]]]
 }
 
-estimate_parasitics -placement
+tree_parasitics
 repair_clock_nets
 detailed_placement
-estimate_parasitics -placement
+tree_parasitics
 
 # The gates' nets come in steps, so the four clock pins ended up to 0.88 ns
 # apart. The earlier ones get delay stages in front of their gate until each
@@ -207,7 +226,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  tree_parasitics
   utl::info FLW 1017 "Partition pass $pass: $added delay stages in front of partition clock gates."
 }
 
@@ -252,14 +271,14 @@ foreach clock {clk_core clk_cfg} {
     insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name $name \
       -load_pins [get_pins "[$root getName]/A"] \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    estimate_parasitics -placement
+    tree_parasitics
     set step [expr {[mean_clock_arrival $clock slow] - $before}]
   }
   utl::info FLW 1019 [format "%s root delayed by %d buffers, its registers from %.3f to %.3f ns." \
     $clock $root_stages $root_mean [mean_clock_arrival $clock slow]]
 }
 detailed_placement
-estimate_parasitics -placement
+tree_parasitics
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cre_channel"} {
     utl::info FLW 1013 [format "%s: clock pin now at %.3f ns." [$inst getName] [arrival "[$inst getName]/clk_core"]]
@@ -293,7 +312,7 @@ proc delay_root {port count} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name $name \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   }
-  estimate_parasitics -placement
+  tree_parasitics
 }
 
 set ::root_delays 0
@@ -322,11 +341,26 @@ foreach inst [$block getInsts] {
   }
 }
 set_max_capacitance 0.048 $sram_outputs
-estimate_parasitics -placement
+tree_parasitics
 repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 detailed_placement
 
-source [file dirname [file normalize [info script]]]/../common/post_cts.tcl
+source [file dirname [file normalize [info script]]]/../common/clock_fanout.tcl
+split_clock_fanout 8 sg13g2_buf_16
+detailed_placement
+
+# Port budgets count from the mean clock arrival, which is final only now
+set ::clock_tree_built 1
+read_sdc $::env(CRE_SDC)
+tree_parasitics
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+tree_parasitics
+report_worst_slack -max
+report_worst_slack -min
 
 # Rebuffer chains
 # Setup repair after the tree strings rebuffer cells in a row on paths that
@@ -336,12 +370,12 @@ source [file dirname [file normalize [info script]]]/../common/post_cts.tcl
 # it.
 source [file dirname [file normalize [info script]]]/rebuffer_chains.tcl
 if {[remove_rebuffer_chains 0]} {
-  estimate_parasitics -placement
+  tree_parasitics
   repair_timing -setup -repair_tns 100 -skip_pin_swap -match_cell_footprint \
     -sequence "unbuffer,sizeup,clone"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -match_cell_footprint
   detailed_placement
-  estimate_parasitics -placement
+  tree_parasitics
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -353,10 +387,11 @@ if {[remove_rebuffer_chains 0]} {
 # repair here with scan_en and test_mode high as the tester holds them. Hold
 # does not depend on the period, so the functional constraints serve otherwise.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+tree_parasitics
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
+tree_parasitics
 report_worst_slack -max
 report_worst_slack -min
+global_route -end_incremental -allow_congestion
