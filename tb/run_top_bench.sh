@@ -26,9 +26,10 @@ if [ $# -gt 0 ]; then
   runs=("${picked[@]}")
 fi
 
-# Build
+# Build, from fresh sources so that the largest file below is this build's
 mkdir -p "$build_dir"
-verilator --binary --timing -j "${BENCH_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
+rm -f "$build_dir"/*.cpp
+verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL \
   --top-module cre_top_tb \
   -Mdir "$build_dir" -o cre_top_tb \
@@ -46,6 +47,19 @@ verilator --binary --timing -j "${BENCH_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-styl
   tb/cre_top_axi_master.sv \
   tb/cre_top_tb.sv \
   > "$build_dir/build.log" 2>&1 || { tail -40 "$build_dir/build.log"; exit 1; }
+
+# Verilator inlines every task into the main initial block, which becomes one
+# coroutine of about 170,000 lines in the largest file. That file is compiled
+# without optimization, because gcc takes about 17 minutes on it at -Os and
+# 20 s at -O0.
+main_object=$(basename "$(ls -S "$build_dir"/Vcre_top_tb___024root__*.cpp | head -n 1)" .cpp).o
+cat > "$build_dir/main_object.mk" <<EOF
+$main_object: Vcre_top_tb__pch.h.slow.gch
+$main_object: private OPT_FAST = \$(OPT_SLOW)
+$main_object: private VK_PCH_I_FAST = \$(VK_PCH_I_SLOW)
+EOF
+make -C "$build_dir" -j "${BENCH_JOBS:-2}" -f Vcre_top_tb.mk -f main_object.mk \
+  >> "$build_dir/build.log" 2>&1 || { tail -40 "$build_dir/build.log"; exit 1; }
 
 # Runs
 failed=0
