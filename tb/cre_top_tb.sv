@@ -3518,6 +3518,7 @@ module cre_top_tb;
     next_page_loss();
     next_page_log_full();
     next_page_open_run();
+    next_page_stopped_run();
   endtask
 
   // LAST_PAGE1 leaves two pages, and partition 1 holds both grants of
@@ -4890,6 +4891,33 @@ module cre_top_tb;
     expect_skipped_pages(2, '{32'h3D_C119, 32'h3D_C11A, 32'h3D_C11B}, "next_page_write log_full");
   endtask
 
+  function automatic int open_programs(input int channel);
+    int open;
+    open = 0;
+    foreach (programs[i]) begin
+      if (programs[i].channel == channel && programs[i].outcome == PROGRAM_PENDING) begin
+        open++;
+      end
+    end
+    return open;
+  endfunction
+
+  // No PROGRAM of the host's range while a page of the replaced one is open
+  task automatic expect_run_closed(input int channel, input int page, input string what, input string trial);
+    int     open;
+    longint start;
+    start = core_cycle;
+    while (!(cmd_valid[channel] && cmd_data[channel][39:36] == 4'h2 && int'(cmd_data[channel][23:0]) == page)
+           && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    open = open_programs(channel);
+    if (open != 0) begin
+      bench_error($sformatf("%s: ch%0d offers the PROGRAM of page %06h, written to NEXT_PAGE%0d over an open run, while %0d PROGRAMs of the replaced range have no status, so a grant was given before that run closed (%s)",
+                            what, channel, page, channel, open, trial));
+    end
+  endtask
+
   // (d) Sources 0 and 2 stream to channel 0, so that a request always waits
   // there. The last word of a stream is held on pg with the next grant
   // waiting behind it, and the host writes NEXT_PAGE0, below LAST_PAGE0,
@@ -4904,7 +4932,6 @@ module cre_top_tb;
   task automatic next_page_open_run();
     string  what;
     int     page;
-    int     open;
     bit     held;
     longint start;
     what = "next_page_write open_run";
@@ -4951,25 +4978,74 @@ module cre_top_tb;
       join
       drain_enable = 1;
 
-      // no PROGRAM of the host's range while a page of the old one is open
-      start = core_cycle;
-      while (!(cmd_valid[0] && cmd_data[0][39:36] == 4'h2 && int'(cmd_data[0][23:0]) == page)
-             && core_cycle - start < 4000) begin
-        @(negedge clk_core);
-      end
-      open = 0;
-      foreach (programs[i]) begin
-        if (programs[i].channel == 0 && programs[i].outcome == PROGRAM_PENDING) begin
-          open++;
-        end
-      end
-      if (open != 0) begin
-        bench_error($sformatf("%s: ch0 offers the PROGRAM of page %06h, written to NEXT_PAGE0 over an open run, while %0d PROGRAMs of the replaced range have no status, so a grant was given before that run closed (offset %0d)",
-                              what, page, open, offset));
-      end
+      expect_run_closed(0, page, what, $sformatf("offset %0d", offset));
       wait_page_named(0, page, what);
       wait_range_started(0, what);
     end
+    finish_scenario(1, what);
+  endtask
+
+  // (e) Sources 0 and 2 stream to channel 0 until NEXT_PAGE0 passes
+  // LAST_PAGE0, with the statuses of channel 0 held, so that a request waits
+  // at the range end over an open run. The host then writes NEXT_PAGE0 below
+  // LAST_PAGE0. That write ends the range end but not the stop, so no
+  // PROGRAM of the host's range may be offered until the four pages of the
+  // replaced range have their statuses, which are let go some cycles later.
+  localparam int STOPPED_RUN_PAGE  = 32'h34_0000;
+  localparam int STOPPED_RUN_HOST  = 32'h33_0000;
+  localparam int STOPPED_RUN_PAGES = 8;
+  localparam int STOPPED_RUN_HOLD  = 300;
+
+  task automatic next_page_stopped_run();
+    string  what;
+    int     open;
+    longint start;
+    longint offered;
+    what = "next_page_write stopped_run";
+    part_begin(8'hC4);
+    pages_contiguous = 0;
+    for (int index = 0; index < 2 * STOPPED_RUN_PAGES; index += 2) begin
+      add_page(0, index, 0);
+    end
+    write_next_page(0, STOPPED_RUN_PAGE);
+    host_write(last_page_register(0), STOPPED_RUN_PAGE + 3);
+    status_hold[0] = 1;
+    load_rows(0);
+    drain_enable = 1;
+    start_window(0);
+    wait_page_named(0, STOPPED_RUN_PAGE, what);
+    wait_irq_cause(IRQ_RANGE_END, 30000, what);
+    wait_count(COUNT_CODEWORDS, 0, STOPPED_RUN_PAGES / 2, what);
+    wait_count(COUNT_CODEWORDS, 2, STOPPED_RUN_PAGES / 2, what);
+    wait_core(400);
+
+    // four pages open and every codeword read
+    open = open_programs(0);
+    if (commands_program[0] != 4 || open != 4) begin
+      bench_error($sformatf("%s: ch0 sent %0d PROGRAMs, %0d without status, at LAST_PAGE0 %06h, expected 4 and 4",
+                            what, commands_program[0], open, STOPPED_RUN_PAGE + 3));
+    end
+
+    // write below LAST_PAGE0, statuses let go later
+    stop_drain();
+    start = core_cycle;
+    fork
+      write_next_page(0, STOPPED_RUN_HOST);
+      begin
+        expect_run_closed(0, STOPPED_RUN_HOST, what, "at the range end");
+        offered = core_cycle - start;
+      end
+      begin
+        wait_core(STOPPED_RUN_HOLD);
+        status_hold[0] = 0;
+      end
+    join
+    drain_enable = 1;
+    $display("NOTE %s: PROGRAM of %06h offered %0d cycles after the write started, statuses let go after %0d",
+             what, STOPPED_RUN_HOST, offered, STOPPED_RUN_HOLD);
+    host_write(REG_IRQ_STATUS, 32'h1 << IRQ_RANGE_END);
+    wait_page_named(0, STOPPED_RUN_HOST, what);
+    wait_range_started(0, what);
     finish_scenario(1, what);
   endtask
 
