@@ -123,3 +123,5 @@ top_cts_33,885f139,cre_top,tree of the mended RTL,-0.21,,0.11,,,,"run 33 after t
 top_grt_33,885f139,cre_top,global route of the mended RTL (stopped),-1.623,-226.3,,,,,"run 33: the first global route had no overflow; the repair at global route ended at -1.623 ns on 125 endpoints (worst u_scheduler/u_walk/read_row[4], from the clk_cfg pause copy) and its hold repair at -0.334 ns (u_axi_regs/s_axi_rdata[9]); the incremental route after the repair finished with congestion (GRT-0116, overflow 1 in a few gcells at about x 1990 um, y 478 um, below the partition row) and the stage stopped after 66 min with no 5_1_grt.odb"
 bench_top_17f2cd5,17f2cd5,cre_top,top bench and coverage in sign-off,,,,,,,"signoff run signoff/cre_top.toml --only lock,design,bench,coverage -j 4 on the bench with the give-back order, open-run write and sweep parts: lock, design (12 runs), bench (12 of 12) and coverage pass (98.6% lines, 96.5% branches), rtl_simulation_s 33.6 s; of the top failing cases, top_giveback_before_last_release, top_allocation_moves_host_value and top_clear_wrong_bitmap were rejected and top_grant_stop_late_after_write was not (range_end passes on it); the other 21 were not run on this bench"
 ci_clean_40fb0ba,40fb0ba,all,CI in a clean clone,,,,,,,"HOME= .ci/run in a clean clone of 40fb0ba (empty build): ci: 19 passed, 0 failed, 17 min 36 s wall (bench_top_bad 2 threads dominated: one compiler process on a 14 MB C++ file of the top bench for over 15 min); splitting the functions (--output-split-cfuncs 2000) and -O1 did not split that file, and was not kept"
+bench_top_974eecf,974eecf,cre_top,top bench,,,,,,,"BENCH_JOBS=4 make bench-top on the bench with the stopped_run part and the -O0 main file: 12 of 12 runs BENCH PASS, build 89 s (17 min 26 s on 712f4c6), runs 76.9 s; codeword_cycles 73.7, stream_cycles 72.00; signoff run signoff/cre_top.toml --only lock,design,bench -j 4 passed (bench 16 of 16), rtl_simulation_s 37.2 s"
+bench_cases_1,c504dd8,cre_top,top bench failing cases,,,,,,,"make bench-top-cases-bad one case at a time at BENCH_JOBS=4: 25 of 25 rejected, 31 min; top_cut_grant_early_release no longer applied on c504dd8 and was rejected after its rebase (974eecf); top_grant_stop_late_after_write rejected by the range_end part stopped_run; make bench-top-bad rejected top_outcome_split_events"
