@@ -69,7 +69,7 @@ $(TOP)/3_place.odb: | $(TOP)/3_5_place_dp.odb
 # Clock tree, routing and GDS
 # -----------------------------------------------------------------------------
 $(eval $(call stage,cre_top,4_cts,3_6_place_repair_timing,Clock tree,$(TOP_FLOW)/gate_split.tcl $(TOP_FLOW)/clock_detour.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/rebuffer_chains.tcl $(TOP_FLOW)/scan_tree.tcl $(TOP_FLOW)/buffer_tree.tcl $(TOP_FLOW)/antenna.tcl flow/common/grt_layers.tcl flow/common/clock_fanout.tcl,$(TOP)/4_cts.odb))
-$(eval $(call stage,cre_top,5_1_grt,4_cts,Global route,$(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/grt_report.tcl flow/common/grt_layers.tcl,$(TOP)/5_1_grt.odb))
+$(eval $(call stage,cre_top,5_1_grt,4_cts,Global route,$(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/useful_skew.tcl $(TOP_FLOW)/grt_repair.tcl $(TOP_FLOW)/grt_report.tcl flow/common/grt_layers.tcl,$(TOP)/5_1_grt.odb))
 $(eval $(call stage,cre_top,5_2_route,5_1_grt,Detailed route,$(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/eco_procs.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/vss_straps.tcl flow/common/grt_layers.tcl,$(TOP)/5_2_route.odb))
 $(eval $(call stage,cre_top,6_final,5_2_route,Finishing,$(TOP_FLOW)/net_names.tcl,$(TOP)/6_final.gds))
 

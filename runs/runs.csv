@@ -125,3 +125,5 @@ bench_top_17f2cd5,17f2cd5,cre_top,top bench and coverage in sign-off,,,,,,,"sign
 ci_clean_40fb0ba,40fb0ba,all,CI in a clean clone,,,,,,,"HOME= .ci/run in a clean clone of 40fb0ba (empty build): ci: 19 passed, 0 failed, 17 min 36 s wall (bench_top_bad 2 threads dominated: one compiler process on a 14 MB C++ file of the top bench for over 15 min); splitting the functions (--output-split-cfuncs 2000) and -O1 did not split that file, and was not kept"
 bench_top_974eecf,974eecf,cre_top,top bench,,,,,,,"BENCH_JOBS=4 make bench-top on the bench with the stopped_run part and the -O0 main file: 12 of 12 runs BENCH PASS, build 89 s (17 min 26 s on 712f4c6), runs 76.9 s; codeword_cycles 73.7, stream_cycles 72.00; signoff run signoff/cre_top.toml --only lock,design,bench -j 4 passed (bench 16 of 16), rtl_simulation_s 37.2 s"
 bench_cases_1,c504dd8,cre_top,top bench failing cases,,,,,,,"make bench-top-cases-bad one case at a time at BENCH_JOBS=4: 25 of 25 rejected, 31 min; top_cut_grant_early_release no longer applied on c504dd8 and was rejected after its rebase (974eecf); top_grant_stop_late_after_write rejected by the range_end part stopped_run; make bench-top-bad rejected top_outcome_split_events"
+ci_clean_42871bb,42871bb,all,CI in a clean clone,,,,,,,"HOME=/tmp/ci_home .ci/run in a clean clone of 42871bb (empty build) with CI_TOP_JOBS=4 CI_CHANNEL_JOBS=1 CI_BENCH_JOBS=2, beside the top tree stage at 8 threads: ci: 19 passed, 0 failed, 8 min 54 s wall; bench_top_bad built in about 90 s with the main initial block compiled at -O0"
+gatesim_34,42871bb,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 4 --out build/so_gatesim34 on the synthesized top of the mended RTL: SIGNOFF PARTIAL, open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress"

@@ -54,15 +54,50 @@ estimate_parasitics -placement
 # to 1.5 ns later than balanced here. The tree is therefore balanced and
 # repaired on a global route, which follows each change incrementally.
 set_routing_layers -signal $::env(CRE_ROUTING_LAYERS)
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
+
+# A connection changed in the database leaves the estimate in a state that
+# stops the next buffer insertion on routed parasitics (EST-0104) until the
+# placement estimate is made once, so each update makes it first.
+set ::tree_route_open 0
+
+proc route_open {} {
+  if {!$::tree_route_open} {
+    global_route -start_incremental
+    set ::tree_route_open 1
+  }
+}
+
+proc route_close {} {
+  if {$::tree_route_open} {
+    global_route -end_incremental -allow_congestion
+    set ::tree_route_open 0
+  }
+}
+
+proc route_tree {} {
+  route_close
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  route_open
+}
 
 proc tree_parasitics {} {
-  global_route -end_incremental -allow_congestion
+  route_close
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  route_open
 }
+
+# Repair routes its own changes, and an open incremental route beside it broke
+# the router's edge usage (GRT-0228), so repair runs with the route closed.
+proc repair_parasitics {} {
+  route_close
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+route_tree
 
 source [file dirname [file normalize [info script]]]/clock_balance.tcl
 
@@ -102,17 +137,14 @@ utl::info FLW 1011 [format "Partition tree %.3f ns, mean clk_core arrival at the
 # the fanout limit of the kit.
 set block [ord::get_db_block]
 set moved [dict create]
+set gate_moves {}
 set ::partition_branches 0
 
-# The root buffer's own net is passed over, since the chain that delays the
-# top's registers below goes in front of that buffer, and a gate on its net
-# is delayed with them (partitions 1 and 2 in run 16, 0.67 ns after the other
-# two).
-set root_net NULL
+# Only nets above the root buffer are taken, since the chain that delays the
+# top's registers goes in front of that buffer, and a gate below it is delayed
+# with them (partitions 1 and 2 in run 16, 0.67 ns after the other two, and
+# partitions 0 and 2 by 0.98 ns on the routed estimate of run 34).
 set root [$block findInst clkbuf_0_clk_core]
-if {$root ne "NULL"} {
-  set root_net [[driver_of_inst $root] getNet]
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "cre_channel"} continue
   set clock_pin [$inst findITerm clk_core]
@@ -124,16 +156,20 @@ foreach inst [$block getInsts] {
   set target [expr {$top_mean - $latency - $entry}]
 
   set candidates {}
+  set above [expr {$root eq "NULL"}]
   set net [$gate_clk getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
     if {[llength [$net getBTerms]]} {
-      lappend candidates [list $net 0.0]
+      lappend candidates [list $net 0.0 1]
       break
     }
     if {$driver eq "NULL"} break
     set source [$driver getInst]
-    lappend candidates [list $net [arrival "[$source getName]/[[$driver getMTerm] getName]"]]
+    lappend candidates [list $net [arrival "[$source getName]/[[$driver getMTerm] getName]"] $above]
+    if {$source eq $root} {
+      set above 1
+    }
     set input [$source findITerm A]
     if {$input eq "NULL"} break
     set net [$input getNet]
@@ -141,8 +177,8 @@ foreach inst [$block getInsts] {
 
   set chosen [lindex $candidates end 0]
   foreach candidate $candidates {
-    lassign $candidate net time
-    if {$net eq $root_net} continue
+    lassign $candidate net time above
+    if {!$above} continue
     if {$time <= $target && ($net eq [$gate_clk getNet] || [loads_of $net] < 8)} {
       set chosen $net
       break
@@ -151,18 +187,27 @@ foreach inst [$block getInsts] {
 
   set before [arrival $pin_name]
   if {$chosen ne [$gate_clk getNet]} {
-    $gate_clk disconnect
-    $gate_clk connect $chosen
+    lappend gate_moves [list $gate_clk $chosen]
     dict lappend moved $chosen $gate_clk
   }
   utl::info FLW 1012 [format "%s: clock gate on %s, target %.3f ns, pin arrival was %.3f ns." \
     [$inst getName] [$chosen getName] $target $before]
 }
 
+# The gates move with the route closed, and a new one is made once their
+# branches are buffered.
+route_close
+estimate_parasitics -placement
+foreach move $gate_moves {
+  lassign $move pin net
+  $pin disconnect
+  $pin connect $net
+}
+estimate_parasitics -placement
+
 # Each net that took gates drives them through one buffer of their own, so
 # that the long wires to the partitions, buffered again below, load a branch
 # and not the trunk of the tree.
-tree_parasitics
 dict for {net pins} $moved {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
@@ -188,10 +233,10 @@ foreach inst [$block getInsts] {
     -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [expr {[$pin_box yMax] + 2000}]]]
 }
 
-tree_parasitics
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-tree_parasitics
+route_tree
 
 # The gates' nets come in steps, so the four clock pins ended up to 0.88 ns
 # apart. The earlier ones get delay stages in front of their gate until each
@@ -341,8 +386,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_max_capacitance 0.048 $sram_outputs
-tree_parasitics
+repair_parasitics
 repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+route_open
 detailed_placement
 
 source [file dirname [file normalize [info script]]]/../common/clock_fanout.tcl
@@ -352,9 +398,10 @@ detailed_placement
 # Port budgets count from the mean clock arrival, which is final only now
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
-tree_parasitics
+repair_parasitics
 
 repair_timing_helper
+route_open
 detailed_placement
 check_placement -verbose
 global_connect
@@ -369,11 +416,13 @@ report_worst_slack -min
 # The chains go, setup is repaired again without new buffers, and hold after
 # it.
 source [file dirname [file normalize [info script]]]/rebuffer_chains.tcl
+repair_parasitics
 if {[remove_rebuffer_chains 0]} {
-  tree_parasitics
+  repair_parasitics
   repair_timing -setup -repair_tns 100 -skip_pin_swap -match_cell_footprint \
     -sequence "unbuffer,sizeup,clone"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -match_cell_footprint
+  route_open
   detailed_placement
   tree_parasitics
   report_worst_slack -max
@@ -387,11 +436,12 @@ if {[remove_rebuffer_chains 0]} {
 # repair here with scan_en and test_mode high as the tester holds them. Hold
 # does not depend on the period, so the functional constraints serve otherwise.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-tree_parasitics
+repair_parasitics
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+route_open
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tree_parasitics
 report_worst_slack -max
 report_worst_slack -min
-global_route -end_incremental -allow_congestion
+route_close
