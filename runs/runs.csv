@@ -127,3 +127,4 @@ bench_top_974eecf,974eecf,cre_top,top bench,,,,,,,"BENCH_JOBS=4 make bench-top o
 bench_cases_1,c504dd8,cre_top,top bench failing cases,,,,,,,"make bench-top-cases-bad one case at a time at BENCH_JOBS=4: 25 of 25 rejected, 31 min; top_cut_grant_early_release no longer applied on c504dd8 and was rejected after its rebase (974eecf); top_grant_stop_late_after_write rejected by the range_end part stopped_run; make bench-top-bad rejected top_outcome_split_events"
 ci_clean_42871bb,42871bb,all,CI in a clean clone,,,,,,,"HOME=/tmp/ci_home .ci/run in a clean clone of 42871bb (empty build) with CI_TOP_JOBS=4 CI_CHANNEL_JOBS=1 CI_BENCH_JOBS=2, beside the top tree stage at 8 threads: ci: 19 passed, 0 failed, 8 min 54 s wall; bench_top_bad built in about 90 s with the main initial block compiled at -O0"
 gatesim_34,42871bb,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 4 --out build/so_gatesim34 on the synthesized top of the mended RTL: SIGNOFF PARTIAL, open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress"
+top_cts_34,50c1607,cre_top,tree balanced on the global route (stopped),-0.944,,,,,,"run 34: make top-cts NUM_CORES=8 from run 33's placement with the tree balanced on an incremental global route: registers 3.901 to 4.009 ns (10% to 90%) and 3.861 to 5.101 ns in all, partition clock pins 2.383 to 2.431 ns; setup repair on the routed estimate ended at -0.944 ns on 3 endpoints (range_end); hold repair on the routed estimate (1456 endpoints, worst -0.586 ns on completion log scan inputs) placed 840 buffers in 40 min with the total from -18.35 to -16.94 ns and was stopped; no database"

@@ -91,10 +91,18 @@ proc tree_parasitics {} {
 
 # Repair routes its own changes, and an open incremental route beside it broke
 # the router's edge usage (GRT-0228), so repair runs with the route closed.
+# Hold repair works on the placement estimate, since on the routed one each
+# hold buffer was routed again, and run 34 took 40 minutes for 840 buffers.
 proc repair_parasitics {} {
   route_close
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+}
+
+proc repair_hold {args} {
+  route_close
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args
 }
 
 route_tree
@@ -399,8 +407,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
 repair_parasitics
-
-repair_timing_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -match_cell_footprint
+repair_hold -skip_pin_swap -match_cell_footprint
 route_open
 detailed_placement
 check_placement -verbose
@@ -421,7 +429,7 @@ if {[remove_rebuffer_chains 0]} {
   repair_parasitics
   repair_timing -setup -repair_tns 100 -skip_pin_swap -match_cell_footprint \
     -sequence "unbuffer,sizeup,clone"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -match_cell_footprint
+  repair_hold -skip_pin_swap -match_cell_footprint
   route_open
   detailed_placement
   tree_parasitics
@@ -436,8 +444,7 @@ if {[remove_rebuffer_chains 0]} {
 # repair here with scan_en and test_mode high as the tester holds them. Hold
 # does not depend on the period, so the functional constraints serve otherwise.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_parasitics
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 route_open
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
