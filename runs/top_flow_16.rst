@@ -107,15 +107,36 @@ whose clock gates hang on the latest branches. Each hold buffer was routed
 again on its own, and after 40 minutes and 840 buffers the total had moved
 from -18.35 to -16.94 ns, so the stage was stopped with no database.
 
-The tree stage now repairs hold on the placement estimate, and setup on the
-routed one (run 35).
+Run 35
+======
+
+Run 35 (commit ``d27fada``) repeated the tree stage with hold repaired on the placement estimate
+and setup on the routed one. The first try stopped with signal 11 in the
+router's incremental update during legalization after the hold repair,
+since the hold buffers' nets were unknown to the router. A new global route
+now follows each hold repair. The stage then ran through in 38 minutes:
+
+==============================  ================  ================
+Step (routed estimate, slow)    Setup             Hold
+==============================  ================  ================
+After setup and hold repair     -2.42 ns          -0.39 ns
+After the rebuffer chains       -1.48 ns          -0.25 ns
+End of the stage                -1.54 ns          -0.21 ns
+==============================  ================  ================
+
+Hold repair on the placement estimate placed 1,151 buffers on 1,228
+endpoints in a few minutes, but it reads the clock as the placement
+estimate gives it, not as the global route does. Setup on the global route
+read -2.42 ns after it, against -0.944 ns before it in run 34, so hold
+buffers on the placement estimate cost setup on the route. Hold repair
+therefore needs the routed clock arrivals but not a route of its own for
+each buffer, which neither of the two tries gave.
 
 Not done
 ========
 
-* Run 35 (the tree stage with hold repair on the placement estimate) and
-  its global route stage with the useful skew were started from this
-  commit and had not ended when this record was written.
+* Run 35's global route stage, with the useful skew, was started from
+  this commit and had not ended when this record was written.
 * The late branches (registers up to 5.10 ns against 4.01 ns at 90%) are
   behind clock gates that the balance cannot speed up. Moving such a gate
   up the tree, as the partitions' gates are moved, was not tried.

@@ -93,6 +93,8 @@ proc tree_parasitics {} {
 # the router's edge usage (GRT-0228), so repair runs with the route closed.
 # Hold repair works on the placement estimate, since on the routed one each
 # hold buffer was routed again, and run 34 took 40 minutes for 840 buffers.
+# Its new nets are unknown to the router, whose incremental update then
+# crashed in legalization, so a new global route follows it.
 proc repair_parasitics {} {
   route_close
   estimate_parasitics -placement
@@ -409,8 +411,8 @@ read_sdc $::env(CRE_SDC)
 repair_parasitics
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -match_cell_footprint
 repair_hold -skip_pin_swap -match_cell_footprint
-route_open
 detailed_placement
+route_tree
 check_placement -verbose
 global_connect
 tree_parasitics
@@ -430,8 +432,8 @@ if {[remove_rebuffer_chains 0]} {
   repair_timing -setup -repair_tns 100 -skip_pin_swap -match_cell_footprint \
     -sequence "unbuffer,sizeup,clone"
   repair_hold -skip_pin_swap -match_cell_footprint
-  route_open
   detailed_placement
+  route_tree
   tree_parasitics
   report_worst_slack -max
   report_worst_slack -min
@@ -445,8 +447,8 @@ if {[remove_rebuffer_chains 0]} {
 # does not depend on the period, so the functional constraints serve otherwise.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_hold
-route_open
 detailed_placement
+route_tree
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tree_parasitics
 report_worst_slack -max
