@@ -128,4 +128,4 @@ bench_cases_1,c504dd8,cre_top,top bench failing cases,,,,,,,"make bench-top-case
 ci_clean_42871bb,42871bb,all,CI in a clean clone,,,,,,,"HOME=/tmp/ci_home .ci/run in a clean clone of 42871bb (empty build) with CI_TOP_JOBS=4 CI_CHANNEL_JOBS=1 CI_BENCH_JOBS=2, beside the top tree stage at 8 threads: ci: 19 passed, 0 failed, 8 min 54 s wall; bench_top_bad built in about 90 s with the main initial block compiled at -O0"
 gatesim_34,42871bb,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 4 --out build/so_gatesim34 on the synthesized top of the mended RTL: SIGNOFF PARTIAL, open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress"
 top_cts_34,50c1607,cre_top,tree balanced on the global route (stopped),-0.944,,,,,,"run 34: make top-cts NUM_CORES=8 from run 33's placement with the tree balanced on an incremental global route: registers 3.901 to 4.009 ns (10% to 90%) and 3.861 to 5.101 ns in all, partition clock pins 2.383 to 2.431 ns; setup repair on the routed estimate ended at -0.944 ns on 3 endpoints (range_end); hold repair on the routed estimate (1456 endpoints, worst -0.586 ns on completion log scan inputs) placed 840 buffers in 40 min with the total from -18.35 to -16.94 ns and was stopped; no database"
-top_cts_35,d27fada,cre_top,tree balanced on the global route with hold on the placement estimate,-1.54,,-0.21,,,,"run 35: make top-cts NUM_CORES=8 (commit d27fada, with a new global route after each hold repair, since the first try stopped with signal 11 in the router's incremental update after hold buffers placed on the placement estimate); balance as run 34; setup and hold on the routed estimate -2.42 and -0.39 ns after the first repair (1151 hold buffers on 1228 endpoints), -1.48 and -0.25 ns after the rebuffer round, -1.54 and -0.21 ns at the end of the stage (38 min)"
+top_cts_35,9ac91a0,cre_top,tree balanced on the global route with hold on the placement estimate,-1.54,,-0.21,,,,"run 35: make top-cts NUM_CORES=8 (commit 9ac91a0, with a new global route after each hold repair, since the first try stopped with signal 11 in the router's incremental update after hold buffers placed on the placement estimate); balance as run 34; setup and hold on the routed estimate -2.42 and -0.39 ns after the first repair (1151 hold buffers on 1228 endpoints), -1.48 and -0.25 ns after the rebuffer round, -1.54 and -0.21 ns at the end of the stage (38 min)"

@@ -110,7 +110,7 @@ from -18.35 to -16.94 ns, so the stage was stopped with no database.
 Run 35
 ======
 
-Run 35 (commit ``d27fada``) repeated the tree stage with hold repaired on the placement estimate
+Run 35 (commit ``9ac91a0``) repeated the tree stage with hold repaired on the placement estimate
 and setup on the routed one. The first try stopped with signal 11 in the
 router's incremental update during legalization after the hold repair,
 since the hold buffers' nets were unknown to the router. A new global route
