@@ -132,6 +132,13 @@ buffers on the placement estimate cost setup on the route. Hold repair
 therefore needs the routed clock arrivals but not a route of its own for
 each buffer, which neither of the two tries gave.
 
+The picture shows run 35's tree stage: the north band with the registers
+and the completion log above the partition row, the south band with the
+scheduler, crossbar, decoder link and re-encoder below it.
+
+.. image:: cre_top_4_cts_run35.png
+   :width: 480
+
 Not done
 ========
 
