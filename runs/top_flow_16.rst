@@ -139,11 +139,40 @@ scheduler, crossbar, decoder link and re-encoder below it.
 .. image:: cre_top_4_cts_run35.png
    :width: 480
 
+Run 35's global route
+=====================
+
+The global route stage (``make top-grt NUM_CORES=8``, 50 minutes, commit
+``9ac91a0``) gave 31 registers useful skew with 60 delay stages, and then
+met timing on its own global route with no overflow:
+
+==================================  ================  ================
+Step (global route, slow)           Setup             Hold
+==================================  ================  ================
+Start of the stage's repair         -0.126 ns, 13     -1.141 ns, 496
+                                    endpoints         endpoints
+After the stage's repair            +0.012 ns         13 hold buffers
+Start of the second round           -0.01 ns          -0.019 ns
+End of the stage                    +0.011 ns         +0.030 ns
+==================================  ================  ================
+
+Run 33's global route stage, on the tree balanced on the placement
+estimate, started its repair at -1.735 ns on 360 endpoints and stopped on
+congestion after it. The worst hold at the start (-1.141 ns) was on a scan
+input of ``range_end[2]``, whose clock the useful skew had delayed. The
+first global route had no overflow, and every layer stayed at or below
+35.5% usage.
+
+.. image:: cre_top_5_1_grt_run35.png
+   :width: 480
+
 Not done
 ========
 
-* Run 35's global route stage, with the useful skew, was started from
-  this commit and had not ended when this record was written.
+* Run 35 was not routed in detail, so it has no extraction and was not
+  judged by ``signoff``.
+* The useful skew's message reuses the number of the global route report's
+  (FLW-1070).
 * The late branches (registers up to 5.10 ns against 4.01 ns at 90%) are
   behind clock gates that the balance cannot speed up. Moving such a gate
   up the tree, as the partitions' gates are moved, was not tried.
