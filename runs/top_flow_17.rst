@@ -61,6 +61,39 @@ A margin on the global route stage's antenna repair (``repair_antennas
 -ratio_margin``), so that the nets near the limit get their diodes before
 the detailed route, is the change that follows from this. It was not run.
 
+Read-port budget on run 35
+==========================
+
+Run 35's global route database was timed again at the slow corner with the
+placement estimate, as run 31's was (``runs/top_flow_15.rst``), on the
+top's part of each read-stream port path:
+
+=======  ==================  ==================  ==================
+Channel  ``rd_valid`` in     ``rd_data`` in      ``rd_ready`` out
+=======  ==================  ==================  ==================
+0        -0.110 ns           +0.165 ns           +2.899 ns
+1        +0.539 ns           +0.361 ns           +3.245 ns
+2        +0.308 ns           +0.374 ns           +2.753 ns
+3        +1.011 ns           +0.889 ns           +2.501 ns
+=======  ==================  ==================  ==================
+
+Channel 0's ``rd_valid`` still misses, now by 0.110 ns against 0.173 ns on
+run 31. Of its 1.366 ns inside the top, 0.693 ns is one hold delay cell at
+the port:
+
+.. code-block:: text
+
+   2.700    7.364 ^ input external delay
+   0.693    8.073 ^ hold39455/X (sg13g2_dlygate4sd3_1)
+   0.144    8.217 v g_partition[0].u_input_clamp/_279_/Y (sg13g2_nand2_2)
+   ...
+   0.002    8.730 ^ g_partition[0].u_channel/rd_valid (cre_channel)
+  -0.110   slack (VIOLATED)
+
+The global route stage's own repair, on its routed parasitics, ended with
+every path met, so this figure depends on the estimate. The routed
+extraction decides it.
+
 Not done
 ========
 
