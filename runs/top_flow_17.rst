@@ -59,7 +59,54 @@ stage ends, and the 231 nets have not been read.
 
 A margin on the global route stage's antenna repair (``repair_antennas
 -ratio_margin``), so that the nets near the limit get their diodes before
-the detailed route, is the change that follows from this. It was not run.
+the detailed route and the stage's timing repair sees them, follows from
+this and from the routed timing below. It was not run.
+
+Routed timing
+=============
+
+The repair after routing (``route_eco.tcl``) started at 04:43 and read the
+routed top by its own extraction, scaled as sign-off reads it:
+
+.. code-block:: text
+
+   [INFO FLW-1090] Routed: setup -1.327 ns (443 endpoints), hold -0.236 ns, 755 slew, 5 capacitance misses.
+   [INFO FLW-1110] Clock repair: 5 partition delay stages, 263 balance stages made faster; latest top register u_scheduler/u_walk/read_row[6]$_DFFE_PN0P_/CLK at 5.450 ns.
+   [INFO FLW-1090] Repaired in round 1: setup -0.691 ns (1 endpoints), hold -0.059 ns, 0 slew, 3 capacitance misses.
+   [INFO FLW-1091] ECO rerouting 3150 nets.
+
+===============================  ================  ================
+Figure (slow corner)             Global route      Routed
+===============================  ================  ================
+Worst setup slack                +0.011 ns         -1.327 ns
+Endpoints missing setup          0                 443
+Worst hold slack                 +0.030 ns         -0.236 ns
+Pins over the slew limit         0                 755
+===============================  ================  ================
+
+The partition clock pins read 2.047 to 2.332 ns before the clock repair and
+2.332 to 2.379 ns after it (FLW-1108).
+
+The global route met timing by 0.011 ns, and the routed top lost 1.3 ns on
+its worst paths. Two causes show in the reports:
+
+* Nets driven by small cells over long wires. The worst path, from the
+  outcome register on ``clk_core`` into a completion-log clock gate's
+  enable on ``clk_cfg``, runs through a 0.710 ns hold delay cell, an
+  ``sg13g2_nor3_2`` driving 0.150 pF at a slew of 1.461 ns and an
+  ``sg13g2_buf_1`` driving 0.225 pF at 1.417 ns. The worst ``clk_core``
+  path, from crossbar channel 3's ``head`` into partition 1's
+  ``gnt_page[9]`` (-1.053 ns), has an ``sg13g2_buf_1`` driving 0.231 pF at
+  1.460 ns.
+* Antenna diodes placed after the global route. The three antenna rounds
+  added 530 diodes that the global route stage's repair never saw (the
+  database before the repair holds 1,353 in all). One net of the test-mode
+  tree, ``scan_tree34851``, carries 35 diodes beside its 22 other pins,
+  which include the ``SCE`` pins of clock gates, and each of its pins reads
+  a slew of 1.67 ns.
+
+The first round estimated -0.691 ns on one endpoint after its repair, and
+its route of 3,150 nets started at 17,396 violations.
 
 Read-port budget on run 35
 ==========================
@@ -97,8 +144,11 @@ extraction decides it.
 Not done
 ========
 
-* At the time of this record the stage was still in its first antenna
-  round, with the repair after routing (``route_eco.tcl``, three rounds)
-  still to come. No routed database, extraction or sign-off of run 36
-  exists yet.
+* At the time of this record the stage was routing the first of the
+  three rounds of its repair after routing. Only the database before that
+  repair (``5_2_route_before_eco.odb``) had been written, and run 36 has no
+  final database, no extraction file and no sign-off.
+* The 755 slew misses were not sorted by cause beyond the report's worst
+  pins, and the global route's wire lengths were not compared net by net
+  with the detailed route's.
 * The top of the mended RTL is not judged by ``signoff``.
