@@ -57,10 +57,13 @@ the limit at global route can cross it after detailed routing. This is the
 likely cause, not a traced one: the check's report is written only when the
 stage ends, and the 231 nets have not been read.
 
-A margin on the global route stage's antenna repair (``repair_antennas
--ratio_margin``), so that the nets near the limit get their diodes before
-the detailed route and the stage's timing repair sees them, follows from
-this and from the routed timing below. It was not run.
+The change that follows from this and from the routed timing below is in
+the global route stage's second repair round (``grt_repair.tcl``). It gives
+diodes to every net within 20% of the antenna ratio
+(``GRT_ANTENNA_MARGIN``), so that the timing repair after it sees them, and
+repairs slew and capacitance to half of the limits (``GRT_SLEW_MARGIN`` of
+50, against 20 before), for the small drivers on long routed wires. It has
+not been run.
 
 Routed timing
 =============

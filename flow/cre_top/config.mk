@@ -178,6 +178,14 @@ export POST_GLOBAL_ROUTE_TCL        = $(CRE_FLOW)/cre_top/grt_repair.tcl
 export GRT_LAYER_ADJUST             = Metal2 0.35 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The second repair round (grt_repair.tcl) first gives diodes to nets within
+# a fifth of the antenna ratio, and then repairs slew and capacitance to half
+# of the limits. Run 36's detailed route found 231 nets over the ratio after
+# a global route with none, and its 530 diodes and longer routed wires left
+# 755 slew misses and -1.327 ns, against +0.011 ns at global route.
+export GRT_ANTENNA_MARGIN           = 20
+export GRT_SLEW_MARGIN              = 50
+
 # Nets between the bands detour through the channels, which the placement
 # estimate draws straight across the partitions (run 11: -0.40 ns after the
 # tree, -1.71 ns at global route). Repair therefore runs again on the global

@@ -15,9 +15,13 @@ proc reroute {} {
   estimate_parasitics -global_routing
 }
 
-estimate_parasitics -global_routing
+# Diodes for nets near the antenna limit
+repair_antennas -ratio_margin $::env(GRT_ANTENNA_MARGIN) -iterations 5
+check_placement
+reroute
+
 report_worst_slack -max
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 reroute
 
 repair_timing -setup -repair_tns 100 -skip_pin_swap
