@@ -62,8 +62,32 @@ the global route stage's second repair round (``grt_repair.tcl``). It gives
 diodes to every net within 20% of the antenna ratio
 (``GRT_ANTENNA_MARGIN``), so that the timing repair after it sees them, and
 repairs slew and capacitance to half of the limits (``GRT_SLEW_MARGIN`` of
-50, against 20 before), for the small drivers on long routed wires. It has
-not been run.
+50, against 20 before), for the small drivers on long routed wires. The
+stage has not been run with it.
+
+A probe on run 35's global route database (``openroad -threads 3``, slow
+corner, a fresh global route with the stage's layers and adjustments, then
+the new round's first steps) gave:
+
+.. code-block:: text
+
+   PROBE run 35 global route        setup -0.628 ns, hold -0.067 ns, 86 slew, 1 cap, 771 diodes, 59846 instances
+   [INFO GRT-0012] Found 480 antenna violations.     (ratio margin 20)
+   [INFO GRT-0015] Inserted 89 diodes.
+   PROBE after diodes (margin 20)   setup -0.615 ns, hold -0.067 ns, 84 slew, 1 cap, 861 diodes, 59936 instances
+   [ERROR EST-0104] inconsistent parasitics state     (first try, at repair_design)
+
+* A fresh global route of the database reads -0.628 ns, where the stage
+  ended at +0.011 ns on its incremental routes. The stage's figure holds
+  only for the route that it made, and a margin at global route is needed
+  in any case.
+* The margin of 20% gave 90 diodes (480 nets within the margin, 5 after
+  the first iteration). The detailed route added 530 for 231 nets, so 20%
+  does not cover the difference between the global and the detailed route.
+* ``repair_design`` stopped with EST-0104 after the diodes, as the tree
+  stage did after its connection edits. The round's reroute now makes the
+  placement estimate before the routed one, as ``post_cts.tcl`` does. With
+  that, the probe passed the point of the stop.
 
 Routed timing
 =============

@@ -8,10 +8,15 @@
 # after its setup repair and -3.720 ns in the final report, on nets left with
 # 2.4 to 3.0 ns of slew. Repair therefore runs once more on the route as it
 # stands, with the shift mode's hold, and each round is routed again.
+#
+# After the diodes' connections the routed estimate stops the next buffer
+# insertion (EST-0104) until the placement estimate is made once, so each
+# update makes it first.
 proc reroute {} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
