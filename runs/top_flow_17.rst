@@ -89,6 +89,20 @@ the new round's first steps) gave:
   placement estimate before the routed one, as ``post_cts.tcl`` does. With
   that, the probe passed the point of the stop.
 
+The probe went on with ``repair_design`` at the margin of 50:
+
+.. code-block:: text
+
+   [INFO RSZ-0039] Resized 930 instances.
+   [INFO RSZ-0038] Inserted 808 buffers in 763 nets.
+   PROBE after repair_design 50     setup -0.734 ns, hold -0.133 ns, 35 slew, 0 cap, 861 diodes, 60744 instances
+
+It took about 30 minutes at 3 threads and left 35 pins over the flow's
+1.2 ns limit (84 before). Setup read 0.12 ns worse after it, before any
+setup repair. Whether the margin pays after routing is not known, so the
+next run must be judged at the end of its global route stage against these
+figures, and the margin lowered if setup does not recover there.
+
 Routed timing
 =============
 
@@ -132,8 +146,20 @@ its worst paths. Two causes show in the reports:
   which include the ``SCE`` pins of clock gates, and each of its pins reads
   a slew of 1.67 ns.
 
-The first round estimated -0.691 ns on one endpoint after its repair, and
-its route of 3,150 nets started at 17,396 violations.
+The rounds went on as follows before this record was written:
+
+.. code-block:: text
+
+   [INFO FLW-1090] Repaired in round 1: setup -0.691 ns (1 endpoints), hold -0.059 ns, 0 slew, 3 capacitance misses.
+   [INFO FLW-1091] ECO rerouting 3150 nets.
+   [INFO FLW-1090] After ECO round 1: setup -1.098 ns (63 endpoints), hold -0.057 ns, 3 slew, 1 capacitance misses.
+   [INFO FLW-1090] Repaired in round 2: setup -1.098 ns (5 endpoints), hold -0.057 ns, 2 slew, 1 capacitance misses.
+   [INFO FLW-1091] ECO rerouting 421 nets.
+
+The first round's route of 3,150 nets started at 17,396 violations and
+took about 30 minutes with its antenna round (31 nets, 55 diodes). The
+repair cannot reach the worst path from the routed wires alone: round 2
+left it at -1.098 ns.
 
 Read-port budget on run 35
 ==========================
@@ -171,8 +197,9 @@ extraction decides it.
 Not done
 ========
 
-* At the time of this record the stage was routing the first of the
-  three rounds of its repair after routing. Only the database before that
+* At the time of this record the stage was routing the second of the
+  three rounds of its repair after routing, and it could not end before the
+  session's runs were stopped. Only the database before that
   repair (``5_2_route_before_eco.odb``) had been written, and run 36 has no
   final database, no extraction file and no sign-off.
 * The 755 slew misses were not sorted by cause beyond the report's worst
