@@ -499,11 +499,17 @@ proc eco_step {label body} {
 #    right way: paths into the partitions had -0.093 to +0.060 ns of setup
 #    slack and 0.40 to 0.62 ns of hold slack, paths out of them 0.46 to
 #    0.60 ns of setup slack and 0.036 to 0.044 ns of hold slack.
-# 2. A top register on clk_core later than the earliest partition pin plus
+# 2. A top port flop on clk_core later than the earliest partition pin plus
 #    the partition's latest register (its view's max_clock_tree_path) plus
 #    the 0.60 ns across the levels, less ::eco_clock_tolerance, has the
-#    nearest balance stage above it made faster by one step.
+#    nearest balance stage above it made faster by one step. Port flops are
+#    those that the skew target across the levels counts: top flops behind a
+#    partition's data outputs or ahead of its data inputs. Run 36 judged
+#    every top register here; it made 263 stages faster above 2,927
+#    registers, the useful skew of the page allocator's range_end went with
+#    them, and range_end[0] read -1.098 ns after the round.
 set ::eco_clock_tolerance 0.05
+set ::eco_data_ports {rd_* desc_* vd_* req_* gnt_* ob_* idle bist_*}
 
 proc eco_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
@@ -590,20 +596,67 @@ proc eco_partition_clocks {} {
 }
 
 # Step 2, in the first round: balance stages above late top registers.
+# Clock pins of the top flops at the partitions' data ports
+proc eco_port_flops {partitions} {
+  set inputs {}
+  set outputs {}
+  foreach inst $partitions {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set port [get_property $pin lib_pin_name]
+      foreach pattern $::eco_data_ports {
+        if {[string match $pattern $port]} {
+          if {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+          } else {
+            lappend outputs $pin
+          }
+          break
+        }
+      }
+    }
+  }
+  if {![llength $inputs] || ![llength $outputs]} {
+    error "no partition data ports found"
+  }
+  set names {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      lappend names "[get_full_name [get_cells -of_objects $pin]]/CLK"
+    }
+  }
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set flops {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set flops [get_full_name $pin] $pin
+    }
+  }
+  set found {}
+  foreach name [lsort -unique $names] {
+    if {[dict exists $flops $name]} {
+      lappend found [dict get $flops $name]
+    }
+  }
+  return $found
+}
+
 proc eco_clock {} {
   set tolerance $::eco_clock_tolerance
   set partitions [eco_partitions]
   set stages [eco_partition_clocks]
+  set port_flops [eco_port_flops $partitions]
+  utl::info FLW 1115 "[llength $port_flops] top port flops at the partitions' data ports."
   set bound [expr {[tcl::mathfunc::min {*}[lmap inst $partitions {eco_arrival "[$inst getName]/clk_core"}]]
                    + [eco_partition_tree] + 0.60 - $tolerance}]
   set trimmed 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set faster [dict create]
     set late 0
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-      if {[get_property $pin lib_pin_name] ne "CLK"} {
-        continue
-      }
+    foreach pin $port_flops {
       if {[get_property $pin arrival_max_rise] <= $bound} {
         continue
       }
@@ -627,7 +680,7 @@ proc eco_clock {} {
         set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
       }
     }
-    utl::info FLW 1109 [format "Clock pass %d: %d top registers later than %.3f ns, %d balance stages made faster." \
+    utl::info FLW 1109 [format "Clock pass %d: %d top port flops later than %.3f ns, %d balance stages made faster." \
       $pass $late $bound [dict size $faster]]
     if {![dict size $faster]} {
       break
