@@ -131,3 +131,4 @@ top_cts_34,50c1607,cre_top,tree balanced on the global route (stopped),-0.944,,,
 top_cts_35,9ac91a0,cre_top,tree balanced on the global route with hold on the placement estimate,-1.54,,-0.21,,,,"run 35: make top-cts NUM_CORES=8 (commit 9ac91a0, with a new global route after each hold repair, since the first try stopped with signal 11 in the router's incremental update after hold buffers placed on the placement estimate); balance as run 34; setup and hold on the routed estimate -2.42 and -0.39 ns after the first repair (1151 hold buffers on 1228 endpoints), -1.48 and -0.25 ns after the rebuffer round, -1.54 and -0.21 ns at the end of the stage (38 min)"
 top_grt_35,9ac91a0,cre_top,global route with useful skew on the tree of run 35,0.011,0.0,0.030,0,,,"run 35: make top-grt NUM_CORES=8 (50 min) from the tree of run 35: useful skew on 31 registers (60 delay stages); the stage's repair started at -0.126 ns on 13 endpoints (run 33: -1.735 ns on 360) and ended at +0.012 ns; hold repair started at -1.141 ns on 496 endpoints (range_end[2] scan input, behind its useful skew) with 13 hold buffers; the second round (grt_repair.tcl) started at -0.01 ns and ended at +0.011 ns setup and +0.030 ns hold, total negative slack 0; first global route without overflow, layers at most 35.5%; not routed in detail"
 top_route_36,581b1cf,cre_top,detailed route of run 35 with the repair after routing (running),-1.327,,-0.236,,0,,"run 36: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 from run 35's global route: first detailed route 0 violations after 35 iterations in 2 h 36 min (7179213 um, 501551 vias, peak 6.1 GB); antenna rounds 231, 25 and 1 nets (473, 56 and 1 diodes), the first round's route from 24312 violations for about 2 h; repair after routing from 04:43: routed setup -1.327 ns on 443 endpoints, hold -0.236 ns, 755 slew misses by its own extraction (figures in the row); round 1 estimated -0.691 ns on 1 endpoint and rerouted 3150 nets from 17396 violations, then read -1.098 ns on 63 endpoints and -0.057 ns hold; round 2 left -1.098 ns and rerouted 421 nets; the stage had not ended at this record and was stopped with the session; no final database (runs/top_flow_17.rst)"
+gatesim_37,3594529,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 2 --out build/so_gatesim37 on the synthesized top of the mended RTL (unchanged since gatesim_34): SIGNOFF PARTIAL, open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress"

@@ -333,7 +333,7 @@ proc eco_route {before} {
   # Nets on new, moved or resized cells lose their wires and are routed again.
   set touched [dict create]
   foreach inst [$::block getInsts] {
-    if {[eco_unchanged $before $inst]} {
+    if {[eco_unchanged $before $inst] && ![dict exists $::eco_forced [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -349,6 +349,7 @@ proc eco_route {before} {
       odb::dbWire_destroy $wire
     }
   }
+  set ::eco_forced [dict create]
   utl::info FLW 1091 "ECO rerouting [dict size $touched] nets."
 
   # The global router routes only the nets without wires and takes the
@@ -784,6 +785,76 @@ proc eco_hold {} {
     }
   }
   utl::info FLW 1106 "Hold repair: $count delay cells, $short endpoints without setup room."
+}
+
+# -----------------------------------------------------------------------------
+# Hold cells on setup misses
+# -----------------------------------------------------------------------------
+# The hold repair before routing works on clock arrivals that routing moves.
+# On run 36's routing the worst setup path, from the outcome log into a
+# completion-log clock gate (-1.327 ns), held hold40599, a dlygate4sd3_1 of
+# 0.710 ns at the slow corner, while the hold slack through it was 0.414 ns
+# at the fast corner in both modes, 0.281 ns of it from the cell; nine such
+# cells lay on 23 of the 443 setup misses, among them hold39455 at the port
+# of channel 0's rd_valid. A cell of that repair (named holdN) on a setup
+# miss is removed when, in both modes, the hold slack through it exceeds its
+# own delay at the fast corner by ECO_HOLD_MARGIN. The cells are judged one
+# at a time, worst setup path first, and again after each removal, since
+# several can lie on one hold path. The driver and loads of a removed cell
+# are routed again (::eco_forced).
+set ::eco_forced [dict create]
+
+proc eco_hold_relief {} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[regexp {^((?:.*/)?hold[0-9]+)/X$} $name -> cell] && [lsearch -exact $candidates $cell] < 0} {
+        lappend candidates $cell
+      }
+    }
+  }
+  set removed 0
+  foreach cell $candidates {
+    set inst [$::block findInst $cell]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set slack 1e9
+    set delay 0.0
+    foreach mode {1 0} {
+      set_case_analysis $mode [get_ports {scan_en test_mode}]
+      set pin_slack [get_property [get_pins $cell/X] slack_min]
+      if {![string is double -strict $pin_slack]} {
+        set slack -1e9
+      } else {
+        set slack [expr {min($slack, $pin_slack)}]
+      }
+      foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property [get_pins $cell/X] arrival_min_$edge]
+                                     - [get_property [get_pins $cell/A] arrival_min_$edge])}]
+      }
+    }
+    if {$slack - $delay < $margin} {
+      utl::info FLW 1116 [format "Hold cell %s kept: %.3f ns of hold slack, %.3f ns of its own." $cell $slack $delay]
+      continue
+    }
+    set driver [eco_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL"} {
+      dict set ::eco_forced [[$driver getInst] getName] 1
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        dict set ::eco_forced [[$iterm getInst] getName] 1
+      }
+    }
+    remove_buffers $cell
+    incr removed
+    utl::info FLW 1116 [format "Hold cell %s removed: %.3f ns of hold slack, %.3f ns of its own." $cell $slack $delay]
+  }
+  utl::info FLW 1117 "Hold relief: [llength $candidates] hold cells on setup misses, $removed removed."
 }
 
 # -----------------------------------------------------------------------------

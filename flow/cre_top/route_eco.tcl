@@ -44,6 +44,9 @@ for {set round 1} {$extracted && $round <= $::env(ECO_ROUNDS) && ![eco_clean]} {
     eco_step "shift hold" {
       eco_shift_hold
     }
+    eco_step "hold cells on setup misses" {
+      eco_hold_relief
+    }
   } else {
     eco_step "partition clocks" {
       eco_partition_clocks
