@@ -132,3 +132,5 @@ top_cts_35,9ac91a0,cre_top,tree balanced on the global route with hold on the pl
 top_grt_35,9ac91a0,cre_top,global route with useful skew on the tree of run 35,0.011,0.0,0.030,0,,,"run 35: make top-grt NUM_CORES=8 (50 min) from the tree of run 35: useful skew on 31 registers (60 delay stages); the stage's repair started at -0.126 ns on 13 endpoints (run 33: -1.735 ns on 360) and ended at +0.012 ns; hold repair started at -1.141 ns on 496 endpoints (range_end[2] scan input, behind its useful skew) with 13 hold buffers; the second round (grt_repair.tcl) started at -0.01 ns and ended at +0.011 ns setup and +0.030 ns hold, total negative slack 0; first global route without overflow, layers at most 35.5%; not routed in detail"
 top_route_36,581b1cf,cre_top,detailed route of run 35 with the repair after routing (running),-1.327,,-0.236,,0,,"run 36: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 from run 35's global route: first detailed route 0 violations after 35 iterations in 2 h 36 min (7179213 um, 501551 vias, peak 6.1 GB); antenna rounds 231, 25 and 1 nets (473, 56 and 1 diodes), the first round's route from 24312 violations for about 2 h; repair after routing from 04:43: routed setup -1.327 ns on 443 endpoints, hold -0.236 ns, 755 slew misses by its own extraction (figures in the row); round 1 estimated -0.691 ns on 1 endpoint and rerouted 3150 nets from 17396 violations, then read -1.098 ns on 63 endpoints and -0.057 ns hold; round 2 left -1.098 ns and rerouted 421 nets; the stage had not ended at this record and was stopped with the session; no final database (runs/top_flow_17.rst)"
 gatesim_37,3594529,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 2 --out build/so_gatesim37 on the synthesized top of the mended RTL (unchanged since gatesim_34): SIGNOFF PARTIAL, open on its tool: row; every run fails from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress"
+top_grt_37,3594529,cre_top,global route with the diode margin and the slew and capacitance repair to half of the limits,-0.076,-0.1,0.031,0,,,"run 37: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12, global route stage (1 h 52 min) from the tree of run 35, flow of commit 3594529: useful skew on 31 registers (60 delay stages); first repair as run 35 (13 setup endpoints, hold repair 3017 s on 496 endpoints), antenna rounds 586 nets to 0 with 243 diodes; second round (grt_repair.tcl): the 20% ratio margin found 0 nets, repair_design at the margin of 50 found 1644 slew, 25 capacitance and 6 fanout misses and resized 941 cells and inserted 810 buffers (setup -0.01 before it, -0.404 ns on 5 endpoints after it), setup repair to +0.004 ns, hold repair on 85 endpoints; ended at -0.076 ns setup and +0.031 ns hold after the last incremental route, no overflow, 60,629 cells with fill; record runs/top_flow_18.rst"
+rtl_checks_37,6f0dab8,cre_top,sign-off checks of the RTL before routing,,,,,,,"signoff run signoff/cre_top.toml --only lock,design,bench,coverage,mutants,size,equiv,rtl,structure,levels,goals,faults -j 8 --out build/so_rtl37: lock, design, size, bench (16 of 16, the runs 41 s in all), coverage and mutants passed; equiv, rtl, structure, levels and goals stopped for want of the routed top; faults not applicable"
