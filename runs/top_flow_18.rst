@@ -48,6 +48,37 @@ The second round (``grt_repair.tcl``) then ran with the new margins:
 The picture ``runs/cre_top_5_1_grt_run37.png`` shows the cells after the
 stage (``flow/common/picture_dump.tcl``, ``flow/common/layout_picture.py``).
 
+Detailed route
+==============
+
+The routing stage started at 08:08 with ``TOP_ROUTE_CORES=12``. The
+router reached 0 violations after 31 iterations in 3 h 16 min (15 h 12 min
+of CPU time, peak 6.4 GB), against 35 iterations in 2 h 36 min for run 36:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 57822.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 520.        (iteration 9)
+   [INFO DRT-0199]   Number of violations = 1.          (iterations 21 to 29)
+   [INFO DRT-0199]   Number of violations = 0.          (iteration 30)
+   Total wire length = 7217150 um.
+   Total number of vias = 508465.
+
+From the tenth iteration on, each took 10 to 15 minutes with the
+machine's load near one thread, so a few crowded tiles set the time.
+
+The antenna check after it found 273 nets over the ratio (run 36: 231),
+and the first round inserted 496 diodes and moved 94 cells:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 273 antenna violations.
+   [INFO GRT-0015] Inserted 496 diodes.
+
+So the global route stage's 20% margin, which found no net on its own
+routes, did not foresee the detailed route's antennas. The round's route
+was running when this record was written.
+
 Changes to the repair after routing
 ===================================
 
@@ -91,6 +122,39 @@ Setup misses fell from 443 to 429 on the same parasitics, and channel 0's
 ``rd_valid`` path into its partition read +0.561 ns once ``hold39455`` was
 gone. The probe did not route the change; the routing stage's first round
 does.
+
+Wire capacitance of the flow's estimates
+=========================================
+
+Sign-off times the slow corner with the extracted capacitance scaled by
+1.12 and the fast corner by 0.88, and the repair after routing reads the
+same. The flow's estimates up to the global route use the platform's wire
+values unscaled. Run 37's global route database, timed at the slow corner
+with the placement estimate (``openroad -threads 2``), shows how much that
+weighs on this layout:
+
+.. code-block:: text
+
+   PLACEMENT unscaled: setup -0.944 ns (54), slew 141
+   PLACEMENT x1.12: setup -1.478 ns (118), slew 188
+
+A 12% rise in wire capacitance costs the worst path 0.53 ns, so the
+worst paths are long wires on weak drivers, and the scaling alone accounts
+for part of the 1.3 ns that run 36 lost from its global route to its
+routing.
+
+A trial global route stage with the estimate scaled per corner (run
+``grt_38``) was started at 10:50 beside the routing stage, from run 35's
+tree, in a build folder of its own (``build/cre_top_g38``, 3 threads),
+with ``PRE_GLOBAL_ROUTE_TCL`` set on the stock flow's command line to the
+hook now kept as ``flow/cre_top/grt_scaled_rc.tcl`` (the copy that ran
+named ``grt_setup.tcl`` by its absolute path). The hook scales the
+platform's seven wire lines per corner and then sources ``grt_setup.tcl``;
+no file of the flow was changed for it. Its useful skew
+step gave 177 registers 422 delay stages, against 31 and 60 unscaled: the
+tree was balanced and repaired on the unscaled estimate, so many more
+paths miss at the start of the stage. The trial was running when this
+record was written.
 
 Gate-level simulation
 =====================
