@@ -135,4 +135,4 @@ gatesim_37,3594529,cre_top,gate-level simulation of the synthesized top,,,,,,,"s
 top_grt_37,3594529,cre_top,global route with the diode margin and the slew and capacitance repair to half of the limits,-0.076,-0.1,0.031,0,,,"run 37: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12, global route stage (1 h 52 min) from the tree of run 35, flow of commit 3594529: useful skew on 31 registers (60 delay stages); first repair as run 35 (13 setup endpoints, hold repair 3017 s on 496 endpoints), antenna rounds 586 nets to 0 with 243 diodes; second round (grt_repair.tcl): the 20% ratio margin found 0 nets, repair_design at the margin of 50 found 1644 slew, 25 capacitance and 6 fanout misses and resized 941 cells and inserted 810 buffers (setup -0.01 before it, -0.404 ns on 5 endpoints after it), setup repair to +0.004 ns, hold repair on 85 endpoints; ended at -0.076 ns setup and +0.031 ns hold after the last incremental route, no overflow, 60,629 cells with fill; record runs/top_flow_18.rst"
 rtl_checks_37,6f0dab8,cre_top,sign-off checks of the RTL before routing,,,,,,,"signoff run signoff/cre_top.toml --only lock,design,bench,coverage,mutants,size,equiv,rtl,structure,levels,goals,faults -j 8 --out build/so_rtl37: lock, design, size, bench (16 of 16, the runs 41 s in all), coverage and mutants passed; equiv, rtl, structure, levels and goals stopped for want of the routed top; faults not applicable"
 top_route_37,6f0dab8,cre_top,detailed route of run 37 with the repair after routing (running),,,,,0,,"run 37: make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 from run 37's global route: first detailed route 0 violations after 31 iterations in 3 h 16 min (7217150 um, 508465 vias, peak 6.4 GB); antenna check 273 nets, first round 496 diodes and 94 cells moved; the round's route was running when recorded; record runs/top_flow_18.rst"
-grt_38,6f0dab8,cre_top,trial global route with the wire estimate scaled per corner (running),,,,,,,"make do-5_1_grt of the stock flow with RESULTS_DIR=build/cre_top_g38 NUM_CORES=3 PRE_GLOBAL_ROUTE_TCL=flow/cre_top/grt_scaled_rc.tcl from run 35's tree: useful skew on 177 registers (422 delay stages); running when recorded; record runs/top_flow_18.rst"
+grt_38,6f0dab8,cre_top,trial global route with the wire estimate scaled per corner (stopped),-0.45,,,,,,"make do-5_1_grt of the stock flow with RESULTS_DIR=build/cre_top_g38 NUM_CORES=3 PRE_GLOBAL_ROUTE_TCL=flow/cre_top/grt_scaled_rc.tcl from run 35's tree: useful skew on 177 registers (422 delay stages); first repair -0.502 ns on 43 endpoints to -0.199 ns on 3, hold from -1.677 ns on 623 endpoints; second round read -0.45 ns and stopped in repair_design with RSZ-0074 on a repair buffer's incomplete global route after 1 h 14 min; no database; record runs/top_flow_18.rst"

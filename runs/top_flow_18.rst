@@ -77,7 +77,8 @@ and the first round inserted 496 diodes and moved 94 cells:
 
 So the global route stage's 20% margin, which found no net on its own
 routes, did not foresee the detailed route's antennas. The round's route
-was running when this record was written.
+started at 24,466 violations and was at 394 after ten iterations, 55
+minutes later, when this record was written.
 
 Changes to the repair after routing
 ===================================
@@ -153,8 +154,22 @@ platform's seven wire lines per corner and then sources ``grt_setup.tcl``;
 no file of the flow was changed for it. Its useful skew
 step gave 177 registers 422 delay stages, against 31 and 60 unscaled: the
 tree was balanced and repaired on the unscaled estimate, so many more
-paths miss at the start of the stage. The trial was running when this
-record was written.
+paths miss at the start of the stage. The flow's first repair round took
+setup from -0.502 ns on 43 endpoints to -0.199 ns on 3, and started its
+hold repair at -1.677 ns on 623 endpoints (scan inputs behind the useful
+skew). The second round read -0.45 ns and then stopped in its slew repair,
+after 1 h 14 min:
+
+.. code-block:: text
+
+   worst slack max -0.45
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_xbar/g_channel\[3\].u_channel/rebuffer40840/X' and net 'u_xbar/g_channel\[3\].u_channel/net40835' at grid (2502000, 270000): found route to 1 pins, expected 2
+
+The net is one of the first round's repair buffers, so its global route
+was left incomplete by an incremental update. The trial wrote no database.
+Scaling only at the global route thus asks the stage to recover what the
+placement and tree stages did not see; scaling from placement on is the
+consistent form, and has not been run.
 
 Gate-level simulation
 =====================
