@@ -6,11 +6,28 @@
 BENCH_CHANNEL_BIN := build/tb_channel/rotators8/cre_channel_tb
 BENCH_CASES       := build/tb_cases
 
-.PHONY: bench-channel-r4 bench-cases-bad
+.PHONY: bench-channel-r4 bench-channel-r4-bad bench-cases-bad
 
 # Partition bench at four rotators, from a bench-only copy of the partition
 bench-channel-r4:
 	tb/run_bench.sh --rotators 4
+
+# The bench at four rotators must reject a fault in the paired units, which
+# the partition at eight rotators doesn't build.
+R4_CASE := $(BENCH_CASES)/rotator_paired_reset
+
+bench-channel-r4-bad:
+	@rm -rf $(R4_CASE) && mkdir -p $(R4_CASE)
+	@cp -r rtl tb designs $(R4_CASE)/
+	@patch -s -d $(R4_CASE) -p1 < tests/cases/rotator_paired_reset.patch \
+	   || { echo "tests/cases/rotator_paired_reset.patch no longer applies"; exit 1; }
+	@cd $(R4_CASE) && tb/run_bench.sh --rotators 4 > bench.log 2>&1 || true
+	@log=$(R4_CASE)/build/tb_channel/rotators4/test=errors,seed=8,rotators=4.log; \
+	 if [ -f $$log ] && grep -q 'BENCH FAIL' $$log && grep -Eq 'vd_clean 1 for tag [0-9]+, expected 0' $$log; then \
+	   echo "partition bench at four rotators rejected tests/cases/rotator_paired_reset.patch as it must"; \
+	 else \
+	   echo "partition bench at four rotators did not reject tests/cases/rotator_paired_reset.patch"; exit 1; \
+	 fi
 
 # -----------------------------------------------------------------------------
 # Failing cases

@@ -70,12 +70,14 @@ quick=lock,design,bench,coverage,mutants
 step quick_top "$top_jobs" signoff_partial make --no-print-directory signoff-quick-top \
   SIGNOFF_QUICK=$quick SIGNOFF_JOBS="$top_jobs" &
 
-# Partition function and its failing bench cases
+# Partition function, its bench at four rotators and its failing bench cases
 {
   step quick_channel "$channel_jobs" signoff_partial make --no-print-directory signoff-quick-channel \
     SIGNOFF_QUICK=$quick SIGNOFF_JOBS="$channel_jobs"
   step bench_cases_bad "$channel_jobs" env BENCH_JOBS="$channel_jobs" make --no-print-directory bench-cases-bad
   step bench_sequencer_bad "$channel_jobs" make --no-print-directory bench-sequencer-bad BENCH_JOBS="$channel_jobs"
+  step bench_channel_r4 "$channel_jobs" env BENCH_JOBS="$channel_jobs" make --no-print-directory bench-channel-r4
+  step bench_channel_r4_bad "$channel_jobs" env BENCH_JOBS="$channel_jobs" make --no-print-directory bench-channel-r4-bad
   step documents 1 make --no-print-directory docs-check
 } &
 
@@ -115,7 +117,7 @@ wait
 # Summary
 # -----------------------------------------------------------------------------
 steps=(quick_top quick_channel bench_cases_bad bench_sequencer_bad
-       documents bench_top_bad channel_synth channel_place
+       bench_channel_r4 bench_channel_r4_bad documents bench_top_bad channel_synth channel_place
        ci_place_bad floorplan_bad early_channel fourstate_bad top_synth early_top
        upf_check upf_check_bad fourstate_sim clamp_fanout clamp_fanout_bad)
 
