@@ -123,7 +123,7 @@ steps=(quick_top quick_channel bench_cases_bad bench_sequencer_bad
 
 failures=()
 {
-  printf '%-16s %7s %7s %8s  %s\n' step threads "start s" seconds result
+  printf '%-20s %7s %7s %8s  %s\n' step threads "start s" seconds result
   for name in "${steps[@]}"; do
     if [ -s "$out/$name.result" ]; then
       read -r result threads offset seconds < "$out/$name.result"
@@ -131,9 +131,9 @@ failures=()
       result="FAIL (no result)" threads=- offset=- seconds=-
     fi
     [ "$result" = pass ] || failures+=("$name")
-    printf '%-16s %7s %7s %8s  %s\n' "$name" "$threads" "$offset" "$seconds" "$result"
+    printf '%-20s %7s %7s %8s  %s\n' "$name" "$threads" "$offset" "$seconds" "$result"
   done
-  printf '%-16s %7s %7s %8s\n' total "" "" $(( $(date +%s) - start ))
+  printf '%-20s %7s %7s %8s\n' total "" "" $(( $(date +%s) - start ))
 } > "$out/times.txt"
 
 for name in "${failures[@]}"; do
