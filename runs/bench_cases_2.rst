@@ -36,7 +36,9 @@ failing case (step ``bench_channel_r4_bad``, ``make bench-channel-r4-bad``).
 The case applies ``tests/cases/rotator_paired_reset.patch`` to a copy of the
 RTL and must see ``BENCH FAIL`` with a wrong ``vd_clean``. With the patch
 made to change nothing, the target reported that the bench did not reject it
-and exited with an error. Both steps take about 13 s at two threads each.
+and exited with an error. In the clean-clone CI run of commit ``13450f5``
+(``ci_clean_13450f5``) the two steps took 21 s and 19 s at two threads
+each, and CI took 7 min 9 s in all.
 No RTL was changed.
 
 Other faults in the paired branch
