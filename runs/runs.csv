@@ -145,3 +145,5 @@ grt_antennas_38,1e8acd5,cre_top,antenna check of the saved global route (probe),
 top_route_38,09feddc,cre_top,routing stages of run 38 (repair stage running),,,,,0,,"make top-route NUM_CORES=8 TOP_ROUTE_CORES=12 on run 38's global route (routing in three stages, commit 86a9e78): detailed route 0 violations after 31 iterations in 2 h 33 min (7217150 um, peak 6.7 GB), 5_2_1_drt.odb written; antenna check 273 nets; antenna stage in a new session: 496 diodes, its route from 9798 violations (iteration 0) to 17 (iteration 6), where run 37's same round in the routing session started at 24466; antenna stage 3 rounds (273, 21 and 1 nets; 496, 26 and 1 diodes) to 0 antenna nets, 5_2_2_antenna.odb at 21:17; repair stage in its own session: routed by its extraction -0.776 ns setup (339 endpoints), -0.197 ns hold, 322 slew misses; round 1 judged -0.665 ns (2 endpoints) and rerouted 3637 nets from 20595 violations, running at the stop; record runs/top_flow_19.rst"
 bench_r4_faults_1,6a045ba,cre_channel,bench at four rotators against one-line faults (probe),,,,,,,"12 one-line faults in the code built only at ROTATORS = 4 (cre_rotator g_paired and accumulate select, cre_syndrome g_paired, cre_ingress half rate, cre_channel verdict cycles), each on a copy through tb/run_bench.sh --rotators 4 at 3 threads: 10 rejected (10 to 12 of 12 runs failing), 2 rejected by no run (include_q reset value, line 86; row accumulators swapped, line 123), read as invisible at the ports and not proved; probe script not kept; record runs/bench_cases_2.rst"
 ci_clean_13450f5,13450f5,all,CI in a clean clone,,,,,,,"HOME=/tmp/ci_home .ci/run in a clean clone of 13450f5 (empty build), alone on the machine at the default lanes (8, 2, 2, 2 and 1 threads): ci: 21 passed, 0 failed, 429 s wall; bench_channel_r4 21 s, bench_channel_r4_bad 19 s, quick_top 338 s"
+channel_route_15,e01fc15,cre_channel,routed (sign-off) on a new build folder,0.053,0.00,0.092,0,0,345300,"make channel NUM_CORES=4 from an empty build folder (22 min to the timing views) and signoff run signoff/cre_channel.toml -j 3 --out build/so_channel_39: SIGNOFF PASS (30 checks); figures equal channel_route_13's (setup +0.053393 ns, hold +0.092454 ns, 55.265 mW, wire 1.1951e6 um, 13700 timed endpoints); mutants pass with the control survivor in cre_slot_buffer.sv line 54; record runs/top_flow_20.rst"
+gatesim_39,e01fc15,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 2 --out build/gatesim_39 (signoff 1.6d) on the synthesized top of run 39: SIGNOFF PARTIAL, open on its tool: row; all 12 runs of the synthesized netlist fail from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress; the final netlist does not exist yet"
