@@ -33,3 +33,20 @@ Top to its global route
 
 ``make top-synth`` and ``make top-grt NUM_CORES=8`` started at 15:55 and
 16:18. The placement repair ended at -0.01 ns, as in runs 33 and 38.
+The tree took 51 minutes and ended at -1.54 ns setup and -0.21 ns hold on
+the routed estimate. The global route stage took 1 h 47 min, gave the same
+31 registers useful skew (60 delay stages) and ended as run 38 did
+(``top_grt_39``):
+
+.. code-block:: text
+
+   [INFO FLW-1070] Useful skew: 31 registers, 60 delay stages.
+   [INFO GRT-0018] Total wirelength: 8318570 um
+   [INFO FLW-1070] Global route setup: worst slack -0.076 ns, total negative slack -0.1 ns.
+   [INFO FLW-1070] Global route hold: worst slack 0.031 ns, total negative slack 0.0 ns.
+
+Detailed route
+==============
+
+``make top-drt NUM_CORES=8 TOP_ROUTE_CORES=12`` started at 19:08 on this
+global route.
