@@ -50,3 +50,9 @@ Detailed route
 
 ``make top-drt NUM_CORES=8 TOP_ROUTE_CORES=12`` started at 19:08 on this
 global route.
+Its iterations repeat run 38's at the same thread count (57,822
+violations after iteration 0, 26,636 after iteration 1, 233 after
+iteration 10), and it stood at 1 violation in its 27th iteration at 21:45,
+2 h 37 min in. The antenna stage (``make top-antenna``) follows it on its
+database, and the repair stage (``make top-route``), the finishing stage
+and the top's sign-off have not yet run on this top.
