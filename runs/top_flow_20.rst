@@ -52,7 +52,10 @@ Detailed route
 global route.
 Its iterations repeat run 38's at the same thread count (57,822
 violations after iteration 0, 26,636 after iteration 1, 233 after
-iteration 10), and it stood at 1 violation in its 27th iteration at 21:45,
-2 h 37 min in. The antenna stage (``make top-antenna``) follows it on its
-database, and the repair stage (``make top-route``), the finishing stage
-and the top's sign-off have not yet run on this top.
+iteration 10). It reached 0 violations with 7,217,150 um of wire, as in
+run 38, wrote ``5_2_1_drt.odb`` at 21:56 and ended in 2 h 49 min (13 h 22
+min of CPU time, peak 6.5 GB) with 273 antenna nets (``top_drt_39``).
+
+The antenna stage (``make top-antenna``) started on that database at
+22:11. The repair stage (``make top-route``), the finishing stage and the
+top's sign-off have not yet run on this top.
