@@ -149,3 +149,4 @@ channel_route_15,e01fc15,cre_channel,routed (sign-off) on a new build folder,0.0
 gatesim_39,e01fc15,cre_top,gate-level simulation of the synthesized top,,,,,,,"signoff run signoff/cre_top.toml --only gatesim -j 2 --out build/gatesim_39 (signoff 1.6d) on the synthesized top of run 39: SIGNOFF PARTIAL, open on its tool: row; all 12 runs of the synthesized netlist fail from seeds 1 and 2 and from all ones at word_count_step in partition 1's ingress; the final netlist does not exist yet"
 top_grt_39,e01fc15,cre_top,placement to global route rebuilt,-0.076,-0.1,0.031,0,,,"run 39: make top-synth and make top-grt NUM_CORES=8 from an empty build folder on channel_route_15: placement repair -0.01 ns, tree -1.54 ns setup and -0.21 ns hold (51 min), global route stage 1 h 47 min with useful skew on 31 registers (60 delay stages), ending at -0.076 ns setup and +0.031 ns hold with no overflow and 8318570 um of global route; every figure equals run 38's (top_grt_38); record runs/top_flow_20.rst"
 top_drt_39,c875553,cre_top,detailed route of run 39,,,,,0,,"make top-drt NUM_CORES=8 TOP_ROUTE_CORES=12 on top_grt_39: 0 violations after 27 iterations, 7217150 um, 2 h 49 min (CPU 13 h 22 min, peak 6.5 GB), 5_2_1_drt.odb written; antenna check 273 nets; iterations equal run 38's; record runs/top_flow_20.rst"
+top_antenna_39,d588ec8,cre_top,antenna stage of run 39,,,,,0,,"make top-antenna NUM_CORES=8 TOP_ROUTE_CORES=12 on top_drt_39: three rounds (273 nets 496 diodes; 21 nets 26 diodes; 1 net 1 diode) as in run 38, then 0 antenna nets; 5_2_2_antenna.odb written at 23:31, 1 h 20 min after the stage started; repair stage not run"

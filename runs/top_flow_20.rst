@@ -57,5 +57,7 @@ run 38, wrote ``5_2_1_drt.odb`` at 21:56 and ended in 2 h 49 min (13 h 22
 min of CPU time, peak 6.5 GB) with 273 antenna nets (``top_drt_39``).
 
 The antenna stage (``make top-antenna``) started on that database at
-22:11. The repair stage (``make top-route``), the finishing stage and the
-top's sign-off have not yet run on this top.
+22:11 and repeated run 38's three rounds (273 nets and 496 diodes, 21 and
+26, 1 and 1). It ended at 0 antenna nets and wrote ``5_2_2_antenna.odb``
+at 23:31 (``top_antenna_39``). The repair stage (``make top-route``), the
+finishing stage and the top's sign-off have not yet run on this top.
